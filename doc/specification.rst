@@ -1,0 +1,252 @@
+Kohala-TSG specification
+========================
+
+Kohala-TSG is the test-signal generator of a ranging conformance tester. It
+emulates up to four impaired UWB HRP transmitters at once, so that a device
+under test can be scored on ranging. Each source plays a packet of ternary
+chips that the host preloads, at the chip rate of 499.2 Mchip/s with a
+programmable drift, through a fixed pulse shape and two echoes. The top sums
+the four sources, adds Gaussian noise, and sends six complex 12-bit samples
+per 115.2 MHz cycle (691.2 MS/s) to the DAC link block.
+
+The design is built in IHP SG13G2 as one hardened partition, ``tsg_source``,
+placed four times, and the top ``kohala_tsg``. Ports, registers and the
+outcome of every conflict are in the interface note (Kohala-TSG interface).
+
+Rates
+-----
+
+* Sample rate 6 x 115.2 MHz = 691.2 MS/s.
+* Chip rate 499.2 Mchip/s, so a source advances r0 = 499.2 / 691.2 = 13/18
+  chip per sample, 13/3 chips per cycle, that is 4 or 5 whole chips.
+* A drift offset of up to +-200 ppm scales r0.
+
+Signal processing
+-----------------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift right (a
+floor), ``sat12(x)`` limits x to -2048 .. 2047, and ``floor`` rounds
+towards minus infinity. The reference model in model/ computes exactly this.
+
+Played chip stream
+~~~~~~~~~~~~~~~~~~
+
+With N = PKT_LEN, LS = LOOP_START, LL = LOOP_LEN and R = LOOP_REPEAT, the
+source plays N_p = N + R·LL chips. Played chip i comes from memory chip
+
+* i, for i < LS + LL;
+* LS + ((i - LS - LL) mod LL), for LS + LL <= i < LS + LL + R·LL;
+* i - R·LL, after that.
+
+So the loop region is played R + 1 times in all. ``chip(i)`` is the value
+(-1, 0 or +1) of played chip i, and 0 for i < 0 and i >= N_p.
+
+Time base
+~~~~~~~~~
+
+The drift accumulator holds the source time T in chips, unsigned, with
+F = 27 fraction bits. The step is r = R0 + OFFSET in units of 2^-27 chip,
+with R0 = 96,937,529 = round(13/18 · 2^27). Playback cycle c (c = 0 for
+the first cycle) has T_c = 6·r·c, and its lane k (k = 0 to 5) is at
+
+    P = T_c + k·r,   n = P >>> 27,   p = (P >>> 21) mod 64.
+
+n is the whole chip and p the phase, the six most significant fraction bits.
+Playback lasts the cycles c = 0 .. C - 1, where C is the first c with
+(T_c >>> 27) >= N_p + 4.
+
+Sizing. The reference documents size an integrating accumulator as the
+input word plus log2 of the number of additions, so that even a continuous
+full-scale input cannot overflow it ("Digital phase-sensitive detector (PSD)
+as accumulator-sampler and its implementation in FPGA", section 3.2, Finite
+word length effect on PSD precision; "A digital phase-sensitive detector",
+section on the accumulator/filter). Here:
+
+=========================== ============ ========================================
+Figure                      Value        Derivation
+=========================== ============ ========================================
+chips a packet, at most     2,129,920    32,768 + 4,096 · 512
+cycles a packet, at most    491,700      chips / (6 · r0 · (1 - 200 ppm)), < 2^19
+fraction bits F             27           R0's rounding error is 0.11 · 2^-27 a
+                                         sample; over 2.95 million samples it
+                                         walks 0.0025 chip, under one phase step
+                                         of 1/64 chip
+step word 6r                30 bits      3 integer bits and 27 fraction bits
+guard bits                  19           log2 of 491,700 additions, rounded up
+accumulator width           49 bits      22 integer bits and 27 fraction bits
+OFFSET range                +-19,387     2e-4 · 13/18 · 2^27 = 19,387.0
+=========================== ============ ========================================
+
+The step is exact in the accumulator, so the only rounding in the time base
+is R0's, and the accumulator never wraps within a packet.
+
+Interpolator
+~~~~~~~~~~~~
+
+Lane sample x = sum over m = 0..4 of chip(n - m) · H[p][m]. H is a fixed
+table of 64 x 5 signed 10-bit coefficients,
+
+    H[p][m] = floor(511 · g(p/64 + m - 2.5) + 0.5),
+
+where g is the raised-cosine pulse with a roll-off of 0.5 and a chip period
+of 1, g(t) = sinc(t) · cos(0.5·π·t) / (1 - t²), with g(±1) = 0 and
+sinc(t) = sin(πt)/(πt). The pulse is thus centred 2.5 chips after the chip's
+start, so the first sample of a packet (c = 0, lane 0) already holds the
+rising edge of chip 0. model/pulse_table.py generates the table for the RTL
+package and the model. |x| is at most the largest sum of |H| over a phase,
+which fits 12 bits; x is carried as 13-bit two's complement.
+
+Multipath
+~~~~~~~~~
+
+The lane samples of all cycles form one real stream s[t], t = 6·cycle + k,
+which is 0 outside playback. With each echo e's delay D_e (0 to 32) and gains
+GI_e and GQ_e (-8 to 7, in eighths):
+
+    yI[t] = 8·s[t] + sum_e GI_e · s[t - D_e]
+    yQ[t] = sum_e GQ_e · s[t - D_e]
+    I = sat12((yI + 4) >>> 3),   Q = sat12((yQ + 4) >>> 3)
+
+The unit keeps the last 38 samples (32 plus one cycle of six). Its history
+is cleared by reset and otherwise runs every cycle, so an echo of a sample
+before the packet is of a 0.
+
+Combiner, noise and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per lane and rail, with a_n the 12-bit sample of source n:
+
+    north = a_0 + a_1,   south = a_2 + a_3           (13 bits, registered in the spine)
+    out   = sat12((north + south + w + 1) >>> 1)     (w is the noise)
+
+The 12 noise values of a cycle come from generators j = 0 to 11, generator
+2k for lane k's I and 2k + 1 for its Q. Each is a 32-bit xorshift state x:
+
+    step:   x ^= x << 13;  x ^= x >> 17;  x ^= x << 5    (32 bits, logical shifts)
+    value:  u = x[7:0] + x[15:8] + x[23:16] + x[31:24] - 510
+    noise:  w = (u · LEVEL) >>> 4
+
+When OUT_EN rises, generator j is loaded with SEED xor K_j, or with K_j if
+that is 0, where K_j = (0x9E3779B9 · (j + 1)) mod 2^32. Valid output cycle v
+(v = 0 for the first valid cycle after the rise) uses the state after v
+steps. The sum of four bytes gives a near-Gaussian value with a standard
+deviation of 147.8, so LEVEL 15 adds noise of 138.6 LSB rms before the final
+halving.
+
+Latency
+-------
+
+The top's trigger input register samples the trigger at edge 0. The output
+register that drives the first sample of that source in lane 0 of
+``dac_data`` loads at edge L = 11.
+
+======================================================= ========= ===============
+Register stage                                          Level     Loads at edge
+======================================================= ========= ===============
+trigger input register                                  top       0
+start register                                          partition 1
+time base and lane phases                               partition 2
+chip window select                                      partition 3
+pulse lookup and adder tree                             partition 4, 5, 6
+echo select and gain, sum and partition output register partition 7, 8
+pair sum register                                       top spine 9
+final sum, noise, round and saturate                    top arm   10
+output register                                         top east  11
+======================================================= ========= ===============
+
+L = 11 leaves three cycles of the frozen limit of 14 unused. They are kept
+for the flow: a stage can still be added at a level boundary without
+reopening the limit.
+
+Source partition
+----------------
+
+Data flows from the chip memory through the read-ahead, the chip window, the
+interpolator and the multipath unit to the output register.
+
+Chip memory
+  Two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros hold 1,024 words of 32
+  chips; word address bit 9 selects the bank. Each sits behind its own
+  wrapper, which ties the BIST inputs off and A_DLY to 1. The slow-corner
+  read takes 6.42 ns of the 8.68 ns period, so each bank's A_DOUT goes
+  straight into a capture register beside its pins, and the bank mux is a
+  stage later. The host writes 32 bits at a time through the bit mask.
+
+Read-ahead
+  An unpacker turns words into a chip FIFO that the window drains at 4 or 5
+  chips a cycle. Arming fills the FIFO and the window before any trigger,
+  so no memory read lies on the path from trigger to sample. The first word
+  of the loop region is held in a register, so that the jump back costs no
+  read. A loop is at least 32 chips, so at most one jump back falls in a
+  cycle.
+
+Drift accumulator
+  T and the lane positions are registered each cycle. The whole-chip
+  advance, 4 or 5, shifts the chip window in the same cycle, with no
+  pipelining of that recurrence.
+
+Interpolator
+  Each lane selects its five chips from the window by its offset n - n0
+  (0 to 4) and looks up H by its phase. Ternary chips make each product a
+  choice of +H, -H or 0. An adder tree of three stages forms x.
+
+Multipath
+  A history of 38 samples, a selected sample and its gains for each echo,
+  then the sum, rounding and saturation of the output register.
+
+Top logic
+---------
+
+Triggers
+  ``trig_start`` is registered once at the west edge and sent to each
+  partition.
+
+APB slave and bridge
+  The APB3 slave on ``clk_apb`` holds the APB registers and passes every
+  other mapped access to the main domain. Request and acknowledge each
+  carry a toggle tag, so a stale acknowledge never completes a newer
+  request. The address, data and direction are held in ``clk_apb``
+  registers that do not change while a request is open, and the main half
+  takes them once its synchronized request tag differs from the last one it
+  served.
+
+  Each half is reset asynchronously by its own domain's reset only. The
+  other domain's reset reaches it through a reset synchronizer and one more
+  register, so it acts there as a synchronous clear and is held for at least
+  two cycles. The main half finishes a started host access before it obeys
+  a clear. The APB half returns PSLVERR at once for a bridged access while
+  it sees the main domain in reset, holds its request tag at its reset
+  value then, and after its own reset waits for the main half to report a
+  cleared tag before it sends a request. Read data is returned in a
+  ``clk_apb`` register that only the APB half writes.
+
+Main-domain registers
+  OUT_CTRL and NOISE_SEED live in the main half of the bridge and are reset
+  by ``rst_main_n`` alone. The generators and the level in use load from
+  them when OUT_EN rises, so the stream is set by the seed and the triggers
+  alone, whatever the bridge's timing.
+
+Combiner
+  The north pair (``u_src0``, ``u_src1``) and the south pair (``u_src2``,
+  ``u_src3``) are summed per rail in the spine on their own side of the arm
+  and registered there, so one 13-bit sum per rail and lane crosses into the
+  arm. The arm adds the two sums and the noise, rounds and saturates, and
+  the east output register drives ``dac_data``.
+
+Capture bus
+  ``cap_in`` passes through two ``clk_cap`` register stages along the arm to
+  ``cap_out``. It never enters the spine.
+
+Clocks, resets and scan
+-----------------------
+
+* Clock gates, reset synchronizers and SRAMs sit behind wrapper modules.
+* Every register bank with an enable is clock-gated by synthesis with
+  ``sg13g2_slgcp_1``, whose test enable is ``scan_en``.
+* The reset synchronizer has two stages; in test, ``scan_mode`` selects the
+  raw reset pin.
+* Every register is a scan flop. Chains stay within one clock domain and
+  none ends on a synchronizer's first stage. Each partition has 4 chains and
+  the top 4 more (2 on ``clk_main``, 1 on ``clk_apb``, 1 on ``clk_cap``).
+* Modes: ``func`` (periods 8.680, 20.000 and 6.510 ns) and ``shift`` (every
+  clock at 40.000 ns). Setup uncertainty 0.26 ns, hold 0.05 ns, in both.
