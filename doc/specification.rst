@@ -46,7 +46,7 @@ Time base
 
 The drift accumulator holds the source time T in chips, unsigned, with
 F = 27 fraction bits. The step is r = R0 + OFFSET in units of 2^-27 chip,
-with R0 = 96,937,529 = round(13/18 · 2^27). Playback cycle c (c = 0 for
+with R0 = 96,935,026 = round(13/18 · 2^27). Playback cycle c (c = 0 for
 the first cycle) has T_c = 6·r·c, and its lane k (k = 0 to 5) is at
 
     P = T_c + k·r,   n = P >>> 27,   p = (P >>> 21) mod 64.
@@ -67,9 +67,9 @@ Figure                      Value        Derivation
 =========================== ============ ========================================
 chips a packet, at most     2,129,920    32,768 + 4,096 · 512
 cycles a packet, at most    491,700      chips / (6 · r0 · (1 - 200 ppm)), < 2^19
-fraction bits F             27           R0's rounding error is 0.11 · 2^-27 a
+fraction bits F             27           R0's rounding error is 0.22 · 2^-27 a
                                          sample; over 2.95 million samples it
-                                         walks 0.0025 chip, under one phase step
+                                         walks 0.0049 chip, under one phase step
                                          of 1/64 chip
 step word 6r                30 bits      3 integer bits and 27 fraction bits
 guard bits                  19           log2 of 491,700 additions, rounded up
@@ -93,7 +93,7 @@ of 1, g(t) = sinc(t) · cos(0.5·π·t) / (1 - t²), with g(±1) = 0 and
 sinc(t) = sin(πt)/(πt). The pulse is thus centred 2.5 chips after the chip's
 start, so the first sample of a packet (c = 0, lane 0) already holds the
 rising edge of chip 0. model/pulse_table.py generates the table for the RTL
-package and the model. |x| is at most the largest sum of |H| over a phase,
+package and the model. \|x\| is at most the largest sum of \|H\| over a phase,
 which fits 12 bits; x is carried as 13-bit two's complement.
 
 Multipath
