@@ -33,7 +33,9 @@ What a reset of one domain alone does:
   reload a source's packet before arming it after a main reset. The APB
   slave keeps running. Every bridged access, and every access to a
   main-domain top register, ends at once with PSLVERR, including one that
-  was in flight when the reset asserted.
+  was in flight when the reset asserted. For the APB port the main reset
+  ends when BRIDGE_STATUS[0] returns to 0, at most 4 ``clk_apb`` cycles
+  after ``rst_main_n`` rises, and such accesses fail until then.
 * ``rst_apb_n``: the APB slave and the top's APB registers reset. PREADY is
   0 while the reset is asserted, so no transfer is accepted. A host-bus
   access that the bridge had already started in the main domain completes
@@ -121,6 +123,8 @@ PSLVERR is 1, and a write has no effect, for:
 * a bridged access, or an access to a main-domain top register, while the
   main domain is in reset;
 * an access that the source refuses (see "Source registers").
+
+A read that ends with PSLVERR returns 0 on ``apb_prdata``.
 
 Address map
 -----------
@@ -261,25 +265,31 @@ and ``smp_first`` after edge e + 7. ``smp_i``, ``smp_q``, ``smp_valid`` and
 Where requests meet
 -------------------
 
-=============================================== ==========================================
-Case                                            Outcome
-=============================================== ==========================================
-APB access to a source's memory while it is not PSLVERR, nothing changes
-IDLE
-Configuration write to a source that is not     PSLVERR, nothing changes
-IDLE
-Trigger while ARMING, PLAYING or DRAINING       ignored, TRIG_IGNORED counts it
-Trigger in the same cycle as a STOP             STOP wins if it lands first in the
-                                                source; the order is free
-Triggers to several sources in one cycle        all start in that cycle
-Write to NOISE_LEVEL or SEED while enabled      stored, used at the next enable
-ARM and STOP in one write                       STOP
-Main reset during a bridged access              PSLVERR at once; a write may or may not
-                                                have landed, and a main reset clears all
-                                                registers and memory contents anyway
-APB reset during a bridged access               the main domain completes it exactly once;
-                                                the result is discarded
-APB access in the first cycle after a reset     accepted; it completes exactly once with
-ends                                            its own data, possibly after extra wait
-                                                cycles while the bridge resynchronizes
-=============================================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - APB access to a source's memory while it is not IDLE
+     - PSLVERR, nothing changes
+   * - Configuration write to a source that is not IDLE
+     - PSLVERR, nothing changes
+   * - Trigger while ARMING, PLAYING or DRAINING
+     - ignored, TRIG_IGNORED counts it
+   * - Trigger in the same cycle as a STOP
+     - the order is free: the trigger may start playback that the STOP then ends
+   * - Triggers to several sources in one cycle
+     - all start in that cycle
+   * - Write to NOISE_LEVEL or SEED while enabled
+     - stored, used at the next enable
+   * - ARM and STOP in one write
+     - STOP
+   * - Main reset during a bridged access
+     - PSLVERR at once. A write may or may not have landed, and the main reset clears all registers and leaves the memory undefined anyway.
+   * - APB reset during a bridged access
+     - a host access that the main domain has started completes exactly once, one not yet started is dropped, and the result is discarded
+   * - APB access in the first cycle after an APB reset ends
+     - accepted, and it completes exactly once with its own data, possibly after extra wait cycles while the bridge resynchronizes
+   * - Bridged access in the first cycles after a main reset ends
+     - PSLVERR until BRIDGE_STATUS[0] is 0, then accepted as usual
