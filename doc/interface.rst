@@ -172,7 +172,9 @@ Source registers
 Each source has these registers at 0x8000 + 0x100n. A configuration register
 can be written only while the source is IDLE; a write in any other state, or
 of a value outside the stated range, ends with PSLVERR and changes nothing.
-Reads are always allowed. Unlisted offsets are unmapped.
+Reads are always allowed. Unlisted offsets are unmapped. A write takes the
+stated fields and ignores the other bits. CTRL and TRIG_IGNORED can be
+written in every state.
 
 ====== ============ ==== ========================================================
 Offset Name         Type Fields
@@ -203,8 +205,8 @@ and 4 DRAINING.
   IDLE at once. From PLAYING it goes to DRAINING within 4 cycles; the
   samples after the stop point are 0.
 * After the last playback cycle the source drains for 6 cycles, so that
-  the echoes of the last samples leave, then returns to IDLE. It must be
-  armed again before the next trigger.
+  the echoes of the last samples leave. It is IDLE from the cycle after
+  ``smp_valid`` falls, and must be armed again before the next trigger.
 * Writing both ARM and STOP is STOP.
 * The underflow flag is set if the read-ahead ever has fewer chips than a
   cycle needs. It never happens for a configuration within the stated
@@ -285,6 +287,8 @@ Where requests meet
      - stored, used at the next enable
    * - ARM and STOP in one write
      - STOP
+   * - Ignored trigger in the cycle of a write to TRIG_IGNORED
+     - the count is cleared, and that trigger is not counted
    * - Main reset during a bridged access
      - PSLVERR at once. A write may or may not have landed, and the main reset clears all registers and leaves the memory undefined anyway.
    * - APB reset during a bridged access
