@@ -180,10 +180,30 @@ Read-ahead
   read. A loop is at least 32 chips, so at most one jump back falls in a
   cycle.
 
+  The sequencer issues at most one segment a cycle: the chips of one memory
+  word, up to the loop end or the packet end. After a jump back the segment
+  comes from the loop-head register, and after the packet end it is 32 zero
+  chips. A segment is issued only if it fits in the FIFO beside the chips
+  already in flight. It reaches the FIFO five cycles later (command, macro,
+  capture and bank mux registers, then the unpacker), so the FIFO holds one
+  segment of up to 32 chips, the 25 chips that the window can take
+  meanwhile and the 5 of the next cycle. We size it at 64 chips. A loop
+  pass of at least 32 chips needs at most three segments, so the sequencer
+  can supply at least 10 chips a cycle, twice what the window takes.
+  ARMING lasts 12 cycles, which is enough to fill the FIFO.
+
 Drift accumulator
   T and the lane positions are registered each cycle. The whole-chip
   advance, 4 or 5, shifts the chip window in the same cycle, with no
   pipelining of that recurrence.
+
+  The accumulator starts at T = -6r with an empty window, so that the
+  advance on the trigger lands on T = 0 and shifts in chips 0 to 4. Only
+  the fraction of T is held. Its integer part is kept as the chips left to
+  play, N_p + 4 - (T >>> 27), which starts at PKT_LEN + 9, grows by LOOP_LEN
+  as the read-ahead jumps back and ends playback when it is no longer
+  positive. A jump back is always at least a FIFO ahead of the window, so
+  the count never runs out early.
 
 Interpolator
   Each lane selects its five chips from the window by its offset n - n0
@@ -220,6 +240,20 @@ APB slave and bridge
   cleared tag before it sends a request. Read data is returned in a
   ``clk_apb`` register that only the APB half writes.
 
+  The main half sets a cleared flag, with its acknowledge tag at 0, when it
+  obeys a clear, and drops the flag when it takes the next request. A clear
+  that arrives during a host access is remembered and obeyed at that
+  access's acknowledge. After either reset the APB half sends nothing until
+  it sees the flag set and the acknowledge tag at 0, and an access that
+  arrives before then waits. The request hold registers and the main half's
+  read data and error registers have no reset, so a reset of one domain
+  never changes data that the other domain may be sampling.
+
+  The APB half decodes the whole map and answers unmapped addresses and
+  writes to read-only top registers itself, in the first access cycle. It
+  takes a transfer on PSEL, so a transfer whose setup cycle falls in its
+  own reset is still served.
+
 Main-domain registers
   OUT_CTRL and NOISE_SEED live in the main half of the bridge and are reset
   by ``rst_main_n`` alone. The generators and the level in use load from
@@ -250,3 +284,45 @@ Clocks, resets and scan
   the top 4 more (2 on ``clk_main``, 1 on ``clk_apb``, 1 on ``clk_cap``).
 * Modes: ``func`` (periods 8.680, 20.000 and 6.510 ns) and ``shift`` (every
   clock at 40.000 ns). Setup uncertainty 0.26 ns, hold 0.05 ns, in both.
+
+Budgets
+-------
+
+Port budgets are set against the mean clock arrival at the registers. The
+top's budgets are the specification's own: ``trig_start`` input 3.5 ns,
+``apb_*`` input and output 10 ns, ``dac_*`` output 3.9 ns, ``cap_in`` input
+and ``cap_out`` output 3.3 ns, each with a minimum of 0 ns.
+
+The partition's budgets split each ``clk_main`` path that crosses its edge
+between the top and the partition. We give the top the larger share where
+its side carries the long wire from the west arm (up to about 2.2 mm to the
+farthest partition pin) or an adder, and the partition the larger share
+where a reset tree or a read multiplexer sits behind its pin. The budget is
+the share of the period that the top takes, given as an input or output
+delay. The partition keeps the period less the budget and the 0.26 ns setup
+uncertainty. Budgets are the same shares of the 40 ns period in ``shift``.
+
+=========================================================== === ===== ========= ============== =====================================================
+Partition port                                              Dir Share func (ns) Partition (ns) Top's side
+=========================================================== === ===== ========= ============== =====================================================
+``host_req``, ``host_write``, ``host_addr``, ``host_wdata`` in  50%   4.34      4.08           bridge register in the west arm, arm and spine
+``trig``                                                    in  60%   5.21      3.21           trigger register at the west edge, arm and spine
+``rst_n``                                                   in  40%   3.47      4.95           reset synchronizer (about 2,500 flops behind the pin)
+``host_rdata``, ``host_ack``, ``host_err``                  out 50%   4.34      4.08           wire to the bridge in the west arm
+``smp_i``, ``smp_q``, ``smp_valid``, ``smp_first``          out 60%   5.21      3.21           13-bit pair adder and register in the spine
+``scan_in``                                                 in  50%   4.34      4.08           top scan port and spine
+``scan_out``                                                out 50%   4.34      4.08           spine and top scan port
+=========================================================== === ===== ========= ============== =====================================================
+
+The top's scan ports are budgeted at a quarter of their chain's clock
+period, in both modes (10 ns in ``shift``). In ``shift`` the other top ports
+keep their functional budgets in nanoseconds.
+
+Every input of both levels is driven by ``sg13g2_buf_4`` and every output
+drives 20 fF. Fan-out is limited to 8.
+
+Crossings between ``clk_apb`` and ``clk_main`` are bounded to 8.68 ns in
+both directions, with no hold check, because the bridge holds its address,
+data and read data stable while a toggle tag is in flight. The reset pins
+are bounded to 8.68 ns from the pin to every register and synchronizer that
+they reach. ``clk_cap`` shares no path with the other clocks.
