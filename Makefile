@@ -1,0 +1,124 @@
+SHELL = /bin/bash
+BUILD = build
+STAMPS = $(BUILD)/stamps
+LEVELS = tsg_source kohala_tsg
+comma = ,
+space = $(empty) $(empty)
+
+.DEFAULT_GOAL = all
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: all kit synth ci signoff bench check-1024 check-1024-bad FORCE \
+        $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level))
+
+# Every level through the last layout stage that the flow provides.
+all: synth $(if $(STAGES),$(foreach level,$(LEVELS),$(level)-$(lastword $(STAGES))))
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage that depends on it is redone
+# for new content and never for a new date.
+define content_stamp
+@mkdir -p $(@D)
+@{ echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# KIT
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_SOURCES = $(wildcard $(foreach kind,lef gds lib verilog,$(SRAM_VIEWS)/$(kind)/RM_IHPSG13_1P_512x64_c2_bm_bist*)) \
+              $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+KIT_DONE = $(BUILD)/kit/.done
+KIT_VIEWS = $(addprefix $(BUILD)/kit/,$(notdir $(KIT_SOURCES)))
+
+kit: $(KIT_DONE)
+
+$(KIT_VIEWS): $(KIT_DONE) ;
+
+$(STAMPS)/kit: scripts/kit_setup.tcl $(KIT_SOURCES) FORCE
+	$(content_stamp)
+
+$(KIT_DONE): $(STAMPS)/kit
+	tclsh scripts/kit_setup.tcl $(BUILD)/kit
+	touch $@
+
+# SYNTHESIS
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+define synth_rules
+$(STAMPS)/synth-$1: $(shell tclsh scripts/design_files.tcl $1) $(wildcard designs/$1.json) \
+                    $(wildcard constraints/$1_*.sdc) tools/synth.tcl tools/tools.mk $(STDCELL_LIB) $(KIT_VIEWS) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$1/synth/$1.v: $(STAMPS)/synth-$1
+	mkdir -p $$(@D)
+	tclsh scripts/design_files.tcl $1 > $$(@D)/files.f
+	$$(call synthesize,$1,$$(@D),$$(@D)/files.f)
+
+synth-$1: $(BUILD)/$1/synth/$1.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# EQUIVALENCE
+# The partition is proved on the last netlist of the CI flow, after global placement where the flow has run.
+tsg_source_CLOCKS = clk
+kohala_tsg_CLOCKS = clk_main clk_apb clk_cap
+kohala_tsg_BOXES = tsg_source
+placed = $(filter place-global,$(STAGES))
+tsg_source_PROVED_NETLIST = $(BUILD)/tsg_source/$(if $(placed),place_global,synth)/tsg_source.v
+kohala_tsg_PROVED_NETLIST = $(BUILD)/kohala_tsg/synth/kohala_tsg.v
+
+equiv-tsg_source: $(if $(placed),tsg_source-place-global)
+
+$(addprefix equiv-,$(LEVELS)): equiv-%: synth-%
+	$(call prove_equal,$*,$($*_PROVED_NETLIST),$(BUILD)/$*/equiv,$($*_CLOCKS),$($*_BOXES))
+
+# WITHDRAWN MEMORY SHAPE
+check-1024: synth
+	tclsh scripts/check_no_1024x64.tcl $(sort $(wildcard $(BUILD)/*/synth/*.v $(BUILD)/*/place*/*.v \
+	  $(BUILD)/*/final/*.v $(BUILD)/signoff/*/layout/final.v))
+
+check-1024-bad:
+	! tclsh scripts/check_no_1024x64.tcl tests/cases/netlist_1024x64.v
+
+# SIGN-OFF
+# The early run reads the placed DEF where the flow wrote one, else the synthesized netlist.
+early_input = $(firstword $(wildcard $(BUILD)/$1/early/$1.def $(BUILD)/$1/place/place.def) $(BUILD)/$1/synth/$1.v)
+
+$(addprefix early-,$(LEVELS)): early-%: synth-%
+	signoff run signoff/$*.toml --early $(call early_input,$*)
+
+bench: $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: all
+	signoff run signoff/$*.toml
+
+signoff: all
+	signoff run signoff/tsg_source.toml
+	signoff run signoff/kohala_tsg.toml
+	$(MAKE) check-1024 check-1024-bad
+
+# CI
+CI_STEPS = kit check-1024-bad bench-tsg_source bench-kohala_tsg synth-tsg_source synth-kohala_tsg tsg_source-place-global equiv-tsg_source \
+           tsg_source-place tsg_source-early-def early-tsg_source early-kohala_tsg tsg_source-check check-1024
+
+# A check that makes nothing must still run, so a step that make finds nothing to do for fails here.
+CI_MUST_RUN = tsg_source-early-def tsg_source-check
+
+ci:
+	@passed=0; failed=0; begin=$$(date +%s); mkdir -p $(BUILD)/ci; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step 2>&1 | tee $(BUILD)/ci/$$step.log; status=$${PIPESTATUS[0]}; \
+	  if [[ " $(CI_MUST_RUN) " == *" $$step "* ]] && grep -q "Nothing to be done" $(BUILD)/ci/$$step.log; then \
+	    echo "$$step did not run"; status=1; fi; \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); result=PASS; \
+	  else failed=$$((failed + 1)); result=FAIL; fi; \
+	  echo "== $$step: $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci took $$(( $$(date +%s) - begin )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,7 @@
+module chip_memory_old (clk, addr, dout);
+  input clk;
+  input [9:0] addr;
+  output [63:0] dout;
+
+  RM_IHPSG13_1P_1024x64_c2_bm_bist u_bank (.A_CLK(clk), .A_ADDR(addr), .A_DOUT(dout));
+endmodule
