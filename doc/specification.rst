@@ -326,3 +326,136 @@ both directions, with no hold check, because the bridge holds its address,
 data and read data stable while a toggle tag is in flight. The reset pins
 are bounded to 8.68 ns from the pin to every register and synchronizer that
 they reach. ``clk_cap`` shares no path with the other clocks.
+
+Floorplan
+---------
+
+Both levels are built from the data flow. The partition is a sandwich of
+its two chip-memory banks with the logic between them, and the top is a
+cross of top logic with one partition in each quadrant. The sizes below are
+derived from the cell areas measured on the first synthesis with the flops
+counted at the size of their scan twins. Utilization is the standard-cell
+area over the core less the macros and their halos. For the top it is taken
+over the spine and arm, and the port buffers in the margin count as cells.
+
+Partition
+~~~~~~~~~
+
+Bank 0 sits on the north edge in R0 with its pins facing down, and bank 1
+on the south edge in MX with its pins facing up. Both are flush with the
+west edge, so their address and control pins lie near x = 390 um. The
+unpacker, the bank mux register and the memory command registers are kept
+in a box centred on those pins at the middle of the band, together with
+the gates that feed them.
+
+================================ ===================== ==========================================
+Figure                           Value                 Derivation
+================================ ===================== ==========================================
+cell area with scan              305,055 um²           first synthesis, ``ECHO_TAPS`` = 2
+macro halo                       15 um and 5 um        pin side and inner side; rows stop there
+macro keep-out                   325,800 um²           2 · (784.48 + 5) · (191.34 + 15)
+core width                       844.24 um             850 um die less 2.88 um margins
+core height                      1,081.08 um           (305,055 / 0.52 + 325,800) / 844.24, whole rows
+outline                          850 x 1,088.64 um     core with 3.78 um margins above and below
+utilization after placement      54.6%                 port and repair buffers added
+================================ ===================== ==========================================
+
+The width is held at 850 um because the macro row fixes it. The height
+follows from the area, so the partition is shorter than the planned
+1,250 um.
+
+Every signal pin is on the inner edge (east in R0) on Metal3 and Metal5.
+The outputs and the clock take the 300 um at its south end, which faces
+the die centre in every placement at the top.
+
+The grid has Metal1 rails under every row, rising straight to vertical
+TopMetal1 straps, 4 um wide, one VDD and one VSS every 90 um. Metal1 and
+Metal5 both run horizontally, so Metal5 carries no core straps. Over each
+macro, Metal5 straps 2.2 um wide at a pitch of 30.24 um cross its Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and climb to TopMetal1.
+The TopMetal1 straps are the partition's supply pins. They leave 202
+TopMetal1 tracks free over the partition, against the 110 that the capture
+bus needs, and the abstract shows those tracks open.
+
+Top
+~~~
+
+``u_src0`` sits NW in R0, ``u_src1`` NE in MY, ``u_src2`` SW in MX and
+``u_src3`` SE in R180, so that every inner edge faces the vertical spine.
+The horizontal arm runs between the north and south pairs, and a margin of
+30 um runs round the die for the port buffers.
+
+The spine is sized by the wires that cross the arm's edges. Each vertical
+track on Metal2 and Metal4 (0.48 um) and TopMetal1 (3.28 um) counts, less
+those that each top TopMetal1 strap and the via stack under it close. At
+300 crossing wires and a 60% share this gives 124.8 um, rounded up to
+130 um. The arm must hold its own groups (capture stages, APB block,
+bridge, trigger registers, final sum, noise and output registers, with the
+gates that feed them) at 50%.
+
+================================ ===================== ==========================================
+Figure                           Value                 Derivation
+================================ ===================== ==========================================
+top cell area with scan          207,883 um²           first synthesis
+spine width                      130 um                300 / (0.6 · 4.01 tracks per um), rounded up
+free spine tracks                519                   Metal2 245, Metal4 245, TopMetal1 29
+planned crossing share           58%                   300 / 519
+arm height                       189.00 um             arm groups at 50% over 1,830 um
+die width                        1,890 um              2 · 850 + 130 + 2 · 30
+die height                       2,426.28 um           2 · 1,088.64 + 189 + 2 · 30
+utilization after placement      35.4%                 the spine is sized by wires, not cells
+================================ ===================== ==========================================
+
+We hold these groups in boxes sized to their cells, with room for 80% more,
+because the placer keeps every other cell out of every box:
+
+* the north and south pair sums in the spine, next to the arm on their own
+  side;
+* the two capture stages in a band along the middle of the arm;
+* the APB block, bridge and trigger registers at the west end of the arm;
+* the final sum, noise and output registers at the east end of the arm;
+* the capture bus port buffers in the north and south margins.
+
+``trig_start``, ``apb_*``, ``scan_*``, the clocks and the resets have their
+pins on the west edge, and ``dac_*`` on the east edge, both within the arm.
+``cap_in`` enters on the south edge and ``cap_out`` leaves on the north
+edge, on TopMetal1, 96 pins over each partition of that edge, spread over
+the tracks that its straps leave free. Every switching port has its own
+buffer. Top signals route on Metal2 to TopMetal1, and TopMetal2 carries
+power only.
+
+The top's rows get Metal1 rails that rise to vertical TopMetal1 straps
+2.2 um wide every 60 um over the spine, arm and margin. Horizontal
+TopMetal2 straps 6 um wide every 60 um tie them together and cross every
+partition's TopMetal1 supply pins, where they connect.
+
+Scan
+~~~~
+
+The flops are swapped for their scan twins after the floorplan and before
+the grid, and the chains are stitched after the first global placement.
+Each clock's flops are taken in snake order along the rows and shared out
+evenly among that clock's chains, so that each chain covers a compact part
+of the die. A synchronizer's flops stay together in stage order, so no
+chain ends on a first stage. Every clock gate's test enable is tied to
+``scan_en``, which gets a buffer tree in placement.
+
+===== ======== ============= ========================
+Chain Clock    Flops         Level
+===== ======== ============= ========================
+0-3   clk      614, 615 x 3  each partition
+16    clk_main 625           top
+17    clk_main 625           top
+18    clk_apb  126           top
+19    clk_cap  386           top
+===== ======== ============= ========================
+
+Checks
+~~~~~~
+
+The placed design of each level is held to this floorplan by the project's
+floorplan check: utilization within 47% to 57% in the partition and 30% to
+55% at the top, no row or cell inside a macro keep-out, pins on their
+edges and layers, macro orientations, free TopMetal1 tracks, supply straps
+only on the grid layers, and every chain whole, on one clock and ending on
+its scan output.

@@ -1,0 +1,118 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= build
+KIT_DIR ?= $(BUILD)/kit
+THREADS ?= 4
+OPENROAD ?= openroad
+
+include $(FLOW_DIR)/tsg_source.mk
+include $(FLOW_DIR)/kohala_tsg.mk
+
+# LIBRARIES
+PDK_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEF = $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF = $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SLOW_LIBS = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(KIT_DIR)/$(SRAM)_slow_1p08V_125C.lib
+TYP_LIBS = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+           $(KIT_DIR)/$(SRAM)_typ_1p20V_25C.lib
+FAST_LIBS = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(KIT_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+export TECH_LEF CELL_LEF FLOW_DIR THREADS
+
+# The layout tool runs each stage as one script with the level's settings in its environment.
+level_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(foreach v,$(filter $(1)_%,$(.VARIABLES)),$(v:$(1)_%=%)='$($(v))')
+run_stage = env $(call level_env,$(1)) STAGE=$(2) $(PNR) -exit -no_init -threads $(THREADS) \
+            $(FLOW_DIR)/$(3) 2>&1 | tee $(BUILD)/$(1)/$(2)/$(2).log; test $${PIPESTATUS[0]} -eq 0
+
+SHELL = /bin/bash
+STAGES = floorplan pdn place-global place groute
+.PHONY: $(foreach s,$(STAGES) abstract early-def pictures check,tsg_source-$(s)) \
+        $(foreach s,$(STAGES) early-def pictures check,kohala_tsg-$(s))
+
+# PARTITION
+PART = $(BUILD)/tsg_source
+tsg_source-floorplan: $(PART)/floorplan/floorplan.odb
+tsg_source-pdn: $(PART)/pdn/pdn.odb
+tsg_source-place-global: $(PART)/place_global/place_global.odb
+tsg_source-place: $(PART)/place/place.odb
+tsg_source-groute: $(PART)/groute/groute.odb
+tsg_source-abstract: $(PART)/abstract/tsg_source.lef
+
+$(PART)/floorplan/floorplan.odb: $(tsg_source_NETLIST) $(tsg_source_SDC) $(KIT_DIR)/$(SRAM).lef $(FLOW_DIR)/tsg_source/floorplan.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+	mkdir -p $(@D)
+	$(call run_stage,tsg_source,floorplan,tsg_source/floorplan.tcl)
+
+$(PART)/pdn/pdn.odb: $(PART)/floorplan/floorplan.odb $(FLOW_DIR)/tsg_source/pdn.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+	mkdir -p $(@D)
+	$(call run_stage,tsg_source,pdn,tsg_source/pdn.tcl)
+
+$(PART)/place_global/place_global.odb: $(PART)/pdn/pdn.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+	mkdir -p $(@D)
+	$(call run_stage,tsg_source,place_global,place_global.tcl)
+
+$(PART)/place/place.odb: $(PART)/place_global/place_global.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/utilization.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+	mkdir -p $(@D)
+	$(call run_stage,tsg_source,place,place.tcl)
+
+$(PART)/groute/groute.odb: $(PART)/place/place.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+	mkdir -p $(@D)
+	$(call run_stage,tsg_source,groute,groute.tcl)
+
+# Each corner's timing view is written in a session of its own, so that no view takes another
+# corner's delays.
+abstract_corner = env $(call level_env,tsg_source) STAGE=abstract CORNER=$(1) LIBS='$(2)' $(PNR) -exit -no_init \
+                  -threads $(THREADS) $(FLOW_DIR)/tsg_source/abstract.tcl > $(PART)/abstract/abstract_$(1).log 2>&1 \
+                  || { tail -20 $(PART)/abstract/abstract_$(1).log; exit 1; }
+
+$(PART)/abstract/tsg_source.lef: $(PART)/place/place.odb $(FLOW_DIR)/tsg_source/abstract.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+	mkdir -p $(@D)
+	$(call abstract_corner,slow,$(SLOW_LIBS))
+	$(call abstract_corner,typ,$(TYP_LIBS))
+	$(call abstract_corner,fast,$(FAST_LIBS))
+
+# TOP
+TOP = $(BUILD)/kohala_tsg
+kohala_tsg-floorplan: $(TOP)/floorplan/floorplan.odb
+kohala_tsg-pdn: $(TOP)/pdn/pdn.odb
+kohala_tsg-place-global: $(TOP)/place_global/place_global.odb
+kohala_tsg-place: $(TOP)/place/place.odb
+kohala_tsg-groute: $(TOP)/groute/groute.odb
+
+$(TOP)/floorplan/floorplan.odb: $(kohala_tsg_NETLIST) $(kohala_tsg_SDC) $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/kohala_tsg/floorplan.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+	mkdir -p $(@D)
+	$(call run_stage,kohala_tsg,floorplan,kohala_tsg/floorplan.tcl)
+
+$(TOP)/pdn/pdn.odb: $(TOP)/floorplan/floorplan.odb $(FLOW_DIR)/kohala_tsg/pdn.tcl $(FLOW_DIR)/kohala_tsg/spine_tracks.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+	mkdir -p $(@D)
+	$(call run_stage,kohala_tsg,pdn,kohala_tsg/pdn.tcl)
+
+$(TOP)/place_global/place_global.odb: $(TOP)/pdn/pdn.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+	mkdir -p $(@D)
+	$(call run_stage,kohala_tsg,place_global,place_global.tcl)
+
+$(TOP)/place/place.odb: $(TOP)/place_global/place_global.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/utilization.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+	mkdir -p $(@D)
+	$(call run_stage,kohala_tsg,place,place.tcl)
+
+$(TOP)/groute/groute.odb: $(TOP)/place/place.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/kohala_tsg/overflow.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+	mkdir -p $(@D)
+	$(call run_stage,kohala_tsg,groute,groute.tcl)
+
+# VIEWS FOR SIGN-OFF AND REVIEW
+# The early sign-off run and the pictures read DEF, because only the layout tool reads its own database.
+define view_rules
+$(1)-early-def: $(BUILD)/$(1)/place/place.odb
+	mkdir -p $(BUILD)/$(1)/early
+	$$(call run_stage,$(1),early,write_def.tcl)
+
+$(1)-pictures: $(1)-early-def
+	mkdir -p $(BUILD)/$(1)/pictures
+	env $$(call level_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/pictures/pictures.log 2>&1
+
+# Floorplan and scan targets, held on the placed design
+$(1)-check: $(BUILD)/$(1)/place/place.odb
+	env $$(call level_env,$(1)) $(PNR) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+endef
+$(foreach level,tsg_source kohala_tsg,$(eval $(call view_rules,$(level))))

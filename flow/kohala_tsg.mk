@@ -1,0 +1,47 @@
+# INPUTS
+kohala_tsg_NETLIST ?= $(BUILD)/kohala_tsg/synth/kohala_tsg.v
+kohala_tsg_SDC ?= constraints/kohala_tsg_func.sdc
+kohala_tsg_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef $(BUILD)/tsg_source/abstract/tsg_source.lef
+kohala_tsg_LIBS = $(SLOW_LIBS) $(BUILD)/tsg_source/abstract/tsg_source_slow.lib
+
+# FLOORPLAN
+kohala_tsg_PARTITION_MASTER = tsg_source
+kohala_tsg_MARGIN = 30
+kohala_tsg_CORE_MARGIN = 2.88 3.78
+kohala_tsg_SPINE_WIRES = 300
+kohala_tsg_SPINE_TRACK_SHARE = 0.6
+kohala_tsg_UTILIZATION = 50
+kohala_tsg_UTILIZATION_RANGE = 30 55
+kohala_tsg_SIGNAL_LAYERS = Metal2-TopMetal1
+kohala_tsg_WEST_PINS = clk_* rst_* trig_start* apb_* scan_*
+kohala_tsg_EAST_PINS = dac_*
+kohala_tsg_SOUTH_PINS = cap_in*
+kohala_tsg_NORTH_PINS = cap_out*
+kohala_tsg_PIN_REACH = 0
+
+# PLACEMENT REGIONS (instance name patterns)
+kohala_tsg_REGION_ROOM = 1.8
+kohala_tsg_REGION_LEAST = 20
+kohala_tsg_REGION_SPINE_NORTH = u_pair_north.*
+kohala_tsg_REGION_SPINE_SOUTH = u_pair_south.*
+kohala_tsg_REGION_ARM_CAPTURE = u_cap_stage1.* u_cap_stage2.*
+kohala_tsg_REGION_ARM_WEST = u_bridge_apb.* u_bridge_main.* trig_q*
+kohala_tsg_REGION_ARM_EAST = u_final_sum.* u_noise.* u_output.*
+
+# POWER GRID
+kohala_tsg_RAIL_WIDTH = 0.44
+kohala_tsg_TOPMETAL1_WIDTH = 2.2
+kohala_tsg_TOPMETAL1_PITCH = 60.0
+kohala_tsg_TOPMETAL2_WIDTH = 6.0
+kohala_tsg_TOPMETAL2_PITCH = 60.0
+kohala_tsg_SUPPLY_LAYERS = Metal1 TopMetal1 TopMetal2
+
+# PLACEMENT
+kohala_tsg_PLACE_DENSITY = 0.6
+kohala_tsg_KEEP_RESIZE = 0
+kohala_tsg_ROUTING_ADJUSTMENT = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+
+# SCAN
+kohala_tsg_SCAN_CHAINS = clk_main clk_main clk_apb clk_cap
+kohala_tsg_SCAN_FIRST_PORT = 16
+kohala_tsg_SCAN_SYNC_REGEXP = ^(.*)\.(?:meta|sync)_q

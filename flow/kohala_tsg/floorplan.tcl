@@ -1,0 +1,230 @@
+source $::env(FLOW_DIR)/read_design.tcl
+source $::env(FLOW_DIR)/scan_insert.tcl
+source $::env(FLOW_DIR)/regions.tcl
+
+# MEASURED CELL AREA
+# Flops count at the size of their scan twins, since the swap follows the floorplan.
+set cell_area 0.0
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $::env(PARTITION_MASTER)} {
+    lappend partitions [$inst getName]
+    continue
+  }
+  set twin [$db findMaster [scan_twin [$master getName]]]
+  if {$twin ne "NULL"} {
+    set master $twin
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set partitions [lsort -dictionary $partitions]
+if {[llength $partitions] != 4} {
+  utl::error FLW 60 "expected four $::env(PARTITION_MASTER) instances, found [llength $partitions]"
+}
+set partition_master [$db findMaster $::env(PARTITION_MASTER)]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+
+# SPINE AND ARM
+# The spine is as wide as the wires that cross the arm's edges need at the allowed share of its
+# vertical tracks (Metal2, Metal4, TopMetal1). Each top TopMetal1 strap, with the via stack under
+# it, closes the tracks within its half width plus one spacing and half a wire on each layer.
+# The arm then takes the rest of the top's cell area at the target utilization.
+set tracks_per_um 0.0
+foreach {name pitch} {Metal2 0.48 Metal4 0.48 TopMetal1 3.28} {
+  set layer [$tech findLayer $name]
+  set closed [expr {($::env(TOPMETAL1_WIDTH) + (2 * [$layer getSpacing] + [$layer getWidth]) / double($dbu)) / $pitch}]
+  set tracks_per_um [expr {$tracks_per_um + 1 / $pitch - 2 * $closed / $::env(TOPMETAL1_PITCH)}]
+}
+set spine [expr {$::env(SPINE_WIRES) / ($::env(SPINE_TRACK_SHARE) * $tracks_per_um)}]
+set spine [expr {ceil($spine / 10.0) * 10.0}]
+set cross_area [expr {$cell_area * 100.0 / $::env(UTILIZATION)}]
+set arm [expr {($cross_area - 2 * $partition_height * $spine) / (2 * $partition_width + $spine)}]
+
+# The arm must also hold its own groups at the target utilization.
+set arm_cells [with_fanin_cones [instances_matching [concat $::env(REGION_ARM_CAPTURE) $::env(REGION_ARM_WEST) $::env(REGION_ARM_EAST)]]]
+set arm_length [expr {2 * $partition_width + $spine}]
+set arm [expr {max($arm, [instance_area $arm_cells] * 100.0 / $::env(UTILIZATION) / $arm_length)}]
+set arm [expr {ceil($arm / 3.78) * 3.78}]
+set margin $::env(MARGIN)
+set die_width [expr {2 * $partition_width + $spine + 2 * $margin}]
+set die_height [expr {2 * $partition_height + $arm + 2 * $margin}]
+utl::info FLW 61 [format "die %.2f x %.2f um (%.2f:1), spine %.1f um, arm %.2f um, top cell area %.0f um2 with scan" \
+  $die_width $die_height [expr {$die_height / $die_width}] $spine $arm $cell_area]
+
+# Rows cover the spine, arm and margin. The core edge keeps the kit's cell grid.
+foreach lib [$db getLibs] {
+  if {[$lib findSite CoreSite] ne "NULL"} {
+    set site [$lib findSite CoreSite]
+  }
+}
+lassign $::env(CORE_MARGIN) core_x core_y
+initialize_floorplan -site [$site getName] -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]]
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# PARTITIONS
+# Each inner edge faces the spine: u_src0 NW as drawn, u_src1 NE mirrored across y, u_src2 SW
+# mirrored across x and u_src3 SE turned half round.
+set west_x $margin
+set east_x [expr {$margin + $partition_width + $spine}]
+set south_y $margin
+set north_y [expr {$margin + $partition_height + $arm}]
+set places [list [list $west_x $north_y R0] [list $east_x $north_y MY] [list $west_x $south_y MX] [list $east_x $south_y R180]]
+foreach name $partitions place $places {
+  lassign $place x y orient
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+cut_rows
+
+# REGIONS
+# Pair sums stay in the spine next to the arm on their own side. The capture stages take a band
+# along the middle of the arm, the APB block, bridge and trigger registers the arm's west end
+# around that band, and the final sum, noise and output registers its east end. Each box is as
+# large as its cells at the room factor, and at least the least length, so that the rest of
+# the logic keeps its space.
+set spine_x0 [expr {$margin + $partition_width}]
+set spine_x1 [expr {$spine_x0 + $spine}]
+set arm_y0 [expr {$margin + $partition_height}]
+set arm_y1 [expr {$arm_y0 + $arm}]
+set inner_x0 $margin
+set inner_x1 [expr {$die_width - $margin}]
+set room $::env(REGION_ROOM)
+set least $::env(REGION_LEAST)
+
+set cells [with_fanin_cones [instances_matching $::env(REGION_SPINE_NORTH)]]
+set length [expr {max($least, [instance_area $cells] * $room / $spine)}]
+place_in_region spine_north [list [list $spine_x0 $arm_y1 $spine_x1 [expr {$arm_y1 + $length}]]] $cells
+
+set cells [with_fanin_cones [instances_matching $::env(REGION_SPINE_SOUTH)]]
+set length [expr {max($least, [instance_area $cells] * $room / $spine)}]
+place_in_region spine_south [list [list $spine_x0 [expr {$arm_y0 - $length}] $spine_x1 $arm_y0]] $cells
+
+set cells [with_fanin_cones [instances_matching $::env(REGION_ARM_CAPTURE)]]
+set band [expr {min($arm, [instance_area $cells] * $room / ($inner_x1 - $inner_x0))}]
+set band_y0 [expr {$arm_y0 + ($arm - $band) / 2}]
+set band_y1 [expr {$band_y0 + $band}]
+place_in_region arm_capture [list [list $inner_x0 $band_y0 $inner_x1 $band_y1]] $cells
+
+set cells [with_fanin_cones [instances_matching $::env(REGION_ARM_WEST)]]
+set length [expr {max($least, [instance_area $cells] * $room / ($arm - $band))}]
+set west_x1 [expr {$inner_x0 + $length}]
+place_in_region arm_west [list [list $inner_x0 $arm_y0 $west_x1 $band_y0] [list $inner_x0 $band_y1 $west_x1 $arm_y1]] $cells
+
+set cells [with_fanin_cones [instances_matching $::env(REGION_ARM_EAST)]]
+set length [expr {max($least, [instance_area $cells] * $room / ($arm - $band))}]
+set east_x0 [expr {$inner_x1 - $length}]
+place_in_region arm_east [list [list $east_x0 $arm_y0 $inner_x1 $band_y0] [list $east_x0 $band_y1 $inner_x1 $arm_y1]] $cells
+
+# EDGE PINS
+# Port pins sit along the arm's ends, where their logic is. The capture bus is placed below.
+proc pins_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+set pin_reach $::env(PIN_REACH)
+set pin_y0 [format %.2f [expr {max($core_y, $arm_y0 - $pin_reach)}]]
+set pin_y1 [format %.2f [expr {min($die_height - $core_y, $arm_y1 + $pin_reach)}]]
+set_io_pin_constraint -pin_names [pins_matching $::env(WEST_PINS)] -region left:$pin_y0-$pin_y1
+set_io_pin_constraint -pin_names [pins_matching $::env(EAST_PINS)] -region right:$pin_y0-$pin_y1
+
+# CAPTURE BUS PINS
+# cap_in enters on the south edge and cap_out leaves on the north edge, on TopMetal1 tracks that
+# the partitions' straps leave free, spread evenly over the two partitions of that edge.
+set tm1 [$tech findLayer TopMetal1]
+set tm1_spacing [expr {[$tm1 getSpacing] / double($dbu)}]
+set tm1_width [expr {[$tm1 getWidth] / double($dbu)}]
+set tm1_grid [$block findTrackGrid $tm1]
+set track_xs [$tm1_grid getGridX]
+
+proc free_tracks {partition} {
+  global block dbu tm1 tm1_spacing tm1_width track_xs
+  set inst [$block findInst $partition]
+  set box [$inst getBBox]
+  set blocked {}
+  set transform [$inst getTransform]
+  set master [$inst getMaster]
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  lappend shapes {*}[$master getObstructions]
+  foreach shape $shapes {
+    if {[$shape getTechLayer] ne $tm1} {
+      continue
+    }
+    set rect [$shape getBox]
+    $transform apply $rect
+    lappend blocked [list [$rect xMin] [$rect xMax]]
+  }
+  set keep [expr {round(($tm1_spacing + $tm1_width / 2) * $dbu)}]
+  set free {}
+  foreach x $track_xs {
+    if {$x - $keep < [$box xMin] || $x + $keep > [$box xMax]} {
+      continue
+    }
+    set ok 1
+    foreach span $blocked {
+      lassign $span x0 x1
+      if {$x + $keep > $x0 && $x - $keep < $x1} {
+        set ok 0
+        break
+      }
+    }
+    if {$ok} {
+      lappend free $x
+    }
+  }
+  return $free
+}
+
+proc place_bus_pins {pins partitions y} {
+  global dbu tm1_width
+  set per_partition [expr {[llength $pins] / [llength $partitions]}]
+  set index 0
+  foreach partition $partitions {
+    set free [free_tracks $partition]
+    if {[llength $free] < $per_partition} {
+      utl::error FLW 62 "$partition has [llength $free] free TopMetal1 tracks for $per_partition bus pins"
+    }
+    set step [expr {double([llength $free]) / $per_partition}]
+    for {set bit 0} {$bit < $per_partition} {incr bit} {
+      set x [lindex $free [expr {int($bit * $step)}]]
+      place_pin -pin_name [lindex $pins $index] -layer TopMetal1 \
+        -location [list [expr {$x / double($dbu)}] $y] -pin_size [list $tm1_width [expr {2 * $tm1_width}]]
+      incr index
+    }
+    utl::info FLW 63 "$partition: $per_partition bus pins over [llength $free] free TopMetal1 tracks"
+  }
+}
+
+set cap_in [lsort -dictionary [pins_matching $::env(SOUTH_PINS)]]
+set cap_out [lsort -dictionary [pins_matching $::env(NORTH_PINS)]]
+place_bus_pins $cap_in [lrange $partitions 2 3] $tm1_width
+place_bus_pins $cap_out [lrange $partitions 0 1] [expr {$die_height - $tm1_width}]
+
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -exclude top:* -exclude bottom:*
+
+# SCAN SWAP
+scan_swap_flops
+scan_connect_gates
+
+write_db $stage_dir/floorplan.odb

@@ -1,0 +1,36 @@
+set previous_stage floorplan
+source $::env(FLOW_DIR)/read_design.tcl
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# TOP GRID
+# The top's rows get Metal1 rails that rise to TopMetal1 straps over the spine, arm and margin.
+# Horizontal TopMetal2 straps tie those together and cross every partition's TopMetal1 pins.
+define_pdn_grid -name top -pins TopMetal2
+add_pdn_stripe -grid top -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width $::env(TOPMETAL1_WIDTH) -pitch $::env(TOPMETAL1_PITCH) \
+  -offset [expr {$::env(TOPMETAL1_PITCH) / 4.0}]
+add_pdn_stripe -grid top -layer TopMetal2 -width $::env(TOPMETAL2_WIDTH) -pitch $::env(TOPMETAL2_PITCH) \
+  -offset [expr {$::env(TOPMETAL2_PITCH) / 4.0}] -extend_to_boundary
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# PARTITION SUPPLY PINS
+define_pdn_grid -name partition -macro -cells $::env(PARTITION_MASTER)
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# CHECKS
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# SPINE TRACKS
+source $::env(FLOW_DIR)/kohala_tsg/spine_tracks.tcl
+
+write_db $stage_dir/pdn.odb

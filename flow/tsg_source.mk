@@ -1,0 +1,40 @@
+# INPUTS
+tsg_source_NETLIST ?= $(BUILD)/tsg_source/synth/tsg_source.v
+tsg_source_SDC ?= constraints/tsg_source_func.sdc
+tsg_source_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef
+tsg_source_LIBS = $(SLOW_LIBS)
+
+# FLOORPLAN
+tsg_source_DIE_WIDTH = 850
+tsg_source_CORE_MARGIN = 2.88 3.78
+tsg_source_UTILIZATION = 52
+tsg_source_UTILIZATION_RANGE = 47 57
+tsg_source_SRAM_MASTER = $(SRAM)
+tsg_source_HALO_PIN_SIDE = 15
+tsg_source_HALO_INNER_SIDE = 5
+tsg_source_PIN_LAYERS = Metal3 Metal5
+tsg_source_OUTPUT_PINS = clk host_rdata* host_ack host_err smp_* scan_out*
+tsg_source_OUTPUT_SPAN = 300
+tsg_source_BANK_MUX_INSTANCES = *u_memory.command_* *u_memory.read_data* *u_read_ahead.*
+tsg_source_BANK_MUX_REACH = 120
+tsg_source_REGION_ROOM = 1.8
+tsg_source_SIGNAL_LAYERS = Metal1-Metal5
+
+# POWER GRID
+tsg_source_RAIL_WIDTH = 0.44
+tsg_source_METAL5_WIDTH = 2.2
+tsg_source_METAL5_PITCH = 30.24
+tsg_source_TOPMETAL1_WIDTH = 4.0
+tsg_source_TOPMETAL1_PITCH = 90.0
+tsg_source_CAPTURE_TRACKS = 110
+tsg_source_SUPPLY_LAYERS = Metal1 Metal5 TopMetal1
+
+# PLACEMENT
+tsg_source_PLACE_DENSITY = 0.62
+tsg_source_KEEP_RESIZE = 1
+tsg_source_ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# SCAN
+tsg_source_SCAN_CHAINS = clk clk clk clk
+tsg_source_SCAN_SYNC_REGEXP = ^(.*)\.(?:meta|sync)_q
+tsg_source_SCAN_FIRST_PORT = 0
