@@ -192,27 +192,53 @@ Read-ahead
   can supply at least 10 chips a cycle, twice what the window takes.
   ARMING lasts 12 cycles, which is enough to fill the FIFO.
 
+  The boundary, the boundary check and the segment length are registered
+  with the pointer. Their next values are prepared for each place the
+  pointer can go (the next word, the loop start and the packet start), so
+  only the FIFO room check lies before an issue. The rotation and write
+  range of the unpacker are registered as a segment enters the bank mux
+  stage. The loop end and the check that the loop lies inside the packet
+  are registered in turn, so an ARM sees a configuration write two cycles
+  after its acknowledge. The top's request register puts the next request
+  no earlier.
+
 Drift accumulator
   T and the lane positions are registered each cycle. The whole-chip
   advance, 4 or 5, shifts the chip window in the same cycle, with no
   pipelining of that recurrence.
+
+  The fraction of T is held in three slices. Bits 9:0 run two advances
+  ahead and bits 20:10 one advance ahead, and the carry out of each slice
+  is registered for every lane sum. An advance and the lane positions then
+  need only a 10-bit sum of bits 26:21 and the whole chips. The multiples
+  (6 + k)·r and the start value -6r are formed from OFFSET in slices over
+  a few cycles. OFFSET changes only in IDLE, so they have settled long
+  before ARMING ends.
 
   The accumulator starts at T = -6r with an empty window, so that the
   advance on the trigger lands on T = 0 and shifts in chips 0 to 4. Only
   the fraction of T is held. Its integer part is kept as the chips left to
   play, N_p + 4 - (T >>> 27), which starts at PKT_LEN + 9, grows by LOOP_LEN
   as the read-ahead jumps back and ends playback when it is no longer
-  positive. A jump back is always at least a FIFO ahead of the window, so
-  the count never runs out early.
+  positive. The count is held as a 10-bit low part and a high part that
+  takes the low part's carry a cycle later. A jump back is always at least
+  a FIFO ahead of the window, so the count never runs out early.
 
 Interpolator
   Each lane selects its five chips from the window by its offset n - n0
-  (0 to 4) and looks up H by its phase. Ternary chips make each product a
-  choice of +H, -H or 0. An adder tree of three stages forms x.
+  (0 to 4). Its phase is registered as two one-hot halves, of bits 5:3 and
+  2:0, so the lookup of H is an OR of table rows a few gates deep. Ternary
+  chips make each product a choice of +H, -H or 0. An adder tree of three
+  stages forms x.
 
 Multipath
-  A history of 38 samples, a selected sample and its gains for each echo,
-  then the sum, rounding and saturation of the output register.
+  A history of 38 samples and a selected sample for each echo. The direct
+  sample, two radix-4 rows of each gain product and the rounding constant
+  are reduced to a carry-save pair that loads at edge 7, and the output
+  register adds the pair, rounds and saturates. The pulse table bounds
+  every sample to +-745, so the history holds 11 bits. Each echo's delay is copied once
+  for every two entries of a shifter level, because one delay bit would
+  drive up to 231 multiplexers.
 
 Top logic
 ---------
@@ -389,9 +415,17 @@ The spine is sized by the wires that cross the arm's edges. Each vertical
 track on Metal2 and Metal4 (0.48 um) and TopMetal1 (3.28 um) counts, less
 those that each top TopMetal1 strap and the via stack under it close. At
 300 crossing wires and a 60% share this gives 124.8 um, rounded up to
-130 um. The arm must hold its own groups (capture stages, APB block,
-bridge, trigger registers, final sum, noise and output registers, with the
-gates that feed them) at 50%.
+130 um.
+
+The arm is sized by its horizontal tracks. It has only Metal3 and Metal5
+for the host bus, the pair sums and the wiring of the final sum and noise
+logic. With the east group laid across the spine in a 189 um arm, global
+route overflowed by about 7,700 tracks in the arm, so each end group must
+fit within its own half of the arm, between the spine and the margin, at
+the room factor of the boxes (1.8), beside the rows of the capture
+registers. The east group (final sum, noise and output registers, with the
+gates that feed them) sets the height. The rule that the arm holds all its
+groups at 50% asks only 189 um.
 
 ================================ ===================== ==========================================
 Figure                           Value                 Derivation
@@ -400,21 +434,37 @@ top cell area with scan          207,883 um²           first synthesis
 spine width                      130 um                300 / (0.6 · 4.01 tracks per um), rounded up
 free spine tracks                519                   Metal2 245, Metal4 245, TopMetal1 29
 planned crossing share           58%                   300 / 519
-arm height                       189.00 um             arm groups at 50% over 1,830 um
+east group                       125,007 um²           its registers and their fan-in cones
+capture rows                     2 · 4 rows            30.24 um of the arm
+arm height                       298.62 um             30.24 + 125,007 · 1.8 / 850, whole rows
 die width                        1,890 um              2 · 850 + 130 + 2 · 30
-die height                       2,426.28 um           2 · 1,088.64 + 189 + 2 · 30
-utilization after placement      35.4%                 the spine is sized by wires, not cells
+die height                       2,535.90 um           2 · 1,088.64 + 298.62 + 2 · 30, 1.34:1
+utilization after placement      26.9%                 spine sized by wires, arm by tracks
 ================================ ===================== ==========================================
+
+After global route 355 nets cross each of the arm's edges in the spine,
+which is 68% of its free tracks. About 295 of them are the planned wires.
+The rest are branches of the ``scan_en`` buffer tree and repeaters of the
+capture bus that the electrical repair places in the spine. The router
+finds no overflow there.
 
 We hold these groups in boxes sized to their cells, with room for 80% more,
 because the placer keeps every other cell out of every box:
 
 * the north and south pair sums in the spine, next to the arm on their own
   side;
-* the two capture stages in a band along the middle of the arm;
 * the APB block, bridge and trigger registers at the west end of the arm;
-* the final sum, noise and output registers at the east end of the arm;
+* the final sum, noise and output registers at the east end of the arm,
+  between the capture rows;
 * the capture bus port buffers in the north and south margins.
+
+Each capture bit's first register is fixed in the four rows along the
+arm's south edge, straight above its ``cap_in`` pin, and its second
+register in the four rows along the north edge, straight below its
+``cap_out`` pin. Successive bits take the rows in turn. The placer left
+bits up to 600 um from their pins in a band, and their wires then ran
+through the spine. The row on each partition's edge stays empty, because
+its outer rail has no connection to the straps.
 
 ``trig_start``, ``apb_*``, ``scan_*``, the clocks and the resets have their
 pins on the west edge, and ``dac_*`` on the east edge, both within the arm.
@@ -454,7 +504,7 @@ Checks
 ~~~~~~
 
 The placed design of each level is held to this floorplan by the project's
-floorplan check: utilization within 47% to 57% in the partition and 30% to
+floorplan check: utilization within 47% to 57% in the partition and 25% to
 55% at the top, no row or cell inside a macro keep-out, pins on their
 edges and layers, macro orientations, free TopMetal1 tracks, supply straps
 only on the grid layers, and every chain whole, on one clock and ending on

@@ -15,7 +15,8 @@ module tsg_chip_window (
   input  logic [5:1][2:0] lane_offset,
 
   output logic [5:0][9:0] lane_chips,      // tap m in bits 2m+1:2m, chip n - m
-  output logic [5:0][5:0] chip_phase,
+  output logic [5:0][7:0] chip_phase_high, // one-hot phase bits 5:3
+  output logic [5:0][7:0] chip_phase_low,  // one-hot phase bits 2:0
   output logic            chip_send,
   output logic            chip_first
 );
@@ -65,12 +66,16 @@ module tsg_chip_window (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_chips <= '0;
-      chip_phase <= '0;
+      chip_phase_high <= '0;
+      chip_phase_low <= '0;
       chip_send <= 1'b0;
       chip_first <= 1'b0;
     end else begin
       lane_chips <= play ? selected : '0;
-      chip_phase <= lane_phase;
+      for (int lane = 0; lane < 6; lane++) begin
+        chip_phase_high[lane] <= 8'd1 << lane_phase[lane][5:3];
+        chip_phase_low[lane] <= 8'd1 << lane_phase[lane][2:0];
+      end
       chip_send <= send;
       chip_first <= first;
     end

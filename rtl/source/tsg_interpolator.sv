@@ -6,7 +6,8 @@ module tsg_interpolator
   input  logic                    rst_n,
 
   input  logic [5:0][9:0]         lane_chips,
-  input  logic [5:0][$clog2(PHASES)-1:0] chip_phase,
+  input  logic [5:0][7:0]         chip_phase_high, // one-hot phase bits 5:3
+  input  logic [5:0][7:0]         chip_phase_low,  // one-hot phase bits 2:0
   input  logic                    chip_send,
   input  logic                    chip_first,
 
@@ -16,6 +17,23 @@ module tsg_interpolator
 );
 
   // PULSE LOOKUP
+
+  // The table is read as an OR of its rows, each enabled by the two one-hot halves
+  // of the phase, which keeps the lookup a few gates deep.
+  logic [9:0] coefficient [6][TAPS];
+
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        coefficient[lane][tap] = '0;
+        for (int phase = 0; phase < PHASES; phase++) begin
+          coefficient[lane][tap] = coefficient[lane][tap]
+                                 | ({10{chip_phase_high[lane][phase / 8] & chip_phase_low[lane][phase % 8]}}
+                                    & coeff(6'(phase), 3'(tap)));
+        end
+      end
+    end
+  end
 
   // A tap of chip -1 is stored as the inverted coefficient, and its +1 is added in
   // the next stage, to keep the negation off the lookup path.
@@ -35,7 +53,7 @@ module tsg_interpolator
         for (int tap = 0; tap < TAPS; tap++) begin
           // Chip codes 01 and 11 are +1 and -1, 00 and 10 are 0.
           term[lane][tap] <= {10{lane_chips[lane][2*tap]}}
-                           & (coeff(chip_phase[lane], 3'(tap)) ^ {10{lane_chips[lane][2*tap+1]}});
+                           & (coefficient[lane][tap] ^ {10{lane_chips[lane][2*tap+1]}});
         end
       end
     end

@@ -20,9 +20,10 @@ module tsg_multipath #(
 
   // HISTORY
 
+  // The pulse table bounds every lane sample to +-745, so 11 bits carry it here.
   // history[j] is s[t0 - 1 - j], t0 being the first sample now in lane_sample.
-  logic [12:0] history [32];
-  logic [12:0] recent [38];          // s[t0 + 5 - j]
+  logic [10:0] history [32];
+  logic [10:0] recent [38];          // s[t0 + 5 - j]
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -31,7 +32,7 @@ module tsg_multipath #(
       end
     end else begin
       for (int index = 0; index < 6; index++) begin
-        history[index] <= lane_sample[5 - index];
+        history[index] <= lane_sample[5 - index][10:0];
       end
       for (int index = 6; index < 32; index++) begin
         history[index] <= history[index - 6];
@@ -39,9 +40,16 @@ module tsg_multipath #(
     end
   end
 
+  for (genvar lane = 0; lane < 6; lane++) begin : g_fits
+    // verilator lint_off SYNCASYNCNET
+    lane_sample_fits : assert property (@(posedge clk) disable iff (!rst_n)
+      lane_sample[lane][12:10] == 3'b000 || lane_sample[lane][12:10] == 3'b111);
+    // verilator lint_on SYNCASYNCNET
+  end
+
   always_comb begin
     for (int index = 0; index < 6; index++) begin
-      recent[index] = lane_sample[5 - index];
+      recent[index] = lane_sample[5 - index][10:0];
     end
     for (int index = 6; index < 38; index++) begin
       recent[index] = history[index - 6];
@@ -50,81 +58,176 @@ module tsg_multipath #(
 
   // ECHO SELECT
 
-  // Lane k of echo e takes recent[5 - k + D]. The shifter is cut to the six outputs
-  // and the delay of 32 is a last separate choice, because D is at most 32.
-  logic [12:0] echo_sample [ECHO_TAPS][6];
+  // Lane k of echo e takes recent[5 - k + D]. The shifter is cut to the six outputs,
+  // and its first level also takes the delay of 32, because D is at most 32. Every
+  // delay bit is copied once for each two entries of its level, because one bit would
+  // drive up to 231 multiplexers. The delay changes only in IDLE.
+  logic [10:0] echo_sample [ECHO_TAPS][6];
+  logic [10:0] select16 [ECHO_TAPS];
+  logic [6:0]  select8 [ECHO_TAPS];
+  logic [4:0]  select4 [ECHO_TAPS];
+  logic [3:0]  select2 [ECHO_TAPS];
+  logic [2:0]  select1 [ECHO_TAPS];
+  logic [2:0]  select32 [ECHO_TAPS];
 
-  for (genvar echo = 0; echo < ECHO_TAPS; echo++) begin : g_echo
-    logic [5:0]  delay;
-    logic [12:0] level16 [21];
-    logic [12:0] level8 [13];
-    logic [12:0] level4 [9];
-    logic [12:0] level2 [7];
-    logic [12:0] level1 [6];
-
-    assign delay = echo_delay[echo];
-
-    for (genvar index = 0; index < 21; index++) begin : g_shift16
-      assign level16[index] = delay[4] ? recent[index + 16] : recent[index];
-    end
-    for (genvar index = 0; index < 13; index++) begin : g_shift8
-      assign level8[index] = delay[3] ? level16[index + 8] : level16[index];
-    end
-    for (genvar index = 0; index < 9; index++) begin : g_shift4
-      assign level4[index] = delay[2] ? level8[index + 4] : level8[index];
-    end
-    for (genvar index = 0; index < 7; index++) begin : g_shift2
-      assign level2[index] = delay[1] ? level4[index + 2] : level4[index];
-    end
-    for (genvar index = 0; index < 6; index++) begin : g_shift1
-      assign level1[index] = delay[0] ? level2[index + 1] : level2[index];
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int lane = 0; lane < 6; lane++) begin
-          echo_sample[echo][lane] <= '0;
-        end
-      end else begin
-        for (int lane = 0; lane < 6; lane++) begin
-          echo_sample[echo][lane] <= delay[5] ? recent[37 - lane] : level1[5 - lane];
-        end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int echo = 0; echo < ECHO_TAPS; echo++) begin
+        select16[echo] <= '0;
+        select8[echo] <= '0;
+        select4[echo] <= '0;
+        select2[echo] <= '0;
+        select1[echo] <= '0;
+        select32[echo] <= '0;
+      end
+    end else begin
+      for (int echo = 0; echo < ECHO_TAPS; echo++) begin
+        select16[echo] <= {11{echo_delay[echo][4]}};
+        select8[echo] <= {7{echo_delay[echo][3]}};
+        select4[echo] <= {5{echo_delay[echo][2]}};
+        select2[echo] <= {4{echo_delay[echo][1]}};
+        select1[echo] <= {3{echo_delay[echo][0]}};
+        select32[echo] <= {3{echo_delay[echo][5]}};
       end
     end
   end
 
-  // GAIN, SUM AND OUTPUT
+  for (genvar echo = 0; echo < ECHO_TAPS; echo++) begin : g_echo
+    logic [10:0] level16 [21];
+    logic [10:0] level8 [13];
+    logic [10:0] level4 [9];
+    logic [10:0] level2 [7];
+    logic [10:0] level1 [6];
 
-  // After the history shift, history[5 - k] holds the direct sample of lane k.
-  logic signed [19:0] sum_i [6];
-  logic signed [19:0] sum_q [6];
-  logic signed [16:0] rounded_i [6];
-  logic signed [16:0] rounded_q [6];
-
-  function automatic logic [11:0] saturate(input logic signed [16:0] value);
-    if (value > 17'sd2047) begin
-      return 12'h7ff;
-    end else if (value < -17'sd2048) begin
-      return 12'h800;
-    end else begin
-      return value[11:0];
+    for (genvar index = 0; index < 21; index++) begin : g_shift16
+      if (index < 6) begin : g_long
+        assign level16[index] = select32[echo][index / 2] ? recent[index + 32]
+                              : select16[echo][index / 2] ? recent[index + 16] : recent[index];
+      end else begin : g_short
+        assign level16[index] = select16[echo][index / 2] ? recent[index + 16] : recent[index];
+      end
     end
+    for (genvar index = 0; index < 13; index++) begin : g_shift8
+      assign level8[index] = select8[echo][index / 2] ? level16[index + 8] : level16[index];
+    end
+    for (genvar index = 0; index < 9; index++) begin : g_shift4
+      assign level4[index] = select4[echo][index / 2] ? level8[index + 4] : level8[index];
+    end
+    for (genvar index = 0; index < 7; index++) begin : g_shift2
+      assign level2[index] = select2[echo][index / 2] ? level4[index + 2] : level4[index];
+    end
+    for (genvar index = 0; index < 6; index++) begin : g_shift1
+      assign level1[index] = select1[echo][index / 2] ? level2[index + 1] : level2[index];
+      assign echo_sample[echo][5 - index] = level1[index];
+    end
+  end
+
+  // GAIN AND CARRY-SAVE SUM
+
+  // 8 s[t] + 4 and two radix-4 rows of every gain product are reduced to two words
+  // before the output stage, so that stage holds a single 16-bit adder. A negative
+  // row is stored inverted, and its +1 joins the constant.
+  localparam int ROWS = 2 * ECHO_TAPS + 2;
+  localparam int STEPS = ROWS - 2;
+
+  function automatic logic [1:0][15:0] compress(input logic [15:0] first,
+                                                 input logic [15:0] second,
+                                                 input logic [15:0] third);
+    compress[0] = first ^ second ^ third;
+    compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
+
+  // Gain bits 2d+1, 2d and 2d-1 give digit d, -2 to 2, of weight 4^d.
+  function automatic logic [2:0] digit(input logic [3:0] gain, input int index);
+    return index == 0 ? {gain[1:0], 1'b0} : gain[3:1];
+  endfunction
+
+  function automatic logic negative(input logic [2:0] code);
+    return code[2] && !(code[1] && code[0]);
+  endfunction
+
+  function automatic logic [15:0] row(input logic [10:0] sample, input logic [2:0] code, input int index);
+    logic [15:0] word;
+    word = {{5{sample[10]}}, sample};
+    if (code == 3'b011 || code == 3'b100) begin
+      word = word << 1;
+    end else if (code[1] == code[0]) begin
+      word = '0;
+    end
+    if (negative(code)) begin
+      word = ~word;
+    end
+    return word << (2 * index);
+  endfunction
+
+  logic [15:0] constant_i;
+  logic [15:0] constant_q;
+
+  always_comb begin
+    constant_i = 16'd4;
+    constant_q = 16'd4;
+    for (int echo = 0; echo < ECHO_TAPS; echo++) begin
+      for (int index = 0; index < 2; index++) begin
+        constant_i = constant_i + (16'(negative(digit(echo_gain_i[echo], index))) << (2 * index));
+        constant_q = constant_q + (16'(negative(digit(echo_gain_q[echo], index))) << (2 * index));
+      end
+    end
+  end
+
+  logic [15:0]           queue_i [ROWS + 2 * STEPS];
+  logic [15:0]           queue_q [ROWS + 2 * STEPS];
+  logic [5:0][1:0][15:0] partial_i;
+  logic [5:0][1:0][15:0] partial_q;
 
   always_comb begin
     for (int lane = 0; lane < 6; lane++) begin
-      sum_i[lane] = 20'sd4 + 20'($signed(history[5 - lane])) * 20'sd8;
-      sum_q[lane] = 20'sd4;
+      queue_i[0] = {{2{recent[5 - lane][10]}}, recent[5 - lane], 3'd0};
+      queue_i[1] = constant_i;
+      queue_q[0] = 16'd0;            // no direct path
+      queue_q[1] = constant_q;
       for (int echo = 0; echo < ECHO_TAPS; echo++) begin
-        sum_i[lane] = sum_i[lane]
-                    + 20'($signed(echo_gain_i[echo])) * 20'($signed(echo_sample[echo][lane]));
-        sum_q[lane] = sum_q[lane]
-                    + 20'($signed(echo_gain_q[echo])) * 20'($signed(echo_sample[echo][lane]));
+        for (int index = 0; index < 2; index++) begin
+          queue_i[2 + 2*echo + index] = row(echo_sample[echo][lane], digit(echo_gain_i[echo], index), index);
+          queue_q[2 + 2*echo + index] = row(echo_sample[echo][lane], digit(echo_gain_q[echo], index), index);
+        end
       end
-      rounded_i[lane] = 17'(sum_i[lane] >>> 3);
-      rounded_q[lane] = 17'(sum_q[lane] >>> 3);
+      for (int step = 0; step < STEPS; step++) begin
+        {queue_i[ROWS + 2*step + 1], queue_i[ROWS + 2*step]}
+          = compress(queue_i[3*step], queue_i[3*step + 1], queue_i[3*step + 2]);
+        {queue_q[ROWS + 2*step + 1], queue_q[ROWS + 2*step]}
+          = compress(queue_q[3*step], queue_q[3*step + 1], queue_q[3*step + 2]);
+      end
+      partial_i[lane][0] = queue_i[ROWS + 2*STEPS - 2];
+      partial_i[lane][1] = queue_i[ROWS + 2*STEPS - 1];
+      partial_q[lane][0] = queue_q[ROWS + 2*STEPS - 2];
+      partial_q[lane][1] = queue_q[ROWS + 2*STEPS - 1];
     end
   end
+
+  logic [5:0][1:0][15:0] carry_save_i;
+  logic [5:0][1:0][15:0] carry_save_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_save_i <= '0;
+      carry_save_q <= '0;
+    end else begin
+      carry_save_i <= partial_i;
+      carry_save_q <= partial_q;
+    end
+  end
+
+  // ROUND, SATURATE AND OUTPUT
+
+  function automatic logic [11:0] saturate(input logic [15:0] first, input logic [15:0] second);
+    logic [12:0] rounded;
+    rounded = 13'((first + second) >> 3);
+    if (rounded[12] != rounded[11]) begin
+      return rounded[12] ? 12'h800 : 12'h7ff;
+    end else begin
+      return rounded[11:0];
+    end
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,8 +235,8 @@ module tsg_multipath #(
       smp_q <= '0;
     end else begin
       for (int lane = 0; lane < 6; lane++) begin
-        smp_i[12*lane +: 12] <= saturate(rounded_i[lane]);
-        smp_q[12*lane +: 12] <= saturate(rounded_q[lane]);
+        smp_i[12*lane +: 12] <= saturate(carry_save_i[lane][0], carry_save_i[lane][1]);
+        smp_q[12*lane +: 12] <= saturate(carry_save_q[lane][0], carry_save_q[lane][1]);
       end
     end
   end

@@ -7,7 +7,7 @@ module tsg_read_ahead (
   input  logic        fetching,
   input  logic [15:0] packet_length,
   input  logic [14:0] loop_start,
-  input  logic [9:0]  loop_length,
+  input  logic [15:0] loop_end,
   input  logic [12:0] loop_repeat,
 
   output logic        fetch_valid,
@@ -26,38 +26,58 @@ module tsg_read_ahead (
 
   // SEGMENT SEQUENCER
 
-  logic [15:0] pointer;               // next memory chip
+  // The boundary, the end of the current word, the boundary check and the segment
+  // length are registered with the pointer. Each next value is prepared for the three
+  // places the pointer can go (the next word, the loop start and the packet start),
+  // so that only the issue check lies between the registers and the issue.
+  logic [14:0] pointer;               // next memory chip
   logic [12:0] passes_left;
+  logic        looping;               // passes left
+  logic        final_pass;            // one pass left
   logic        jumped;                // next segment is the loop head
   logic        finished;              // packet end issued, zeros follow
-  logic [15:0] loop_end;
+  logic [15:0] boundary;              // loop end while looping, else packet end
+  logic [10:0] word_end;              // pointer / 32 + 1
+  logic        boundary_hit;          // boundary <= word end
+  logic [5:0]  segment_length;
   logic [6:0]  issue_pointer;
   logic [6:0]  write_pointer;
   logic [6:0]  read_pointer;
 
-  logic        looping;
-  logic [15:0] boundary;
-  logic [15:0] word_end;
-  logic        boundary_hit;
-  logic [5:0]  segment_length;
+  logic [10:0] next_word_end;
+  logic        next_word_hit;
+  logic [10:0] loop_word_end;
+  logic        loop_end_hit;          // loop end within the loop start's word
+  logic        packet_end_hit;        // packet end within the loop start's word
+  logic [15:0] loop_boundary;
+  logic        loop_hit;
+  logic [15:0] start_boundary;
+  logic        start_hit;
   logic [6:0]  reserved;
   logic        issue;
   logic        head_load;
 
-  assign looping = passes_left != 13'd0;
-  assign boundary = looping ? loop_end : packet_length;
-  assign word_end = {pointer[15:5] + 11'd1, 5'd0};
-  assign boundary_hit = boundary <= word_end;
+  assign next_word_end = word_end + 11'd1;
+  assign next_word_hit = boundary <= {next_word_end, 5'd0};
 
-  always_comb begin
-    if (finished) begin
-      segment_length = 6'd32;
-    end else if (boundary_hit) begin
-      segment_length = 6'(boundary - pointer);
+  // The checks at the loop start see only the configuration, so they are registered.
+  assign loop_word_end = {1'b0, loop_start[14:5]} + 11'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_end_hit <= 1'b0;
+      packet_end_hit <= 1'b0;
     end else begin
-      segment_length = 6'd32 - {1'b0, pointer[4:0]};
+      loop_end_hit <= loop_end <= {loop_word_end, 5'd0};
+      packet_end_hit <= packet_length <= {loop_word_end, 5'd0};
     end
   end
+
+  assign loop_boundary = final_pass ? packet_length : loop_end;
+  assign loop_hit = final_pass ? packet_end_hit : loop_end_hit;
+
+  assign start_boundary = loop_repeat != 13'd0 ? loop_end : packet_length;
+  assign start_hit = start_boundary <= 16'd32;
 
   assign reserved = issue_pointer - read_pointer;
   assign issue = fetching && ({1'b0, reserved} + {2'b0, segment_length} <= 8'(DEPTH));
@@ -68,37 +88,52 @@ module tsg_read_ahead (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loop_end <= '0;
-    end else begin
-      loop_end <= {1'b0, loop_start} + {6'd0, loop_length};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       pointer <= '0;
       passes_left <= '0;
+      looping <= 1'b0;
+      final_pass <= 1'b0;
       jumped <= 1'b0;
       finished <= 1'b0;
+      boundary <= '0;
+      word_end <= '0;
+      boundary_hit <= 1'b0;
+      segment_length <= '0;
       issue_pointer <= '0;
     end else if (idle) begin
       pointer <= '0;
       passes_left <= loop_repeat;
+      looping <= loop_repeat != 13'd0;
+      final_pass <= loop_repeat == 13'd1;
       jumped <= 1'b0;
       finished <= 1'b0;
+      boundary <= start_boundary;
+      word_end <= 11'd1;
+      boundary_hit <= start_hit;
+      segment_length <= start_hit ? start_boundary[5:0] : 6'd32;
       issue_pointer <= '0;
     end else if (issue) begin
       issue_pointer <= issue_pointer + {1'b0, segment_length};
       if (!finished) begin
         jumped <= 1'b0;
         if (!boundary_hit) begin
-          pointer <= word_end;
+          pointer <= {word_end[9:0], 5'd0};
+          word_end <= next_word_end;
+          boundary_hit <= next_word_hit;
+          segment_length <= next_word_hit ? 6'(boundary - {word_end, 5'd0}) : 6'd32;
         end else if (looping) begin
-          pointer <= {1'b0, loop_start};
+          pointer <= loop_start;
           passes_left <= passes_left - 13'd1;
+          looping <= !final_pass;
+          final_pass <= passes_left == 13'd2;
           jumped <= 1'b1;
+          boundary <= loop_boundary;
+          word_end <= loop_word_end;
+          boundary_hit <= loop_hit;
+          segment_length <= loop_hit ? 6'(loop_boundary - {1'b0, loop_start})
+                                     : 6'd32 - {1'b0, loop_start[4:0]};
         end else begin
           finished <= 1'b1;
+          segment_length <= 6'd32;
         end
       end
     end
@@ -152,7 +187,7 @@ module tsg_read_ahead (
 
   logic [63:0] head_word;
   logic [63:0] segment_word;
-  logic [4:0]  rotation;
+  logic [4:0]  rotation [8];         // a copy for every four chips
   logic [63:0] rotated [6];
   logic [5:0]  write_start;
   logic [5:0]  write_stop;
@@ -161,8 +196,38 @@ module tsg_read_ahead (
   logic [DEPTH-1:0] before_stop;
   logic [DEPTH-1:0] write_enable;
   logic        write_segment;
+  logic [6:0]  write_pointer_next;
 
   assign write_segment = segment_valid[STAGES-1];
+
+  always_comb begin
+    if (idle) begin
+      write_pointer_next = '0;
+    end else if (write_segment) begin
+      write_pointer_next = write_pointer + {1'b0, segment_count[STAGES-1]};
+    end else begin
+      write_pointer_next = write_pointer;
+    end
+  end
+
+  // The rotation and the write range of a segment are registered as it enters the
+  // last memory stage, from the write pointer that it will meet there. The rotation
+  // is held in eight copies, because one bit would drive all 64 bits of a level.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int copy = 0; copy < 8; copy++) begin
+        rotation[copy] <= '0;
+      end
+      write_start <= '0;
+      write_stop <= '0;
+    end else begin
+      for (int copy = 0; copy < 8; copy++) begin
+        rotation[copy] <= write_pointer_next[4:0] - segment_first[STAGES-2];
+      end
+      write_start <= write_pointer_next[5:0];
+      write_stop <= write_pointer_next[5:0] + segment_count[STAGES-2];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,18 +248,17 @@ module tsg_read_ahead (
   end
 
   // Word chip j lands in FIFO entry write_pointer + j - first.
-  assign rotation = write_pointer[4:0] - segment_first[STAGES-1];
   assign rotated[0] = segment_word;
 
   for (genvar level = 0; level < 5; level++) begin : g_rotate
     localparam int BITS = 2 << level;
-    assign rotated[level+1] = rotation[level]
-                            ? {rotated[level][63-BITS:0], rotated[level][63:64-BITS]}
-                            : rotated[level];
+    for (genvar index = 0; index < 64; index++) begin : g_bit
+      assign rotated[level+1][index] = rotation[index / 8][level]
+                                     ? rotated[level][(index + 64 - BITS) % 64]
+                                     : rotated[level][index];
+    end
   end
 
-  assign write_start = write_pointer[5:0];
-  assign write_stop = write_pointer[5:0] + segment_count[STAGES-1];
   assign write_wraps = write_stop < write_start;
   assign after_start = ~((64'd1 << write_start) - 64'd1);
   assign before_stop = (64'd1 << write_stop) - 64'd1;
@@ -219,14 +283,11 @@ module tsg_read_ahead (
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-    end else if (idle) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
     end else begin
-      if (write_segment) begin
-        write_pointer <= write_pointer + {1'b0, segment_count[STAGES-1]};
-      end
-      if (pop) begin
+      write_pointer <= write_pointer_next;
+      if (idle) begin
+        read_pointer <= '0;
+      end else if (pop) begin
         read_pointer <= read_pointer + (pop_five ? 7'd5 : 7'd4);
       end
     end

@@ -42,6 +42,7 @@ module tsg_source #(
   logic [15:0]               packet_length;
   logic [14:0]               loop_start;
   logic [9:0]                loop_length;
+  logic [15:0]               loop_end;
   logic [12:0]               loop_repeat;
   logic signed [15:0]        offset;
   logic [ECHO_TAPS-1:0][5:0] echo_delay;
@@ -64,7 +65,8 @@ module tsg_source #(
   logic [5:0][5:0]           lane_phase;
   logic [5:1][2:0]           lane_offset;
   logic [5:0][9:0]           lane_chips;
-  logic [5:0][5:0]           chip_phase;
+  logic [5:0][7:0]           chip_phase_high;
+  logic [5:0][7:0]           chip_phase_low;
   logic                      chip_send;
   logic                      chip_first;
   logic [5:0][12:0]          lane_sample;
@@ -94,6 +96,7 @@ module tsg_source #(
     .packet_length  (packet_length),
     .loop_start     (loop_start),
     .loop_length    (loop_length),
+    .loop_end       (loop_end),
     .loop_repeat    (loop_repeat),
     .offset         (offset),
     .echo_delay     (echo_delay),
@@ -131,7 +134,7 @@ module tsg_source #(
     .fetching      (fetching),
     .packet_length (packet_length),
     .loop_start    (loop_start),
-    .loop_length   (loop_length),
+    .loop_end      (loop_end),
     .loop_repeat   (loop_repeat),
     .fetch_valid   (fetch_valid),
     .fetch_word    (fetch_word),
@@ -162,35 +165,37 @@ module tsg_source #(
   );
 
   tsg_chip_window u_window (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .idle         (idle),
-    .advance      (advance),
-    .advance_five (advance_five),
-    .head_chips   (head_chips),
-    .play         (play),
-    .send         (send),
-    .first        (first),
-    .lane_phase   (lane_phase),
-    .lane_offset  (lane_offset),
-    .lane_chips   (lane_chips),
-    .chip_phase   (chip_phase),
-    .chip_send    (chip_send),
-    .chip_first   (chip_first)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .idle            (idle),
+    .advance         (advance),
+    .advance_five    (advance_five),
+    .head_chips      (head_chips),
+    .play            (play),
+    .send            (send),
+    .first           (first),
+    .lane_phase      (lane_phase),
+    .lane_offset     (lane_offset),
+    .lane_chips      (lane_chips),
+    .chip_phase_high (chip_phase_high),
+    .chip_phase_low  (chip_phase_low),
+    .chip_send       (chip_send),
+    .chip_first      (chip_first)
   );
 
   // INTERPOLATOR AND MULTIPATH
 
   tsg_interpolator u_interpolator (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .lane_chips   (lane_chips),
-    .chip_phase   (chip_phase),
-    .chip_send    (chip_send),
-    .chip_first   (chip_first),
-    .lane_sample  (lane_sample),
-    .sample_send  (sample_send),
-    .sample_first (sample_first)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lane_chips      (lane_chips),
+    .chip_phase_high (chip_phase_high),
+    .chip_phase_low  (chip_phase_low),
+    .chip_send       (chip_send),
+    .chip_first      (chip_first),
+    .lane_sample     (lane_sample),
+    .sample_send     (sample_send),
+    .sample_first    (sample_first)
   );
 
   tsg_multipath #(

@@ -23,6 +23,7 @@ module tsg_source_regs #(
   output logic [15:0]               packet_length,
   output logic [14:0]               loop_start,
   output logic [9:0]                loop_length,
+  output logic [15:0]               loop_end,      // LOOP_START + LOOP_LEN
   output logic [12:0]               loop_repeat,
   output logic signed [15:0]        offset,
   output logic [ECHO_TAPS-1:0][5:0] echo_delay,
@@ -130,8 +131,20 @@ module tsg_source_regs #(
   end
 
   assign configuration = register_offset >= PKT_LEN && register_offset <= ECHO1;
-  assign loop_fits = loop_repeat == 13'd0
-                  || {1'b0, loop_start} + {6'd0, loop_length} <= packet_length;
+
+  // The loop end and the loop check are registered in turn, so the check follows a
+  // configuration write two cycles after its acknowledge. A request that the top
+  // registers after that acknowledge reaches the request register no earlier.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_end <= '0;
+      loop_fits <= 1'b1;
+    end else begin
+      loop_end <= {1'b0, loop_start} + {6'd0, loop_length};
+      loop_fits <= loop_repeat == 13'd0 || loop_end <= packet_length;
+    end
+  end
+
   assign stop_command = register_write && mapped && register_offset == CTRL && request_data[1];
   assign arm_command = register_write && mapped && register_offset == CTRL && !request_data[1]
                     && request_data[0] && idle && loop_fits;
