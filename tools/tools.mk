@@ -37,3 +37,7 @@ sed -e "s|@TOP@|$1|" -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$4)|" \
 cd $$(realpath $3) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
   echo "eqcheck $1: exit $$status"; test $$status -eq 0
 endef
+
+# LAYOUT TOOL SETTINGS
+# Settings of the layout tool's own, sourced by each stage of a level after its design is read.
+kohala_tsg_TOOL_SETTINGS = tools/settings_kohala_tsg.tcl
