@@ -435,18 +435,19 @@ spine width                      130 um                300 / (0.6 · 4.01 tracks
 free spine tracks                519                   Metal2 245, Metal4 245, TopMetal1 29
 planned crossing share           58%                   300 / 519
 east group                       125,007 um²           its registers and their fan-in cones
-capture rows                     2 · 4 rows            30.24 um of the arm
-arm height                       298.62 um             30.24 + 125,007 · 1.8 / 850, whole rows
+capture rows                     2 · 5 rows            37.80 um, with the empty row on each edge
+arm height                       306.18 um             37.80 + 125,007 · 1.8 / 850, whole rows
 die width                        1,890 um              2 · 850 + 130 + 2 · 30
-die height                       2,535.90 um           2 · 1,088.64 + 298.62 + 2 · 30, 1.34:1
-utilization after placement      26.9%                 spine sized by wires, arm by tracks
+die height                       2,543.46 um           2 · 1,088.64 + 306.18 + 2 · 30, 1.35:1
+utilization after placement      26.6%                 spine sized by wires, arm by tracks
 ================================ ===================== ==========================================
 
-After global route 355 nets cross each of the arm's edges in the spine,
-which is 68% of its free tracks. About 295 of them are the planned wires.
-The rest are branches of the ``scan_en`` buffer tree and repeaters of the
-capture bus that the electrical repair places in the spine. The router
-finds no overflow there.
+After global route 418 nets cross the arm's north edge in the spine and
+348 its south edge, 81% and 67% of its free tracks. About 295 at each edge
+are the planned wires. The rest are branches of the ``scan_en`` buffer tree
+and capture-bus wires. The electrical repair puts a repeater against
+crosstalk halfway along each ``cap_out`` wire over the partition, and the
+nearest free rows are then the spine's.
 
 We hold these groups in boxes sized to their cells, with room for 80% more,
 because the placer keeps every other cell out of every box:
@@ -456,15 +457,16 @@ because the placer keeps every other cell out of every box:
 * the APB block, bridge and trigger registers at the west end of the arm;
 * the final sum, noise and output registers at the east end of the arm,
   between the capture rows;
-* the capture bus port buffers in the north and south margins.
+* the capture bus port buffers in the margin of their own pins, one box for
+  each margin.
 
-Each capture bit's first register is fixed in the four rows along the
+Each capture bit's first register is fixed in four rows along the
 arm's south edge, straight above its ``cap_in`` pin, and its second
-register in the four rows along the north edge, straight below its
+register in four rows along the north edge, straight below its
 ``cap_out`` pin. Successive bits take the rows in turn. The placer left
 bits up to 600 um from their pins in a band, and their wires then ran
 through the spine. The row on each partition's edge stays empty, because
-its outer rail has no connection to the straps.
+the grid check failed on its outer rail with registers standing on it.
 
 ``trig_start``, ``apb_*``, ``scan_*``, the clocks and the resets have their
 pins on the west edge, and ``dac_*`` on the east edge, both within the arm.

@@ -79,7 +79,7 @@ kohala_tsg-place-global: $(TOP)/place_global/place_global.odb
 kohala_tsg-place: $(TOP)/place/place.odb
 kohala_tsg-groute: $(TOP)/groute/groute.odb
 
-$(TOP)/floorplan/floorplan.odb: $(kohala_tsg_NETLIST) $(kohala_tsg_SDC) $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/kohala_tsg/floorplan.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+$(TOP)/floorplan/floorplan.odb: $(kohala_tsg_TOOL_SETTINGS) $(kohala_tsg_NETLIST) $(kohala_tsg_SDC) $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/kohala_tsg/floorplan.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
 	mkdir -p $(@D)
 	$(call run_stage,kohala_tsg,floorplan,kohala_tsg/floorplan.tcl)
 

@@ -11,7 +11,7 @@ kohala_tsg_CORE_MARGIN = 2.88 3.78
 kohala_tsg_SPINE_WIRES = 300
 kohala_tsg_SPINE_TRACK_SHARE = 0.6
 kohala_tsg_UTILIZATION = 50
-kohala_tsg_UTILIZATION_RANGE = 30 55
+kohala_tsg_UTILIZATION_RANGE = 25 55
 kohala_tsg_SIGNAL_LAYERS = Metal2-TopMetal1
 kohala_tsg_WEST_PINS = clk_* rst_* trig_start* apb_* scan_*
 kohala_tsg_EAST_PINS = dac_*
@@ -19,12 +19,16 @@ kohala_tsg_SOUTH_PINS = cap_in*
 kohala_tsg_NORTH_PINS = cap_out*
 kohala_tsg_PIN_REACH = 0
 
+# CAPTURE REGISTERS
+kohala_tsg_CAPTURE_IN = u_cap_stage1.*
+kohala_tsg_CAPTURE_OUT = u_cap_stage2.*
+kohala_tsg_CAPTURE_ROWS = 4
+
 # PLACEMENT REGIONS (instance name patterns)
 kohala_tsg_REGION_ROOM = 1.8
 kohala_tsg_REGION_LEAST = 20
 kohala_tsg_REGION_SPINE_NORTH = u_pair_north.*
 kohala_tsg_REGION_SPINE_SOUTH = u_pair_south.*
-kohala_tsg_REGION_ARM_CAPTURE = u_cap_stage1.* u_cap_stage2.*
 kohala_tsg_REGION_ARM_WEST = u_bridge_apb.* u_bridge_main.* trig_q*
 kohala_tsg_REGION_ARM_EAST = u_final_sum.* u_noise.* u_output.*
 

@@ -14,6 +14,9 @@ if {[info exists previous_stage]} {
   read_verilog $::env(NETLIST)
   link_design $::env(DESIGN)
 }
+if {[info exists ::env(TOOL_SETTINGS)]} {
+  source $::env(TOOL_SETTINGS)
+}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [$db getTech]

@@ -68,8 +68,45 @@ proc instance_area {insts} {
 }
 
 # Boxes are in microns. The placer keeps every other cell out of all boxes, so each box must be
-# sized to its group.
+# sized to its group. A group of several boxes is split by box, each placed cell taking the box
+# nearest to it, because the placer otherwise carried port buffers into the far margin.
 proc place_in_region {name boxes insts} {
+  if {[llength $boxes] > 1} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set members [lrepeat [llength $boxes] {}]
+    set loose {}
+    foreach inst $insts {
+      if {[$inst getPlacementStatus] eq "NONE"} {
+        lappend loose $inst
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {[$box xCenter] / double($dbu)}]
+      set y [expr {[$box yCenter] / double($dbu)}]
+      set nearest 0
+      set best ""
+      set index 0
+      foreach corners $boxes {
+        lassign $corners x0 y0 x1 y1
+        set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+        incr index
+      }
+      lset members $nearest [concat [lindex $members $nearest] [list $inst]]
+    }
+    set index 0
+    foreach corners $boxes group $members {
+      place_in_region ${name}_$index [list $corners] $group
+      incr index
+    }
+    if {[llength $loose] == 0} {
+      return
+    }
+    set insts $loose
+  }
   utl::info FLW 20 [format "region %s: %d instances, %.0f um2" $name [llength $insts] [instance_area $insts]]
   if {[llength $insts] == 0} {
     return

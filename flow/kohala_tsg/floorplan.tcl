@@ -43,9 +43,18 @@ set cross_area [expr {$cell_area * 100.0 / $::env(UTILIZATION)}]
 set arm [expr {($cross_area - 2 * $partition_height * $spine) / (2 * $partition_width + $spine)}]
 
 # The arm must also hold its own groups at the target utilization.
-set arm_cells [with_fanin_cones [instances_matching [concat $::env(REGION_ARM_CAPTURE) $::env(REGION_ARM_WEST) $::env(REGION_ARM_EAST)]]]
+set arm_cells [with_fanin_cones [instances_matching [concat $::env(CAPTURE_IN) $::env(CAPTURE_OUT) $::env(REGION_ARM_WEST) $::env(REGION_ARM_EAST)]]]
 set arm_length [expr {2 * $partition_width + $spine}]
 set arm [expr {max($arm, [instance_area $arm_cells] * 100.0 / $::env(UTILIZATION) / $arm_length)}]
+
+# Each end group must fit between the capture rows within its own half of the arm, between the
+# spine and the margin, because the host bus and the pair sums run through the middle and the
+# arm has only Metal3 and Metal5 for them. The capture rows include the empty row on each edge.
+set capture_bands [expr {2 * ($::env(CAPTURE_ROWS) + 1) * 3.78}]
+foreach patterns [list $::env(REGION_ARM_WEST) $::env(REGION_ARM_EAST)] {
+  set end_area [instance_area [with_fanin_cones [instances_matching $patterns]]]
+  set arm [expr {max($arm, $capture_bands + $end_area * $::env(REGION_ROOM) / $partition_width)}]
+}
 set arm [expr {ceil($arm / 3.78) * 3.78}]
 set margin $::env(MARGIN)
 set die_width [expr {2 * $partition_width + $spine + 2 * $margin}]
@@ -86,11 +95,10 @@ foreach name $partitions place $places {
 cut_rows
 
 # REGIONS
-# Pair sums stay in the spine next to the arm on their own side. The capture stages take a band
-# along the middle of the arm, the APB block, bridge and trigger registers the arm's west end
-# around that band, and the final sum, noise and output registers its east end. Each box is as
-# large as its cells at the room factor, and at least the least length, so that the rest of
-# the logic keeps its space.
+# Pair sums stay in the spine next to the arm on their own side. The APB block, bridge and
+# trigger registers take the arm's west end between the capture rows, and the final sum, noise
+# and output registers its east end. Each box is as large as its cells at the room factor, and
+# at least the least length, so that the rest of the logic keeps its space.
 set spine_x0 [expr {$margin + $partition_width}]
 set spine_x1 [expr {$spine_x0 + $spine}]
 set arm_y0 [expr {$margin + $partition_height}]
@@ -108,24 +116,29 @@ set cells [with_fanin_cones [instances_matching $::env(REGION_SPINE_SOUTH)]]
 set length [expr {max($least, [instance_area $cells] * $room / $spine)}]
 place_in_region spine_south [list [list $spine_x0 [expr {$arm_y0 - $length}] $spine_x1 $arm_y0]] $cells
 
-set cells [with_fanin_cones [instances_matching $::env(REGION_ARM_CAPTURE)]]
-set band [expr {min($arm, [instance_area $cells] * $room / ($inner_x1 - $inner_x0))}]
-set band_y0 [expr {$arm_y0 + ($arm - $band) / 2}]
-set band_y1 [expr {$band_y0 + $band}]
-place_in_region arm_capture [list [list $inner_x0 $band_y0 $inner_x1 $band_y1]] $cells
+# The capture registers take the rows along the arm's two edges (placed below).
+set band_y0 [expr {$arm_y0 + ($::env(CAPTURE_ROWS) + 1) * 3.78}]
+set band_y1 [expr {$arm_y1 - ($::env(CAPTURE_ROWS) + 1) * 3.78}]
 
 set cells [with_fanin_cones [instances_matching $::env(REGION_ARM_WEST)]]
-set length [expr {max($least, [instance_area $cells] * $room / ($arm - $band))}]
-set west_x1 [expr {$inner_x0 + $length}]
-place_in_region arm_west [list [list $inner_x0 $arm_y0 $west_x1 $band_y0] [list $inner_x0 $band_y1 $west_x1 $arm_y1]] $cells
+set length [expr {max($least, [instance_area $cells] * $room / ($band_y1 - $band_y0))}]
+place_in_region arm_west [list [list $inner_x0 $band_y0 [expr {$inner_x0 + $length}] $band_y1]] $cells
 
 set cells [with_fanin_cones [instances_matching $::env(REGION_ARM_EAST)]]
-set length [expr {max($least, [instance_area $cells] * $room / ($arm - $band))}]
-set east_x0 [expr {$inner_x1 - $length}]
-place_in_region arm_east [list [list $east_x0 $arm_y0 $inner_x1 $band_y0] [list $east_x0 $band_y1 $inner_x1 $arm_y1]] $cells
+set length [expr {max($least, [instance_area $cells] * $room / ($band_y1 - $band_y0))}]
+place_in_region arm_east [list [list [expr {$inner_x1 - $length}] $band_y0 $inner_x1 $band_y1]] $cells
 
 # EDGE PINS
 # Port pins sit along the arm's ends, where their logic is. The capture bus is placed below.
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc pins_matching {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -226,5 +239,78 @@ place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -exclude top:
 # SCAN SWAP
 scan_swap_flops
 scan_connect_gates
+
+# CAPTURE REGISTERS
+# Each bit's first stage is fixed in the arm's south rows straight above its cap_in pin, and its
+# second stage in the north rows straight below its cap_out pin. The placer cannot sort 192
+# registers along a thin band and left bits up to 600 um from their pins. Successive bits take
+# the rows in turn, so that registers 16.8 um wide fit pins two tracks apart. The row on the
+# partition's edge stays empty, because the grid check failed on its outer rail with registers
+# standing on it.
+proc flop_on_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm CLK] ne "NULL"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc flop_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc place_capture_row {placements edge_y} {
+  global block dbu
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round(($::arm_y0 + 1) * $dbu) && [$box yMax] <= round(($::arm_y1 - 1) * $dbu)} {
+      lappend rows [list $row [expr {abs(([$box yMin] + [$box yMax]) / 2 - $edge_y * $dbu)}]]
+    }
+  }
+  set rows [lmap pair [lrange [lsort -real -index 1 $rows] 0 [expr {$::env(CAPTURE_ROWS) - 1}]] {lindex $pair 0}]
+  set ends [lrepeat [llength $rows] -1]
+  set index 0
+  foreach placement [lsort -real -index 1 $placements] {
+    lassign $placement inst x
+    set slot [expr {$index % [llength $rows]}]
+    set row [lindex $rows $slot]
+    lassign [$row getOrigin] row_x row_y
+    set site [[$row getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set left [expr {$row_x + round(($x * $dbu - $width / 2.0 - $row_x) / $site) * $site}]
+    set left [expr {max($left, [lindex $ends $slot])}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
+    lset ends $slot [expr {$left + $width}]
+    incr index
+  }
+}
+
+set first_stage {}
+set second_stage {}
+foreach bterm [$block getBTerms] {
+  if {![matches_any [$bterm getName] $::env(SOUTH_PINS)]} {
+    continue
+  }
+  set first [flop_on_net [$bterm getNet]]
+  set second [expr {$first eq "" ? "" : [flop_on_net [flop_output $first]]}]
+  if {$second eq "" || [llength [[flop_output $second] getBTerms]] != 1} {
+    utl::error FLW 65 "[$bterm getName] does not reach an output pin through two registers"
+  }
+  set out_bterm [lindex [[flop_output $second] getBTerms] 0]
+  lappend first_stage [list $first [expr {[[$bterm getBBox] xCenter] / double($dbu)}]]
+  lappend second_stage [list $second [expr {[[$out_bterm getBBox] xCenter] / double($dbu)}]]
+}
+place_capture_row $first_stage $arm_y0
+place_capture_row $second_stage $arm_y1
+utl::info FLW 64 "capture registers: [llength $first_stage] fixed above cap_in, [llength $second_stage] below cap_out"
 
 write_db $stage_dir/floorplan.odb
