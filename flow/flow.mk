@@ -2,6 +2,7 @@ FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= build
 KIT_DIR ?= $(BUILD)/kit
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 OPENROAD ?= openroad
 
 include $(FLOW_DIR)/tsg_source.mk
@@ -18,15 +19,21 @@ TYP_LIBS = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(KIT_DIR)/$(SRAM)_typ_1p20V_25C.lib
 FAST_LIBS = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(KIT_DIR)/$(SRAM)_fast_1p32V_m55C.lib
-export TECH_LEF CELL_LEF FLOW_DIR THREADS
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export TECH_LEF CELL_LEF FLOW_DIR THREADS RCX_RULES
 
 # The layout tool runs each stage as one script with the level's settings in its environment.
 level_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(foreach v,$(filter $(1)_%,$(.VARIABLES)),$(v:$(1)_%=%)='$($(v))')
 run_stage = env $(call level_env,$(1)) STAGE=$(2) $(PNR) -exit -no_init -threads $(THREADS) \
             $(FLOW_DIR)/$(3) 2>&1 | tee $(BUILD)/$(1)/$(2)/$(2).log; test $${PIPESTATUS[0]} -eq 0
 
+# From the clock tree on, a stage reads the slow and the fast libraries as corners of their own.
+run_corner_stage = env $(call level_env,$(1)) STAGE=$(2) LIBS= SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+                   $(PNR) -exit -no_init -threads $(or $(4),$(THREADS)) $(FLOW_DIR)/$(3) 2>&1 | tee $(BUILD)/$(1)/$(2)/$(2).log; \
+                   test $${PIPESTATUS[0]} -eq 0
+
 SHELL = /bin/bash
-STAGES = floorplan pdn place-global place groute
+STAGES = floorplan pdn place-global place groute cts route
 .PHONY: $(foreach s,$(STAGES) abstract early-def pictures check,tsg_source-$(s)) \
         $(foreach s,$(STAGES) early-def pictures check,kohala_tsg-$(s))
 
@@ -37,6 +44,8 @@ tsg_source-pdn: $(PART)/pdn/pdn.odb
 tsg_source-place-global: $(PART)/place_global/place_global.odb
 tsg_source-place: $(PART)/place/place.odb
 tsg_source-groute: $(PART)/groute/groute.odb
+tsg_source-cts: $(PART)/cts/cts.odb
+tsg_source-route: $(PART)/route/route.odb
 tsg_source-abstract: $(PART)/abstract/tsg_source.lef
 
 $(PART)/floorplan/floorplan.odb: $(tsg_source_NETLIST) $(tsg_source_SDC) $(KIT_DIR)/$(SRAM).lef $(FLOW_DIR)/tsg_source/floorplan.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
@@ -58,6 +67,14 @@ $(PART)/place/place.odb: $(PART)/place_global/place_global.odb $(FLOW_DIR)/place
 $(PART)/groute/groute.odb: $(PART)/place/place.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
 	mkdir -p $(@D)
 	$(call run_stage,tsg_source,groute,groute.tcl)
+
+$(PART)/cts/cts.odb: $(PART)/place/place.odb $(tsg_source_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+	mkdir -p $(@D)
+	$(call run_corner_stage,tsg_source,cts,cts.tcl)
+
+$(PART)/route/route.odb: $(PART)/cts/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+	mkdir -p $(@D)
+	$(call run_corner_stage,tsg_source,route,route.tcl,$(ROUTE_THREADS))
 
 # Each corner's timing view is written in a session of its own, so that no view takes another
 # corner's delays.
@@ -98,6 +115,12 @@ $(TOP)/place/place.odb: $(TOP)/place_global/place_global.odb $(FLOW_DIR)/place.t
 $(TOP)/groute/groute.odb: $(TOP)/place/place.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/kohala_tsg/overflow.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
 	mkdir -p $(@D)
 	$(call run_stage,kohala_tsg,groute,groute.tcl)
+
+# The top has no stages after global routing yet. Asking for one fails, so that a build of every
+# level can't pass without them.
+TOP_STAGES_MISSING = $(filter-out floorplan pdn place-global place groute,$(STAGES))
+$(addprefix kohala_tsg-,$(TOP_STAGES_MISSING)):
+	@echo "$@: the top level has no such stage yet" >&2; exit 1
 
 # VIEWS FOR SIGN-OFF AND REVIEW
 # The early sign-off run and the pictures read DEF, because only the layout tool reads its own database.

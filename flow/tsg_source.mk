@@ -38,3 +38,15 @@ tsg_source_ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 tsg_source_SCAN_CHAINS = clk clk clk clk
 tsg_source_SCAN_SYNC_REGEXP = ^(.*)\.(?:meta|sync)_q
 tsg_source_SCAN_FIRST_PORT = 0
+
+# CLOCK TREE
+tsg_source_CTS_CLUSTER_SIZE = 8
+tsg_source_CTS_MAX_SKEW = 0.15
+tsg_source_CTS_ROOT_BUFFER = sg13g2_buf_16
+tsg_source_SETUP_MARGIN = 0.1
+tsg_source_HOLD_MARGIN = 0.1
+
+# ROUTING
+tsg_source_ANTENNA_DIODE = sg13g2_antennanp
+tsg_source_ANTENNA_MARGIN = 10
+
