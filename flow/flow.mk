@@ -4,6 +4,7 @@ KIT_DIR ?= $(BUILD)/kit
 THREADS ?= 4
 ROUTE_THREADS ?= 8
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 include $(FLOW_DIR)/tsg_source.mk
 include $(FLOW_DIR)/kohala_tsg.mk
@@ -12,6 +13,7 @@ include $(FLOW_DIR)/kohala_tsg.mk
 PDK_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 TECH_LEF = $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_GDS = $(PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 CELL_LEF = $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SLOW_LIBS = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_DIR)/$(SRAM)_slow_1p08V_125C.lib
@@ -33,8 +35,8 @@ run_corner_stage = env $(call level_env,$(1)) STAGE=$(2) LIBS= SLOW_LIBS='$(SLOW
                    test $${PIPESTATUS[0]} -eq 0
 
 SHELL = /bin/bash
-STAGES = floorplan pdn place-global place groute cts route
-.PHONY: $(foreach s,$(STAGES) abstract early-def pictures check,tsg_source-$(s)) \
+STAGES = floorplan pdn place-global place groute cts route finish
+.PHONY: $(foreach s,$(STAGES) abstract early-def pictures picture-routed check,tsg_source-$(s)) \
         $(foreach s,$(STAGES) early-def pictures check,kohala_tsg-$(s))
 
 # PARTITION
@@ -46,6 +48,7 @@ tsg_source-place: $(PART)/place/place.odb
 tsg_source-groute: $(PART)/groute/groute.odb
 tsg_source-cts: $(PART)/cts/cts.odb
 tsg_source-route: $(PART)/route/route.odb
+tsg_source-finish: $(PART)/final/tsg_source.gds
 tsg_source-abstract: $(PART)/abstract/tsg_source.lef
 
 $(PART)/floorplan/floorplan.odb: $(tsg_source_NETLIST) $(tsg_source_SDC) $(KIT_DIR)/$(SRAM).lef $(FLOW_DIR)/tsg_source/floorplan.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
@@ -76,17 +79,40 @@ $(PART)/route/route.odb: $(PART)/cts/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/c
 	mkdir -p $(@D)
 	$(call run_corner_stage,tsg_source,route,route.tcl,$(ROUTE_THREADS))
 
+# The GDS is streamed from the final DEF with the cells' and the SRAM's own layouts.
+$(PART)/final/tsg_source.def: $(PART)/route/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+	mkdir -p $(@D)
+	$(call run_corner_stage,tsg_source,final,finish.tcl)
+
+$(PART)/final/tsg_source.gds: $(PART)/final/tsg_source.def $(FLOW_DIR)/merge_gds.py $(KIT_DIR)/$(SRAM).gds
+	DEF=$< GDS=$@.part TOP=tsg_source LEFS='$(tsg_source_LEFS)' CELL_GDS='$(CELL_GDS) $(KIT_DIR)/$(SRAM).gds' \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py > $(PART)/final/merge_gds.log 2>&1 || { tail -20 $(PART)/final/merge_gds.log; exit 1; }
+	mv $@.part $@
+
+# ABSTRACT
 # Each corner's timing view is written in a session of its own, so that no view takes another
-# corner's delays.
-abstract_corner = env $(call level_env,tsg_source) STAGE=abstract CORNER=$(1) LIBS='$(2)' $(PNR) -exit -no_init \
-                  -threads $(THREADS) $(FLOW_DIR)/tsg_source/abstract.tcl > $(PART)/abstract/abstract_$(1).log 2>&1 \
+# corner's delays. The views are timed without the input driving cell, which would otherwise be
+# counted into every arc and again by the top's own drivers.
+ABSTRACT_SDC = $(PART)/abstract/sdc/$(notdir $(tsg_source_SDC))
+abstract_corner = env $(call level_env,tsg_source) STAGE=abstract SDC=$(ABSTRACT_SDC) CORNER=$(1) LIBS='$(2)' \
+                  $(PNR) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/tsg_source/abstract.tcl > $(PART)/abstract/abstract_$(1).log 2>&1 \
                   || { tail -20 $(PART)/abstract/abstract_$(1).log; exit 1; }
 
-$(PART)/abstract/tsg_source.lef: $(PART)/place/place.odb $(FLOW_DIR)/tsg_source/abstract.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+$(ABSTRACT_SDC): $(wildcard constraints/tsg_source_*.sdc)
+	mkdir -p $(@D)
+	for sdc in $^; do grep -v '^set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
+
+$(PART)/abstract/tsg_source.lef: $(PART)/final/tsg_source.def $(ABSTRACT_SDC) $(FLOW_DIR)/tsg_source/abstract.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
 	mkdir -p $(@D)
 	$(call abstract_corner,slow,$(SLOW_LIBS))
 	$(call abstract_corner,typ,$(TYP_LIBS))
 	$(call abstract_corner,fast,$(FAST_LIBS))
+
+# Routed picture for the README
+tsg_source-picture-routed: $(PART)/final/tsg_source.def
+	mkdir -p $(PART)/pictures
+	env $(call level_env,tsg_source) PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  $(FLOW_DIR)/tsg_source/picture_routed.tcl > $(PART)/pictures/picture_routed.log 2>&1
 
 # TOP
 TOP = $(BUILD)/kohala_tsg

@@ -50,3 +50,5 @@ tsg_source_HOLD_MARGIN = 0.1
 tsg_source_ANTENNA_DIODE = sg13g2_antennanp
 tsg_source_ANTENNA_MARGIN = 10
 
+# FINISH
+tsg_source_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,10 +1,11 @@
-set previous_stage place
+set previous_stage final
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read_design.tcl
 
 # ROUTING BLOCKAGE
-# The abstract is written before routing, so the partition's signal layers are closed over its
-# whole area to keep the top's wires out. TopMetal1 stays open between the supply straps for the
-# capture bus.
+# The signal layers are closed over the whole partition to keep the top's wires out. TopMetal1
+# holds only the supply straps, which the abstract gives as pins, so the tracks between them stay
+# open for the capture bus.
 set die [$block getDieArea]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
@@ -15,7 +16,6 @@ if {$::env(CORNER) eq "slow"} {
 }
 
 # TIMING VIEW
-# Only this corner's libraries are loaded. The view rests on placement estimates until the
-# routed partition replaces it.
-estimate_parasitics -placement
+# Only this corner's libraries are loaded, and the wires are those of the routed partition.
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 write_timing_model -library_name tsg_source -cell_name tsg_source $stage_dir/tsg_source_$::env(CORNER).lib
