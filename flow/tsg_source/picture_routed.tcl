@@ -8,7 +8,7 @@ foreach lef $::env(LEFS) {
 read_def $::env(PICTURE_DEF)
 
 set picture $out_dir/$::env(DESIGN)_routed.png
-save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution 3.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Fill\ cell false} $picture
 if {![file exists $picture]} {
   error "routed picture of $::env(DESIGN) was not written"
