@@ -29,8 +29,10 @@ level_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(foreach v,$(filter $(1)_%,$(.V
 run_stage = env $(call level_env,$(1)) STAGE=$(2) $(PNR) -exit -no_init -threads $(THREADS) \
             $(FLOW_DIR)/$(3) 2>&1 | tee $(BUILD)/$(1)/$(2)/$(2).log; test $${PIPESTATUS[0]} -eq 0
 
-# From the clock tree on, a stage reads the slow and the fast libraries as corners of their own.
-run_corner_stage = env $(call level_env,$(1)) STAGE=$(2) LIBS= SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+# From the clock tree on, a stage reads the slow and the fast libraries as corners of their own. A level
+# with hardened blocks adds their timing views to each corner.
+run_corner_stage = env $(call level_env,$(1)) STAGE=$(2) LIBS= \
+                   SLOW_LIBS='$(or $($(1)_SLOW_LIBS),$(SLOW_LIBS))' FAST_LIBS='$(or $($(1)_FAST_LIBS),$(FAST_LIBS))' \
                    $(PNR) -exit -no_init -threads $(or $(4),$(THREADS)) $(FLOW_DIR)/$(3) 2>&1 | tee $(BUILD)/$(1)/$(2)/$(2).log; \
                    test $${PIPESTATUS[0]} -eq 0
 
@@ -142,11 +144,27 @@ $(TOP)/groute/groute.odb: $(TOP)/place/place.odb $(FLOW_DIR)/groute.tcl $(FLOW_D
 	mkdir -p $(@D)
 	$(call run_stage,kohala_tsg,groute,groute.tcl)
 
-# The top has no stages after global routing yet. Asking for one fails, so that a build of every
-# level can't pass without them.
-TOP_STAGES_MISSING = $(filter-out floorplan pdn place-global place groute,$(STAGES))
-$(addprefix kohala_tsg-,$(TOP_STAGES_MISSING)):
-	@echo "$@: the top level has no such stage yet" >&2; exit 1
+kohala_tsg-cts: $(TOP)/cts/cts.odb
+kohala_tsg-route: $(TOP)/route/route.odb
+kohala_tsg-finish: $(TOP)/final/kohala_tsg.gds
+
+$(TOP)/cts/cts.odb: $(TOP)/place/place.odb $(kohala_tsg_SDC) $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+	mkdir -p $(@D)
+	$(call run_corner_stage,kohala_tsg,cts,cts.tcl)
+
+$(TOP)/route/route.odb: $(TOP)/cts/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+	mkdir -p $(@D)
+	$(call run_corner_stage,kohala_tsg,route,route.tcl,$(ROUTE_THREADS))
+
+$(TOP)/final/kohala_tsg.def: $(TOP)/route/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+	mkdir -p $(@D)
+	$(call run_corner_stage,kohala_tsg,final,finish.tcl)
+
+# The top's GDS takes the partition's own GDS beside the cells' and the SRAM's layouts.
+$(TOP)/final/kohala_tsg.gds: $(TOP)/final/kohala_tsg.def $(PART)/final/tsg_source.gds $(FLOW_DIR)/merge_gds.py $(KIT_DIR)/$(SRAM).gds
+	DEF=$< GDS=$@.part TOP=kohala_tsg LEFS='$(kohala_tsg_LEFS)' CELL_GDS='$(CELL_GDS) $(KIT_DIR)/$(SRAM).gds $(PART)/final/tsg_source.gds' \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py > $(TOP)/final/merge_gds.log 2>&1 || { tail -20 $(TOP)/final/merge_gds.log; exit 1; }
+	mv $@.part $@
 
 # VIEWS FOR SIGN-OFF AND REVIEW
 # The early sign-off run and the pictures read DEF, because only the layout tool reads its own database.

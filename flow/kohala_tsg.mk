@@ -49,3 +49,21 @@ kohala_tsg_ROUTING_ADJUSTMENT = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 To
 kohala_tsg_SCAN_CHAINS = clk_main clk_main clk_apb clk_cap
 kohala_tsg_SCAN_FIRST_PORT = 16
 kohala_tsg_SCAN_SYNC_REGEXP = ^(.*)\.(?:meta|sync)_q
+
+# CORNERS
+kohala_tsg_SLOW_LIBS = $(SLOW_LIBS) $(BUILD)/tsg_source/abstract/tsg_source_slow.lib
+kohala_tsg_FAST_LIBS = $(FAST_LIBS) $(BUILD)/tsg_source/abstract/tsg_source_fast.lib
+
+# CLOCK TREE
+kohala_tsg_CTS_CLUSTER_SIZE = 8
+kohala_tsg_CTS_MAX_SKEW = 0.15
+kohala_tsg_CTS_ROOT_BUFFER = sg13g2_buf_16
+kohala_tsg_SETUP_MARGIN = 0.1
+kohala_tsg_HOLD_MARGIN = 0.1
+
+# ROUTING
+kohala_tsg_ANTENNA_DIODE = sg13g2_antennanp
+kohala_tsg_ANTENNA_MARGIN = 10
+
+# FINISH
+kohala_tsg_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -14,10 +14,14 @@ lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
 
 # DESIGN
+# A hardened block's GDS brings cells that an earlier file has given, and their first layout is kept,
+# so that no shape is drawn twice.
 layout = pya.Layout()
 layout.read(os.environ["DEF"], options)
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in os.environ["CELL_GDS"].split():
-    layout.read(path)
+    layout.read(path, cell_options)
 
 # Every cell the DEF places must now have a layout of its own.
 top = layout.cell(os.environ["TOP"])
