@@ -41,3 +41,12 @@ endef
 # LAYOUT TOOL SETTINGS
 # Settings of the layout tool's own, sourced by each stage of a level after its design is read.
 kohala_tsg_TOOL_SETTINGS = tools/settings_kohala_tsg.tcl
+
+# PROJECT CHECKS
+# $(call simulate,FILE_LIST,TOP,LOG,DEFINES)
+# Four-state run with the cell models' timing blocks off. It exits 1 on $error or $fatal.
+CHECK_THREADS ?= 4
+simulate = $(SIMULATOR) sim -f $1 --top $2 $(addprefix -D,$4) -nospecify --threads $(CHECK_THREADS) > $3 2>&1
+
+# $(call layout_script,SCRIPT,LOG,ENVIRONMENT)
+layout_script = env $3 $(PNR) -exit -no_init -threads $(CHECK_THREADS) $1 > $2 2>&1
