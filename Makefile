@@ -8,6 +8,7 @@ space = $(empty) $(empty)
 .DEFAULT_GOAL = all
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 .PHONY: all kit synth ci signoff bench check-1024 check-1024-bad FORCE \
         $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level))

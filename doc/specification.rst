@@ -492,15 +492,15 @@ of the die. A synchronizer's flops stay together in stage order, so no
 chain ends on a first stage. Every clock gate's test enable is tied to
 ``scan_en``, which gets a buffer tree in placement.
 
-===== ======== ============= ========================
-Chain Clock    Flops         Level
-===== ======== ============= ========================
-0-3   clk      614, 615 x 3  each partition
-16    clk_main 625           top
-17    clk_main 625           top
-18    clk_apb  126           top
-19    clk_cap  386           top
-===== ======== ============= ========================
+===== ======== ================== ========================
+Chain Clock    Flops              Level
+===== ======== ================== ========================
+0-3   clk      746, 747, 746, 747 each partition
+16    clk_main 625                top
+17    clk_main 625                top
+18    clk_apb  126                top
+19    clk_cap  386                top
+===== ======== ================== ========================
 
 Checks
 ~~~~~~

@@ -1,0 +1,123 @@
+Project checks beside sign-off
+==============================
+
+Three checks that sign-off leaves to the project run from
+``scripts/checks.mk``: a scan shift through every chain of the stitched
+netlists, a four-state simulation in which no control output may be unknown
+after reset, and flat timing of the top with its four partitions. Each has a
+target that must fail on a bad input. ``make own-checks`` runs them all and
+prints one line for each.
+
+============================ ====================================================
+Target                       What it runs
+============================ ====================================================
+``scan-sim-LEVEL``           the newest stitched netlist of the level, with the
+                             partition's own netlist under the top
+``scan-sim-bad``             the partition's netlist with one scan input tied
+                             low (``tests/cases/cut_scan_chain.py``)
+``xprop-LEVEL``              the RTL, then the synthesized netlists with the
+                             PDK's cell models
+``xprop-bad``                a copy of the RTL in which ``host_err`` has no reset
+                             (``tests/cases/xprop_no_reset.patch``)
+``flat-timing``              both final netlists linked, the partition's
+                             parasitics read for ``u_src0`` to ``u_src3``,
+                             setup and hold at the slow and fast corners in
+                             ``func`` and ``shift``
+============================ ====================================================
+
+The scan bench shifts a pseudo-random pattern into every chain at once, with
+``scan_mode`` and ``scan_en`` at 1 and the reset pins high, and compares each
+``scan_out`` bit from the chain's length on. The length is the one the flow
+reported when it stitched the chains, so a chain that is cut, shorter or
+longer fails. The four-state benches assert the resets before the first
+clock edge, hold them for 8 cycles in the partition and 200 ns at the top,
+release them and read source 0's STATUS, through the bridge at the top. A control output that is
+unknown in any cycle from the reset on fails the run.
+
+Netlists
+--------
+
+Every run was at commit d77c967. The main build folder had the placed
+netlists of both levels but no routed one, because the partition's back end
+was being rebuilt. We therefore ran the checks three times:
+
+* on the main build, with the netlists of the placement stage;
+* with the partition routed in ``build/checks/layout``
+  (``make tsg_source-finish BUILD=build/checks/layout``) and the top's
+  placement;
+* on a routed build of both levels from the same commit, with layout
+  settings for the top that had not landed yet.
+
+Results
+-------
+
+============================ ================================= ===========================================
+Target                       Netlists                          Result
+============================ ================================= ===========================================
+``scan-sim-tsg_source``      place, final                      pass, 4 chains of 746, 747, 746, 747 flops
+``scan-sim-kohala_tsg``      place, final of both levels       pass, 20 chains, 625, 625, 126, 386 at the top
+``scan-sim-bad``             place, final                      fails as it must, on chain 1
+``xprop-tsg_source``         RTL, synthesized                  pass
+``xprop-kohala_tsg``         RTL, synthesized, both levels     pass
+``xprop-bad``                patched RTL                       fails as it must, on ``host_err``
+``flat-timing``              main build                        fails, no routed partition netlist
+``flat-timing``              routed build of both levels       fails, hold at the fast corner -0.022 ns
+============================ ================================= ===========================================
+
+The routed partition has a clock tree of 588 buffers and the routed top one
+of its own on every clock. No bit was lost behind either tree in the
+simulator. The bad inputs failed as follows::
+
+  cut_scan_chain: scan input 100 (\u_drift.multiple[46]) tied low
+  SCAN FAIL chain 1 cycle 749: out 0, expected 1
+  XPROP FAIL in reset, before any clock edge at 2000: host_ack 0 host_err x smp_valid 0 smp_first 0
+  flat timing: missing input build/tsg_source/final/tsg_source.v
+
+Flat timing
+-----------
+
+On the routed build, the top and the partition each had the flow's own
+extraction, one file for both corners, because no sign-off run had written
+parasitics for them yet. Every net was annotated. Both modes read their SDC
+as it stands, with its 5% derates, and each run took about 4 s::
+
+  flat func  slow setup worst    0.783 ns  total     0.000 ns
+  flat func  slow hold  worst    0.105 ns  total     0.000 ns
+  flat func  fast setup worst    2.052 ns  total     0.000 ns
+  flat func  fast hold  worst   -0.022 ns  total    -0.022 ns
+  flat shift slow setup worst    2.600 ns  total     0.000 ns
+  flat shift slow hold  worst    0.105 ns  total     0.000 ns
+  flat shift fast setup worst    6.147 ns  total     0.000 ns
+  flat shift fast hold  worst   -0.022 ns  total    -0.022 ns
+
+The only failing endpoint is ``trig_q[2]``, from ``trig_start[2]``, in both
+modes. The top alone had no negative slack on the same database. The
+difference lies in the reference of the port budget. The SDC sets it at
+the register nearest the mean clock arrival, and in the flat run the partitions' nearly 12,000
+``clk_main`` registers set that mean, at 0.67 ns at the fast corner. The
+top's trigger register is clocked at 0.90 ns, at the end of ten levels of
+the top's tree, so a trigger that changes 0 ns after the reference misses
+its hold time::
+
+  0.67 ^ input external delay
+  0.82 ^ input4421/X (sg13g2_dlygate4sd2_1)
+  0.90 ^ trig_q[2]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+  -0.02   slack (VIOLATED)
+
+The fix belongs to the top's clock tree, which should meet the partitions'
+insertion delay, or to its hold repair, which sees only the partitions'
+timing views. It is not made here.
+
+While the top is only placed, its parasitics are estimated from the
+placement. The main build's estimate showed the unbuffered ``clk_main`` net
+(5.6 pF, 8.5 ns slew) and a hold miss of 3.7 ns, which says nothing
+about the design.
+
+Not checked
+-----------
+
+* Per-corner parasitics. The script reads sign-off's files for each corner
+  once a sign-off run of the same layout has written them.
+* The four-state check on the layout netlists. It ran on the RTL and the
+  synthesized netlists only.
+* Scan capture. The scan check covers shift alone.

@@ -1,0 +1,109 @@
+CHECKS = $(BUILD)/checks
+OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad xprop-tsg_source xprop-kohala_tsg xprop-bad flat-timing
+.PHONY: own-checks $(OWN_CHECKS)
+
+# MODELS
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS = $(BUILD)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(BUILD)/kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+MODEL_DEFINES = FUNCTIONAL
+
+# NETLISTS
+# The newest stitched netlist of a level. A stale final netlist is passed over while a new layout is
+# under way, because its chains need not match the new stitching log.
+layout_netlist = $(or $(shell ls -t $(wildcard $(BUILD)/$1/final/$1.v $(BUILD)/$1/place/$1.v \
+                   $(BUILD)/$1/place_global/$1.v) 2>/dev/null | head -1),$(BUILD)/$1/final/$1.v)
+with_partition = $(if $(filter kohala_tsg,$1),$(call $2,tsg_source)) $(call $2,$1)
+synth_netlist = $(BUILD)/$1/synth/$1.v
+stitch_log = $(BUILD)/$1/place_global/place_global.log
+
+# $(call file_list,LIST,FILES) fails on a file that is missing
+define file_list
+mkdir -p $(dir $1)
+for file in $2; do test -f $$file || { echo "missing input $$file"; exit 1; }; echo $$file; done > $1
+endef
+
+# $(call expect_pass,LOG,WORD) needs the bench's own last word as well as the exit status
+define expect_pass
+grep -h 'FAIL' $1 | head -20; grep -q '$2 PASS' $1 || { tail -5 $1; echo "no $2 PASS in $1"; exit 1; }
+endef
+
+# SCAN SHIFT
+# Every chain of the stitched netlist shifts a pattern from scan_in to scan_out, with the top's
+# partitions simulated from their own netlist.
+$(addprefix scan-sim-,$(LEVELS)): scan-sim-%:
+	@echo "scan-sim-$*: $(call with_partition,$*,layout_netlist) at $$(git rev-parse --short HEAD)"
+	@mkdir -p $(CHECKS)/scan-$*
+	python3 scripts/scan_sim.py $* $(CHECKS)/scan-$*/scan_tb.sv --log $(call stitch_log,$*) \
+	  $(if $(filter kohala_tsg,$*),--partition-log $(call stitch_log,tsg_source))
+	@$(call file_list,$(CHECKS)/scan-$*/files.f,$(CELL_MODELS) $(SRAM_MODELS) \
+	  $(call with_partition,$*,layout_netlist) $(CHECKS)/scan-$*/scan_tb.sv)
+	$(call simulate,$(CHECKS)/scan-$*/files.f,scan_tb,$(CHECKS)/scan-$*/sim.log,$(MODEL_DEFINES)); \
+	  status=$$?; grep -E '^chain|SCAN' $(CHECKS)/scan-$*/sim.log | tail -25; test $$status -eq 0
+	@$(call expect_pass,$(CHECKS)/scan-$*/sim.log,SCAN)
+
+# One flop of the partition has its scan input tied low, so its chain must fail.
+scan-sim-bad:
+	@mkdir -p $(CHECKS)/scan-bad
+	python3 tests/cases/cut_scan_chain.py $(call layout_netlist,tsg_source) $(CHECKS)/scan-bad/tsg_source.v
+	python3 scripts/scan_sim.py tsg_source $(CHECKS)/scan-bad/scan_tb.sv --log $(call stitch_log,tsg_source)
+	@$(call file_list,$(CHECKS)/scan-bad/files.f,$(CELL_MODELS) $(SRAM_MODELS) \
+	  $(CHECKS)/scan-bad/tsg_source.v $(CHECKS)/scan-bad/scan_tb.sv)
+	! $(call simulate,$(CHECKS)/scan-bad/files.f,scan_tb,$(CHECKS)/scan-bad/sim.log,$(MODEL_DEFINES))
+	grep -m 3 'SCAN FAIL chain' $(CHECKS)/scan-bad/sim.log
+	@echo "scan-sim-bad: the cut chain failed, as it must"
+
+# RESET IN FOUR STATES
+# The RTL, then the synthesized netlist with the PDK's cell models.
+$(addprefix xprop-,$(LEVELS)): xprop-%:
+	@echo "xprop-$*: RTL and $(call with_partition,$*,synth_netlist) at $$(git rev-parse --short HEAD)"
+	@$(call file_list,$(CHECKS)/xprop-$*/rtl.f,$$(tclsh scripts/design_files.tcl $*) $(SRAM_MODELS) \
+	  tests/cases/xprop_$*_tb.sv)
+	$(call simulate,$(CHECKS)/xprop-$*/rtl.f,xprop_$*_tb,$(CHECKS)/xprop-$*/rtl.log,$(MODEL_DEFINES))
+	@$(call expect_pass,$(CHECKS)/xprop-$*/rtl.log,XPROP)
+	@$(call file_list,$(CHECKS)/xprop-$*/netlist.f,$(CELL_MODELS) $(SRAM_MODELS) \
+	  $(call with_partition,$*,synth_netlist) tests/cases/xprop_$*_tb.sv)
+	$(call simulate,$(CHECKS)/xprop-$*/netlist.f,xprop_$*_tb,$(CHECKS)/xprop-$*/netlist.log,$(MODEL_DEFINES))
+	@$(call expect_pass,$(CHECKS)/xprop-$*/netlist.log,XPROP)
+
+# A copy of the RTL in which one control register of the partition has no reset must fail.
+xprop-bad:
+	rm -rf $(CHECKS)/xprop-bad
+	mkdir -p $(CHECKS)/xprop-bad
+	cp -r rtl $(CHECKS)/xprop-bad/rtl
+	patch -d $(CHECKS)/xprop-bad -p1 < tests/cases/xprop_no_reset.patch
+	@$(call file_list,$(CHECKS)/xprop-bad/rtl.f,$$(tclsh scripts/design_files.tcl tsg_source | \
+	  sed 's|^|$(CHECKS)/xprop-bad/|') $(SRAM_MODELS) tests/cases/xprop_tsg_source_tb.sv)
+	! $(call simulate,$(CHECKS)/xprop-bad/rtl.f,xprop_tsg_source_tb,$(CHECKS)/xprop-bad/rtl.log,$(MODEL_DEFINES))
+	grep -m 3 'XPROP FAIL' $(CHECKS)/xprop-bad/rtl.log
+	@echo "xprop-bad: the register without reset failed, as it must"
+
+# FLAT TIMING
+# Until the top is routed, its parasitics are estimated from its placement.
+FLAT = $(CHECKS)/flat
+FLAT_ENV = BUILD=$(BUILD) LEFS='$(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef' SLOW_LIBS='$(SLOW_LIBS)' \
+           FAST_LIBS='$(FAST_LIBS)' ESTIMATE=$(FLAT)/kohala_tsg_estimate
+ESTIMATE_ENV = SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+               DATABASE=$(BUILD)/kohala_tsg/place/place.odb SPEF=$(FLAT)/kohala_tsg_estimate.spef
+
+flat-timing:
+	@mkdir -p $(FLAT)
+	$(if $(wildcard $(BUILD)/kohala_tsg/final/kohala_tsg.v),, \
+	  $(call layout_script,scripts/estimate_spef.tcl,$(FLAT)/estimate.log,$(ESTIMATE_ENV)) \
+	  || { tail -5 $(FLAT)/estimate.log; exit 1; })
+	@status=0; for mode in func shift; do \
+	  $(call layout_script,scripts/flat_timing.tcl,$(FLAT)/$$mode.log,$(FLAT_ENV) MODE=$$mode \
+	    SDC=constraints/kohala_tsg_$$mode.sdc REPORT=$(FLAT)/$$mode.rpt) || status=1; \
+	  grep -E '^(kohala_tsg|tsg_source): |^flat |ERROR' $(FLAT)/$$mode.log; \
+	done; test $$status -eq 0
+
+# ALL OWN CHECKS
+# Every check runs, whatever the ones before it gave.
+own-checks:
+	@failed=0; mkdir -p $(CHECKS); \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "== $$check: $$result"; \
+	done; \
+	test $$failed -eq 0
