@@ -86,3 +86,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the registers for scan flops, stitches the chains and connects the clock gates' test enables"
+
+# APB
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave takes a transfer on PSEL and answers from registers in the following cycle, which is the access phase, so PENABLE carries nothing that PSEL and the slave's own state lack; a transfer whose setup cycle falls in the slave's reset release is still served"
