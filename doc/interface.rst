@@ -33,7 +33,9 @@ What a reset of one domain alone does:
   reload a source's packet before arming it after a main reset. The APB
   slave keeps running. Every bridged access, and every access to a
   main-domain top register, ends at once with PSLVERR, including one that
-  was in flight when the reset asserted. For the APB port the main reset
+  was in flight when the reset asserted. Such an access ends within 4
+  ``clk_apb`` cycles of the reset, or ends normally within 2 cycles if the
+  main half had already answered it. For the APB port the main reset
   ends when BRIDGE_STATUS[0] returns to 0, at most 4 ``clk_apb`` cycles
   after ``rst_main_n`` rises, and such accesses fail until then.
 * ``rst_apb_n``: the APB slave and the top's APB registers reset. PREADY is
@@ -42,9 +44,16 @@ What a reset of one domain alone does:
   there (a write lands exactly once) and its result is discarded. Playback,
   output and noise go on unchanged.
 * ``rst_cap_n``: both capture stages clear, so ``cap_out`` is 0 from the
-  reset until two ``clk_cap`` cycles after its release.
+  reset until two ``clk_cap`` cycles after its release. From the eighth
+  cycle after the release it follows ``cap_in`` again.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+Once the resets are asserted, every control output (``apb_pready``,
+``apb_pslverr``, ``dac_valid`` and ``dac_frame``, and at the partition
+``host_ack``, ``host_err``, ``smp_valid`` and ``smp_first``) is 0 or 1,
+already before the first clock edge, and it stays known while the inputs
+are known.
 
 Top ports
 ---------
@@ -104,6 +113,11 @@ selects the raw reset pins in place of the synchronized resets and
 run through the partitions, four each (source n has chains 4n to 4n+3),
 chains 16 and 17 through the top's ``clk_main`` registers, chain 18 through
 the ``clk_apb`` registers and chain 19 through the ``clk_cap`` registers.
+
+The reset pins are held high in shift. Chain n then passes ``scan_in[n]`` to
+``scan_out[n]`` unchanged, after exactly as many clock edges as it has flops.
+A chain has the number of flops that the layout flow reports when it
+stitches the chains.
 
 APB
 ---
