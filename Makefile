@@ -91,8 +91,9 @@ $(addprefix early-,$(LEVELS)): early-%: synth-%
 
 bench: $(addprefix bench-,$(LEVELS))
 
+# The bench runs with its coverage and mutants, in a folder of its own so that a whole run keeps its results.
 $(addprefix bench-,$(LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench/$*
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: all
 	signoff run signoff/$*.toml
