@@ -8,6 +8,7 @@ space = $(empty) $(empty)
 .DEFAULT_GOAL = all
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 .PHONY: all kit synth ci signoff bench check-1024 check-1024-bad FORCE \
         $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level))
@@ -90,8 +91,9 @@ $(addprefix early-,$(LEVELS)): early-%: synth-%
 
 bench: $(addprefix bench-,$(LEVELS))
 
+# The bench runs with its coverage and mutants, in a folder of its own so that a whole run keeps its results.
 $(addprefix bench-,$(LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench/$*
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: all
 	signoff run signoff/$*.toml
