@@ -21,6 +21,11 @@ report_clock_skew -hold
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# LEVEL'S OWN CLOCK WORK
+if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/clock_tree.tcl]} {
+  source $::env(FLOW_DIR)/$::env(DESIGN)/clock_tree.tcl
+}
+
 # TIMING REPAIR
 # Hold is held to a margin because the SRAMs' hold times at the fast corner are far longer than
 # a flop's, and a path that just meets them here missed after extraction.

@@ -148,7 +148,7 @@ kohala_tsg-cts: $(TOP)/cts/cts.odb
 kohala_tsg-route: $(TOP)/route/route.odb
 kohala_tsg-finish: $(TOP)/final/kohala_tsg.gds
 
-$(TOP)/cts/cts.odb: $(TOP)/place/place.odb $(kohala_tsg_SDC) $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+$(TOP)/cts/cts.odb: $(TOP)/place/place.odb $(kohala_tsg_SDC) $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/kohala_tsg/clock_tree.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
 	mkdir -p $(@D)
 	$(call run_corner_stage,kohala_tsg,cts,cts.tcl)
 

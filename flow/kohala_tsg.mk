@@ -58,6 +58,8 @@ kohala_tsg_FAST_LIBS = $(FAST_LIBS) $(BUILD)/tsg_source/abstract/tsg_source_fast
 kohala_tsg_CTS_CLUSTER_SIZE = 8
 kohala_tsg_CTS_MAX_SKEW = 0.15
 kohala_tsg_CTS_ROOT_BUFFER = sg13g2_buf_16
+kohala_tsg_PARTITION_CLOCK_BUFFER = sg13g2_buf_4
+kohala_tsg_PARTITION_CLOCK_BUFFERS = 2
 kohala_tsg_SETUP_MARGIN = 0.1
 kohala_tsg_HOLD_MARGIN = 0.1
 
