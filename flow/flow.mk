@@ -39,7 +39,7 @@ run_corner_stage = env $(call level_env,$(1)) STAGE=$(2) LIBS= \
 SHELL = /bin/bash
 STAGES = floorplan pdn place-global place groute cts route finish
 .PHONY: $(foreach s,$(STAGES) abstract early-def pictures picture-routed check,tsg_source-$(s)) \
-        $(foreach s,$(STAGES) early-def pictures check,kohala_tsg-$(s))
+        $(foreach s,$(STAGES) early-def pictures picture-routed check,kohala_tsg-$(s))
 
 # PARTITION
 PART = $(BUILD)/tsg_source
@@ -165,6 +165,12 @@ $(TOP)/final/kohala_tsg.gds: $(TOP)/final/kohala_tsg.def $(PART)/final/tsg_sourc
 	DEF=$< GDS=$@.part TOP=kohala_tsg LEFS='$(kohala_tsg_LEFS)' CELL_GDS='$(CELL_GDS) $(KIT_DIR)/$(SRAM).gds $(PART)/final/tsg_source.gds' \
 	  $(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py > $(TOP)/final/merge_gds.log 2>&1 || { tail -20 $(TOP)/final/merge_gds.log; exit 1; }
 	mv $@.part $@
+
+# Routed picture for the README
+kohala_tsg-picture-routed: $(TOP)/final/kohala_tsg.def
+	mkdir -p $(TOP)/pictures
+	env $(call level_env,kohala_tsg) PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  $(FLOW_DIR)/kohala_tsg/picture_routed.tcl > $(TOP)/pictures/picture_routed.log 2>&1
 
 # VIEWS FOR SIGN-OFF AND REVIEW
 # The early sign-off run and the pictures read DEF, because only the layout tool reads its own database.
