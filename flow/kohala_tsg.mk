@@ -64,6 +64,9 @@ kohala_tsg_SETUP_MARGIN = 0.1
 kohala_tsg_HOLD_MARGIN = 0.1
 
 # ROUTING
+# The capture wires cross a partition from their pins to the arm, so their buffers drive loads near
+# the kit's limit.
+kohala_tsg_CAP_MARGIN = 15
 kohala_tsg_ANTENNA_DIODE = sg13g2_antennanp
 kohala_tsg_ANTENNA_MARGIN = 10
 

@@ -13,10 +13,13 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 }
 
 # GLOBAL ROUTE
-# Overflow stops the stage, since the detailed router does not close it.
+# Overflow stops the stage, since the detailed router does not close it. A level may keep a share of
+# each capacitance limit in hand, because sign-off extracts the slow corner with the maximum RC rules,
+# about 11% above the nominal ones used here.
+set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
