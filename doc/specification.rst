@@ -310,6 +310,10 @@ Clocks, resets and scan
   the top 4 more (2 on ``clk_main``, 1 on ``clk_apb``, 1 on ``clk_cap``).
 * Modes: ``func`` (periods 8.680, 20.000 and 6.510 ns) and ``shift`` (every
   clock at 40.000 ns). Setup uncertainty 0.26 ns, hold 0.05 ns, in both.
+* The ``clk_main`` tree of the top reaches each partition's clock pin so
+  that the mean clock arrival at the partition's registers lies within
+  0.1 ns of the mean at the top's own registers, at the slow and the fast
+  corner, in flat timing of the routed levels.
 
 Budgets
 -------
