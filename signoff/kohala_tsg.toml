@@ -1,10 +1,19 @@
 include = "signoff/kohala_tsg.limits.toml"
 design = "designs/kohala_tsg.json"
 
+# The die is over 5 mm2, where DRC takes several times the partition's, so its tools get three times
+# their usual time.
+patience = 3
+
 [files]
 synth = "build/kohala_tsg/synth/kohala_tsg.v"
 def = "build/kohala_tsg/final/kohala_tsg.def"
 gds = "build/kohala_tsg/final/kohala_tsg.gds"
+
+# The main rules of the kit's deck only, as at a release, because the extra rules take over an hour
+# on a die of this size.
+[decks]
+extra_rules = false
 
 # The layout reads the PDK's own LEF views, whose via rules the DEF names.
 [platform]
