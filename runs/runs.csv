@@ -5,3 +5,9 @@ kohala_tsg_groute_r1,2026-12-22,3da89c3-dirty,kohala_tsg,place,0.00,0.00,0.30,,,
 kohala_tsg_groute_r1,2026-12-22,3da89c3-dirty,kohala_tsg,groute,0.00,0.00,,854,,13898,224554,"worst setup slack +0.79 ns, 813 tracks in the spine from capture-bus crosstalk repeaters, 418 and 348 crossing nets"
 kohala_tsg_groute_r1_no_cure,2026-12-22,3da89c3-dirty,kohala_tsg,groute,0.00,0.00,,11,,13091,218608,"local run with the crosstalk cure off at the top, not in the repository, worst setup slack +0.89 ns, 364 and 353 crossing nets"
 tsg_source_backend_1,2026-12-22,86f2e45,tsg_source,signoff,1.072,0,0.084,0,0,21139,332247,SIGNOFF PASS after the record row was written; setup is the worst slack at the slow corner and hold at the fast one
+kohala_tsg_backend_1_before,2026-12-22,d86c070,kohala_tsg,route,0.00,0.00,0.09,,0,13813,226938,"tree balanced to the partitions' latest clock path, worst setup slack +0.79 ns after extraction, flat hold -0.022 ns at trig_q[2] (fast), 328.6 fF at the cap_in[191] buffer in sign-off"
+kohala_tsg_backend_1,2026-12-22,53ba3b8,kohala_tsg,cts,0.00,0.00,0.10,,,13566,224862,"two buffers ahead of each partition clock pin, worst setup slack +0.93 ns (slow), hold at the fast corner"
+kohala_tsg_backend_1,2026-12-22,53ba3b8,kohala_tsg,groute,0.00,0.00,0.09,9,,13874,227061,"9 gcell edges one track over the adjusted capacity in the spine, worst setup slack +0.54 ns"
+kohala_tsg_backend_1,2026-12-22,53ba3b8,kohala_tsg,route,0.00,0.00,0.09,,0,13874,227061,"worst setup slack +0.81 ns after extraction, 0 antenna violations, flat hold +0.046 ns (fast)"
+kohala_tsg_backend_1,2026-12-22,53ba3b8,kohala_tsg,signoff,0.691,0,0.107,,0,13874,227061,"SIGNOFF OPEN: coverage, structure (apb_paddr[1:0] unread) and levels open; setup is the worst slack at the slow corner and hold at the fast one"
+kohala_tsg_backend_1,2026-12-22,d86c070,tsg_source,signoff,1.280,0,0.066,,0,23698,385110,"SIGNOFF OPEN: coverage open; second whole run on the GDS that the top merges"
