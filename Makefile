@@ -98,10 +98,13 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 $(addprefix signoff-,$(LEVELS)): signoff-%: all
 	signoff run signoff/$*.toml
 
+# Both levels' whole runs first, then the project's own checks; each part runs even if an earlier one fails.
 signoff: all
-	signoff run signoff/tsg_source.toml
-	signoff run signoff/kohala_tsg.toml
-	$(MAKE) check-1024 check-1024-bad
+	status=0; \
+	signoff run signoff/tsg_source.toml || status=1; \
+	signoff run signoff/kohala_tsg.toml || status=1; \
+	$(MAKE) check-1024 check-1024-bad own-checks || status=1; \
+	exit $$status
 
 # CI
 CI_STEPS = kit check-1024-bad bench-tsg_source bench-kohala_tsg synth-tsg_source synth-kohala_tsg tsg_source-place-global equiv-tsg_source \
