@@ -311,6 +311,31 @@ Clocks, resets and scan
 * Modes: ``func`` (periods 8.680, 20.000 and 6.510 ns) and ``shift`` (every
   clock at 40.000 ns). Setup uncertainty 0.26 ns, hold 0.05 ns, in both.
 
+The ``clk_main`` tree starts at the west pin, runs along the arm to the
+centre and branches there to the four partition clock pins and the top's
+registers. Each partition builds its own tree behind its ``clk`` pin.
+``clk_apb`` serves the west end of the arm, and ``clk_cap`` the two capture
+stages along the arm and the port buffers.
+
+The routed trees are held to these limits at the slow and fast corners:
+
+========== ========== =============================
+Clock      Skew       Insertion delay (slow corner)
+========== ========== =============================
+clk_main   0.5 ns     2.5 ns
+clk_apb    0.3 ns
+clk_cap    0.3 ns
+========== ========== =============================
+
+The sinks are the edge-triggered registers and the SRAM clock pins, across
+the top and all four partitions, and each arrival is taken midway between
+its early and late value, as for the port budgets. Skew is the latest
+arrival less the earliest, and the insertion delay is the latest arrival. We
+took the skew limits from the least windows that sign-off allows the port
+registers around their mean (500 ps at a level with macros, 300 ps without),
+here as the whole spread over every sink. The insertion limit keeps the lag
+of the outputs behind the clock pin under 30% of the ``clk_main`` period.
+
 Budgets
 -------
 
@@ -409,7 +434,8 @@ Top
 ``u_src0`` sits NW in R0, ``u_src1`` NE in MY, ``u_src2`` SW in MX and
 ``u_src3`` SE in R180, so that every inner edge faces the vertical spine.
 The horizontal arm runs between the north and south pairs, and a margin of
-30 um runs round the die for the port buffers.
+30 um runs round the die for the port buffers. The die is a rectangle held
+near 1.4:1, height over width, within 1.3 to 1.5.
 
 The spine is sized by the wires that cross the arm's edges. Each vertical
 track on Metal2 and Metal4 (0.48 um) and TopMetal1 (3.28 um) counts, less
@@ -507,7 +533,7 @@ Checks
 
 The placed design of each level is held to this floorplan by the project's
 floorplan check: utilization within 47% to 57% in the partition and 25% to
-55% at the top, no row or cell inside a macro keep-out, pins on their
-edges and layers, macro orientations, free TopMetal1 tracks, supply straps
-only on the grid layers, and every chain whole, on one clock and ending on
-its scan output.
+55% at the top, the top's outline ratio, no row or cell inside a macro
+keep-out, pins on their edges and layers, macro orientations, free TopMetal1
+tracks, supply straps only on the grid layers, and every chain whole, on one
+clock and ending on its scan output.

@@ -1,11 +1,12 @@
 Project checks beside sign-off
 ==============================
 
-Three checks that sign-off leaves to the project run from
+The checks that sign-off leaves to the project run from
 ``scripts/checks.mk``: a scan shift through every chain of the stitched
 netlists, a four-state simulation in which no control output may be unknown
-after reset, and flat timing of the top with its four partitions. Each has a
-target that must fail on a bad input. ``make own-checks`` runs them all and
+after reset, flat timing of the top with its four partitions, and the skew
+and insertion delay of every clock tree. The floorplan check holds the top's
+outline ratio. Each has a target that must fail on a bad input. ``make own-checks`` runs them all and
 prints one line for each.
 
 ============================ ====================================================
@@ -23,6 +24,14 @@ Target                       What it runs
                              parasitics read for ``u_src0`` to ``u_src3``,
                              setup and hold at the slow and fast corners in
                              ``func`` and ``shift``
+``clock-tree-check``         both routed netlists linked as for flat timing,
+                             skew and insertion delay of each clock at the slow
+                             and fast corners
+``clock-tree-check-bad``     the top's netlist with a delay cell in front of one
+                             trigger register's clock pin
+                             (``tests/cases/delay_clock_pin.py``)
+``floorplan-check-bad``      the placed top with its die cut to a square
+                             (``tests/cases/square_die.tcl``)
 ============================ ====================================================
 
 The scan bench shifts a pseudo-random pattern into every chain at once, with
@@ -113,6 +122,51 @@ placement. The main build's estimate showed the unbuffered ``clk_main`` net
 (5.6 pF, 8.5 ns slew) and a hold miss of 3.7 ns, which says nothing
 about the design.
 
+Clock trees and outline
+-----------------------
+
+We ran the clock tree check and both bad-input targets on the routed build
+of the top's back-end branch at b069855, by setting ``BUILD`` to that
+build's folder, with the scripts of this checkout on 1111730. The top was read
+from the flow's final netlist and its one extraction, and the partition from
+its sign-off run's layout, with that run's slow and fast parasitics on every
+instance. Each run took about 7 s.
+
+Arrivals are midway between early and late, in ns. Port registers are those
+that a data port reaches or that reach one through logic alone (150 on
+``clk_main``: the trigger and output registers).
+
+======== ====== ========= ===== ===== ===== ===== ======================
+Clock    Corner Sinks     Min   Mean  Max   Skew  Port registers, skew
+======== ====== ========= ===== ===== ===== ===== ======================
+clk_main slow   13,210    1.727 1.812 2.128 0.401 0.158
+clk_main fast   13,210    0.769 0.807 0.918 0.149 0.077
+clk_apb  slow   126       0.292 0.300 0.307 0.015 0.015
+clk_apb  fast   126       0.132 0.135 0.140 0.009 0.008
+clk_cap  slow   386       0.754 0.768 0.784 0.029 0.029
+clk_cap  fast   386       0.359 0.375 0.397 0.038 0.038
+======== ====== ========= ===== ===== ===== ===== ======================
+
+Every clock is within the specification's limits, so the check passes. The
+``clk_main`` sinks are 13,202 registers and the eight SRAM clock pins. The
+SRAMs take the earliest arrivals (1.727 to 1.757 ns at the slow corner), and
+the latest is a read-ahead register of ``u_src1`` at 2.128 ns, so the SRAMs
+are part of the 0.401 ns spread. The figures gave no reason to change the
+limits.
+
+The bad inputs failed as follows::
+
+  delay_clock_pin: \trig_q[0]$_DFF_PP0_ clocked from clknet_leaf_12_clk_main through sg13g2_dlygate4sd3_1
+  clock clk_main slow ... insertion min 1.727 mean 1.812 max 2.414 ns  skew 0.686 ns ...
+  [WARNING CHK-0025] clock tree: clk_main skew 0.686 ns in slow is over 0.5 ns
+  [INFO FLW-0095] outline 1890.00 x 1890.00 um, ratio 1.000, held to 1.3 to 1.5
+  [WARNING FLW-0090] check_floorplan: outline ratio 1.000 is outside 1.3 to 1.5
+
+The placed top of the same build, and that of the main build, measure
+1,890 um by 2,785.38 um, a ratio of 1.474, inside 1.3 to 1.5. Both fail the
+floorplan check on another count, a utilization that rounds to 25.0% but
+lies under the 25% floor.
+
 Not checked
 -----------
 
@@ -121,3 +175,6 @@ Not checked
 * The four-state check on the layout netlists. It ran on the RTL and the
   synthesized netlists only.
 * Scan capture. The scan check covers shift alone.
+* The clock trees in ``shift``. The check reads the ``func`` SDC only.
+* The clock tree check on the main build, which has no routed top. There it
+  stops on the missing top netlist, as it must.

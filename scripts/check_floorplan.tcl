@@ -42,6 +42,21 @@ if {$percent < $least || $percent > $most} {
   fail [format "utilization %.1f%% is outside %s%% to %s%%" $percent $least $most]
 }
 
+# OUTLINE
+# The top's die is held near 1.4:1, height over width. The partition's outline is set by its macro row.
+if {$::env(DESIGN) eq "kohala_tsg"} {
+  set ratio_range {1.3 1.5}
+  if {[info exists ::env(OUTLINE_RATIO)]} {
+    set ratio_range $::env(OUTLINE_RATIO)
+  }
+  lassign $ratio_range least most
+  set ratio [expr {double([$die dy]) / [$die dx]}]
+  utl::info FLW 95 [format "outline %s x %s um, ratio %.3f, held to %s to %s" [um [$die dx]] [um [$die dy]] $ratio $least $most]
+  if {$ratio < $least || $ratio > $most} {
+    fail [format "outline ratio %.3f is outside %s to %s" $ratio $least $most]
+  }
+}
+
 # MACROS, ORIENTATION AND KEEP-OUTS
 set macros {}
 foreach inst [$block getInsts] {

@@ -1,5 +1,6 @@
 CHECKS = $(BUILD)/checks
-OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad xprop-tsg_source xprop-kohala_tsg xprop-bad flat-timing
+OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad xprop-tsg_source xprop-kohala_tsg xprop-bad flat-timing \
+             floorplan-check-bad clock-tree-check clock-tree-check-bad
 .PHONY: own-checks $(OWN_CHECKS)
 
 # MODELS
@@ -96,6 +97,46 @@ flat-timing:
 	    SDC=constraints/kohala_tsg_$$mode.sdc REPORT=$(FLAT)/$$mode.rpt) || status=1; \
 	  grep -E '^(kohala_tsg|tsg_source): |^flat |ERROR' $(FLAT)/$$mode.log; \
 	done; test $$status -eq 0
+
+# OUTLINE
+# The placed top with its die cut to a square of its own width must fail on the outline ratio. The
+# floorplan check itself runs on every level as LEVEL-check.
+FLOORPLAN_BAD = $(CHECKS)/floorplan-bad
+
+floorplan-check-bad:
+	@mkdir -p $(FLOORPLAN_BAD)
+	$(call layout_script,tests/cases/square_die.tcl,$(FLOORPLAN_BAD)/square.log, \
+	  INPUT_DB=$(BUILD)/kohala_tsg/place/place.odb OUTPUT_DB=$(FLOORPLAN_BAD)/square.odb) || { tail -5 $(FLOORPLAN_BAD)/square.log; exit 1; }
+	! $(call layout_script,scripts/check_floorplan.tcl,$(FLOORPLAN_BAD)/check.log, \
+	  $(call level_env,kohala_tsg) CHECK_DB=$(FLOORPLAN_BAD)/square.odb)
+	grep -E 'FLW-0095|FLW-0099' $(FLOORPLAN_BAD)/check.log
+	grep -q 'outline ratio .* is outside' $(FLOORPLAN_BAD)/check.log
+	@echo "floorplan-check-bad: the square die failed, as it must"
+
+# CLOCK TREES
+# Skew and insertion delay of every clock on the routed top with its four partitions, against the
+# specification's limits (clock, skew in ns, insertion in ns at the slow corner).
+CLOCK_TREE = $(CHECKS)/clock_tree
+CLOCK_LIMITS = clk_main {0.5 2.5} clk_apb {0.3 -} clk_cap {0.3 -}
+CLOCK_TREE_ENV = BUILD=$(BUILD) LEFS='$(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef' SLOW_LIBS='$(SLOW_LIBS)' \
+                 FAST_LIBS='$(FAST_LIBS)' SRAM=$(SRAM) SDC=constraints/kohala_tsg_func.sdc CLOCK_LIMITS='$(CLOCK_LIMITS)'
+clock_tree_lines = grep -E '^(kohala_tsg|tsg_source): |^clock |CHK|^Error' $1
+
+clock-tree-check:
+	@mkdir -p $(CLOCK_TREE)
+	@echo "clock-tree-check: $(BUILD) at $$(git rev-parse --short HEAD)"
+	@$(call layout_script,scripts/check_clock_tree.tcl,$(CLOCK_TREE)/check.log,$(CLOCK_TREE_ENV) \
+	  REPORT=$(CLOCK_TREE)/clock_tree.rpt); status=$$?; $(call clock_tree_lines,$(CLOCK_TREE)/check.log); test $$status -eq 0
+
+# One top register gets a delay cell in front of its clock pin, so clk_main must fail on skew.
+clock-tree-check-bad:
+	@mkdir -p $(CLOCK_TREE)/bad
+	python3 tests/cases/delay_clock_pin.py $(BUILD)/kohala_tsg/final/kohala_tsg.v $(CLOCK_TREE)/bad/kohala_tsg.v
+	! $(call layout_script,scripts/check_clock_tree.tcl,$(CLOCK_TREE)/bad/check.log,$(CLOCK_TREE_ENV) \
+	  TOP_NETLIST=$(CLOCK_TREE)/bad/kohala_tsg.v REPORT=$(CLOCK_TREE)/bad/clock_tree.rpt)
+	$(call clock_tree_lines,$(CLOCK_TREE)/bad/check.log)
+	grep -q 'CHK-0025.*clk_main skew' $(CLOCK_TREE)/bad/check.log
+	@echo "clock-tree-check-bad: the delayed clock pin failed, as it must"
 
 # ALL OWN CHECKS
 # Every check runs, whatever the ones before it gave.
