@@ -402,18 +402,18 @@ the gates that feed them.
 ================================ ===================== ==========================================
 Figure                           Value                 Derivation
 ================================ ===================== ==========================================
-cell area with scan              305,055 um²           first synthesis, ``ECHO_TAPS`` = 2
+cell area with scan              357,856 um²           synthesis of the pipelined RTL, ``ECHO_TAPS`` = 2
 macro halo                       15 um and 5 um        pin side and inner side; rows stop there
 macro keep-out                   325,800 um²           2 · (784.48 + 5) · (191.34 + 15)
 core width                       844.24 um             850 um die less 2.88 um margins
-core height                      1,081.08 um           (305,055 / 0.52 + 325,800) / 844.24, whole rows
-outline                          850 x 1,088.64 um     core with 3.78 um margins above and below
-utilization after placement      54.6%                 port and repair buffers added
+core height                      1,202.04 um           (357,856 / 0.52 + 325,800) / 844.24, whole rows
+outline                          850 x 1,209.60 um     core with 3.78 um margins above and below
+utilization after placement      54.3%                 port and repair buffers added
 ================================ ===================== ==========================================
 
 The width is held at 850 um because the macro row fixes it. The height
-follows from the area, so the partition is shorter than the planned
-1,250 um.
+follows from the area, so the partition comes out a little shorter than
+the planned 1,250 um.
 
 Every signal pin is on the inner edge (east in R0) on Metal3 and Metal5.
 The outputs and the clock take the 300 um at its south end, which faces
@@ -464,8 +464,8 @@ east group                       125,007 um²           its registers and their 
 capture rows                     2 · 5 rows            37.80 um, with the empty row on each edge
 arm height                       306.18 um             37.80 + 125,007 · 1.8 / 850, whole rows
 die width                        1,890 um              2 · 850 + 130 + 2 · 30
-die height                       2,543.46 um           2 · 1,088.64 + 306.18 + 2 · 30, 1.35:1
-utilization after placement      26.6%                 spine sized by wires, arm by tracks
+die height                       2,785.38 um           2 · 1,209.60 + 306.18 + 2 · 30, 1.47:1
+utilization after placement      25.0%                 spine sized by wires, arm by tracks
 ================================ ===================== ==========================================
 
 After global route 418 nets cross the arm's north edge in the spine and
