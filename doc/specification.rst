@@ -315,6 +315,31 @@ Clocks, resets and scan
   0.1 ns of the mean at the top's own registers, at the slow and the fast
   corner, in flat timing of the routed levels.
 
+The ``clk_main`` tree starts at the west pin, runs along the arm to the
+centre and branches there to the four partition clock pins and the top's
+registers. Each partition builds its own tree behind its ``clk`` pin.
+``clk_apb`` serves the west end of the arm, and ``clk_cap`` the two capture
+stages along the arm and the port buffers.
+
+The routed trees are held to these limits at the slow and fast corners:
+
+========== ========== =============================
+Clock      Skew       Insertion delay (slow corner)
+========== ========== =============================
+clk_main   0.5 ns     2.5 ns
+clk_apb    0.3 ns
+clk_cap    0.3 ns
+========== ========== =============================
+
+The sinks are the edge-triggered registers and the SRAM clock pins, across
+the top and all four partitions, and each arrival is taken midway between
+its early and late value, as for the port budgets. Skew is the latest
+arrival less the earliest, and the insertion delay is the latest arrival. We
+took the skew limits from the least windows that sign-off allows the port
+registers around their mean (500 ps at a level with macros, 300 ps without),
+here as the whole spread over every sink. The insertion limit keeps the lag
+of the outputs behind the clock pin under 30% of the ``clk_main`` period.
+
 Budgets
 -------
 
@@ -381,18 +406,18 @@ the gates that feed them.
 ================================ ===================== ==========================================
 Figure                           Value                 Derivation
 ================================ ===================== ==========================================
-cell area with scan              305,055 um²           first synthesis, ``ECHO_TAPS`` = 2
+cell area with scan              357,856 um²           synthesis of the pipelined RTL, ``ECHO_TAPS`` = 2
 macro halo                       15 um and 5 um        pin side and inner side; rows stop there
 macro keep-out                   325,800 um²           2 · (784.48 + 5) · (191.34 + 15)
 core width                       844.24 um             850 um die less 2.88 um margins
-core height                      1,081.08 um           (305,055 / 0.52 + 325,800) / 844.24, whole rows
-outline                          850 x 1,088.64 um     core with 3.78 um margins above and below
-utilization after placement      54.6%                 port and repair buffers added
+core height                      1,202.04 um           (357,856 / 0.52 + 325,800) / 844.24, whole rows
+outline                          850 x 1,209.60 um     core with 3.78 um margins above and below
+utilization after placement      54.3%                 port and repair buffers added
 ================================ ===================== ==========================================
 
 The width is held at 850 um because the macro row fixes it. The height
-follows from the area, so the partition is shorter than the planned
-1,250 um.
+follows from the area, so the partition comes out a little shorter than
+the planned 1,250 um.
 
 Every signal pin is on the inner edge (east in R0) on Metal3 and Metal5.
 The outputs and the clock take the 300 um at its south end, which faces
@@ -413,7 +438,8 @@ Top
 ``u_src0`` sits NW in R0, ``u_src1`` NE in MY, ``u_src2`` SW in MX and
 ``u_src3`` SE in R180, so that every inner edge faces the vertical spine.
 The horizontal arm runs between the north and south pairs, and a margin of
-30 um runs round the die for the port buffers.
+30 um runs round the die for the port buffers. The die is a rectangle held
+near 1.4:1, height over width, within 1.3 to 1.5.
 
 The spine is sized by the wires that cross the arm's edges. Each vertical
 track on Metal2 and Metal4 (0.48 um) and TopMetal1 (3.28 um) counts, less
@@ -442,8 +468,8 @@ east group                       125,007 um²           its registers and their 
 capture rows                     2 · 5 rows            37.80 um, with the empty row on each edge
 arm height                       306.18 um             37.80 + 125,007 · 1.8 / 850, whole rows
 die width                        1,890 um              2 · 850 + 130 + 2 · 30
-die height                       2,543.46 um           2 · 1,088.64 + 306.18 + 2 · 30, 1.35:1
-utilization after placement      26.6%                 spine sized by wires, arm by tracks
+die height                       2,785.38 um           2 · 1,209.60 + 306.18 + 2 · 30, 1.47:1
+utilization after placement      25.0%                 spine sized by wires, arm by tracks
 ================================ ===================== ==========================================
 
 After global route 418 nets cross the arm's north edge in the spine and
@@ -511,7 +537,7 @@ Checks
 
 The placed design of each level is held to this floorplan by the project's
 floorplan check: utilization within 47% to 57% in the partition and 25% to
-55% at the top, no row or cell inside a macro keep-out, pins on their
-edges and layers, macro orientations, free TopMetal1 tracks, supply straps
-only on the grid layers, and every chain whole, on one clock and ending on
-its scan output.
+55% at the top, the top's outline ratio, no row or cell inside a macro
+keep-out, pins on their edges and layers, macro orientations, free TopMetal1
+tracks, supply straps only on the grid layers, and every chain whole, on one
+clock and ending on its scan output.
