@@ -88,8 +88,10 @@ and 55 diodes::
   [INFO ANT-0002] Found 0 net violations.
 
 Signals stay on Metal2 to TopMetal1 and TopMetal2 carries only the grid. The
-last global route left 9 gcell edges one track over the adjusted capacity,
-all in the spine, which the detailed router took up in its first passes.
+last global route left 9 gcell edges one track over the adjusted capacity.
+Eight lie in one column at x = 1,775 um between y = 29 um and 86 um, by the
+south edge, and one in the spine north of the arm. We did not trace them
+further. The detailed router took them up in its first passes.
 
 The top's GDS reads the partition's GDS after the cells' and the SRAM's.
 Read as before, every cell that both files hold was drawn twice (a top of
@@ -129,19 +131,27 @@ states, but the configuration lists only ``apb_penable`` as an unread
 input. The item stands in ``signoff/pending``.
 
 The whole run of the top then passed every check that it could judge. It
-ends OPEN on the two listed items and on ``levels``, which stays open while
+ended OPEN on the two listed items and on ``levels``, which stays open while
 the partition's own run is OPEN::
 
   OPEN  structure    6 of 7 items passed, 9 s
   OPEN  coverage     1 of 2 items passed, 483 s
-  PASS  lvs          10 of 10 items passed, 600 s
-  PASS  drc          3 of 3 items passed, 660 s
-  PASS  ir           2 of 2 items passed, 694 s
   OPEN  levels       0 of 1 items passed, 0 s
           fail tsg_source: build/signoff/tsg_source/report.json says OPEN [open: listed at the block's level]
   SIGNOFF OPEN kohala_tsg (not signed off): 27 passed; open: coverage, structure, levels; not applicable: frozen, rebuilt, faults, record
 
-Worst items of the top's run:
+Once the bench's coverage build compiled again, both levels were run whole
+once more on the same layouts. The partition passes, and the top is open on
+the unread address bits alone::
+
+  SIGNOFF PASS tsg_source: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+  PASS  coverage     3 of 3 items passed, 603 s
+  PASS  drc          3 of 3 items passed, 701 s
+  PASS  lvs          10 of 10 items passed, 706 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF OPEN kohala_tsg (not signed off): 29 passed; open: structure; not applicable: frozen, rebuilt, faults, record
+
+Worst items of the top's last run:
 
 * setup 0.69 ns, ``u_cap_stage2.cap_q[189]`` to ``cap_out[189]`` (slow);
 * hold 0.107 ns, ``u_final_sum.sample[48]`` into the scan input of
@@ -149,37 +159,39 @@ Worst items of the top's run:
 * port skew 0.154 ns on ``clk_main`` against 0.5 ns, clock slew 78 ps;
 * capacitance 292.3 fF at the buffer of ``cap_in[184]`` against 300 fF;
 * static drop 0.27% on VSS and 0.16% on VDD against 1%, with the
-  partitions' 95.0 mW of their own run counted in.
+  partitions' 95.0 mW of their own run counted in;
+* coverage 99.5% of lines and 99.1% of branches, mutants 27 of 30 and 19
+  of 20 caught.
 
 Flat timing of the routed levels (``make flat-timing``) meets setup and
 hold at both corners in both modes, the worst being hold at the fast corner
-(+0.046 ns). The scan shift passes through all 20 chains of the routed
+(+0.046 ns). The clock tree check of both levels passes (``clk_main`` skew
+0.401 ns and insertion 2.128 ns at the slow corner, against 0.5 ns and
+2.5 ns), and the scan shift passes through all 20 chains of the routed
 netlists.
 
-============================ ============= ============= =============
-Figure                       Partial run,  Whole run     Partition,
-                             first layout                second run
-============================ ============= ============= =============
-verdict                      FAIL          OPEN          OPEN
-failed or open checks        structure,    structure,    coverage
+============================ ============= ============= ============= =============
+Figure                       Top, partial  Top, whole    Top, whole    Partition,
+                             first layout  run 1         run 2         last run
+============================ ============= ============= ============= =============
+verdict                      FAIL          OPEN          OPEN          PASS
+failed or open checks        structure,    structure,    structure     none
                              electrical    coverage,
                                            levels
-setup slack (ns)             0.544         0.691         1.280
-hold slack (ns)              0.109         0.107         0.066
-worst capacitance (fF)       328.6         292.3
-router markers               0             0             0
-DRC markers                  not run       0             0
-placed cells                 13,813        13,874        23,698
-cell area (um²)              226,938       227,061       385,110
-power (mW)                   25.6 (top     120.6         23.76
+setup slack (ns)             0.544         0.691         0.691         1.280
+hold slack (ns)              0.109         0.107         0.107         0.066
+worst capacitance (fF)       328.6         292.3         292.3
+router markers               0             0             0             0
+DRC markers                  not run       0             0             0
+placed cells                 13,813        13,874        13,874        23,698
+cell area (um²)              226,938       227,061       227,061       385,110
+power (mW)                   25.6 (top     120.6         120.6         23.76
                              alone)
-============================ ============= ============= =============
+============================ ============= ============= ============= =============
 
 What was not checked
 --------------------
 
-* The coverage of the bench is unmeasured at both levels, because its
-  coverage build stops in the C++ compiler.
 * DRC at the top ran the kit's main rules only (``[decks] extra_rules =
   false``), as a release does at this size. The partition's run covered the
   extra rules on its own GDS.

@@ -11,3 +11,5 @@ kohala_tsg_backend_1,2026-12-22,53ba3b8,kohala_tsg,groute,0.00,0.00,0.09,9,,1387
 kohala_tsg_backend_1,2026-12-22,53ba3b8,kohala_tsg,route,0.00,0.00,0.09,,0,13874,227061,"worst setup slack +0.81 ns after extraction, 0 antenna violations, flat hold +0.046 ns (fast)"
 kohala_tsg_backend_1,2026-12-22,53ba3b8,kohala_tsg,signoff,0.691,0,0.107,,0,13874,227061,"SIGNOFF OPEN: coverage, structure (apb_paddr[1:0] unread) and levels open; setup is the worst slack at the slow corner and hold at the fast one"
 kohala_tsg_backend_1,2026-12-22,d86c070,tsg_source,signoff,1.280,0,0.066,,0,23698,385110,"SIGNOFF OPEN: coverage open; second whole run on the GDS that the top merges"
+kohala_tsg_backend_1,2026-12-22,80332c8,tsg_source,signoff,1.280,0,0.066,,0,23698,385110,"SIGNOFF PASS with the bench's coverage build mended (99.5% of lines), on the GDS that the top merges"
+kohala_tsg_backend_1,2026-12-22,80332c8,kohala_tsg,signoff,0.691,0,0.107,,0,13874,227061,"SIGNOFF OPEN on structure alone (apb_paddr[1:0] unread), levels pass; setup is the worst slack at the slow corner and hold at the fast one"
