@@ -101,3 +101,8 @@ reason = "the layout flow swaps the registers for scan flops, stitches the chain
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the APB slave takes a transfer on PSEL and answers from registers in the following cycle, which is the access phase, so PENABLE carries nothing that PSEL and the slave's own state lack; a transfer whose setup cycle falls in the slave's reset release is still served"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB slave takes 32-bit word accesses only and ignores bits 1:0 of the byte address, as the interface note states"
