@@ -30,6 +30,7 @@
   "bench": {
     "top": "tb",
     "files": [
+      "rtl/common/tsg_clock_gate.sv",
       "rtl/top/kohala_tsg.sv",
       "rtl/top/tsg_bridge_apb.sv",
       "rtl/top/tsg_bridge_main.sv",

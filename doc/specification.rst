@@ -301,8 +301,14 @@ Clocks, resets and scan
 -----------------------
 
 * Clock gates, reset synchronizers and SRAMs sit behind wrapper modules.
-* Every register bank with an enable is clock-gated by synthesis with
-  ``sg13g2_slgcp_1``, whose test enable is ``scan_en``.
+* Every register bank with an enable is clock-gated with
+  ``sg13g2_slgcp_1``, whose test enable is ``scan_en``. In the partition
+  synthesis puts the gates in. At the top, where synthesis gates no enable,
+  the RTL instantiates the wrapper ``tsg_clock_gate`` for each bank: the
+  twelve noise generators' states, the noise level in use, the bridge's
+  request hold registers, SCRATCH, the host-bus request, the output control,
+  the noise seed and the bridge response. Six single-bit handshake flops of
+  the bridge keep their enable multiplexers.
 * The reset synchronizer has two stages; in test, ``scan_mode`` selects the
   raw reset pin.
 * Every register is a scan flop. Chains stay within one clock domain and

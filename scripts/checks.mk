@@ -58,7 +58,7 @@ scan-sim-bad:
 # The RTL, then the synthesized netlist with the PDK's cell models.
 $(addprefix xprop-,$(LEVELS)): xprop-%:
 	@echo "xprop-$*: RTL and $(call with_partition,$*,synth_netlist) at $$(git rev-parse --short HEAD)"
-	@$(call file_list,$(CHECKS)/xprop-$*/rtl.f,$$(tclsh scripts/design_files.tcl $*) $(SRAM_MODELS) \
+	@$(call file_list,$(CHECKS)/xprop-$*/rtl.f,$(CELL_MODELS) $$(tclsh scripts/design_files.tcl $*) $(SRAM_MODELS) \
 	  tests/cases/xprop_$*_tb.sv)
 	$(call simulate,$(CHECKS)/xprop-$*/rtl.f,xprop_$*_tb,$(CHECKS)/xprop-$*/rtl.log,$(MODEL_DEFINES))
 	@$(call expect_pass,$(CHECKS)/xprop-$*/rtl.log,XPROP)

@@ -87,6 +87,7 @@ module kohala_tsg (
     .rst_n          (rst_apb_sync_n),
     .rst_main_n     (rst_main_n),
     .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .apb_psel       (apb_psel),
     .apb_pwrite     (apb_pwrite),
     .apb_paddr      (apb_paddr),
@@ -121,6 +122,7 @@ module kohala_tsg (
     .rst_n          (rst_main_sync_n),
     .rst_apb_n      (rst_apb_n),
     .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .bridge_req_tag (bridge_req_tag),
     .bridge_addr    (bridge_addr),
     .bridge_wdata   (bridge_wdata),
@@ -276,6 +278,7 @@ module kohala_tsg (
   tsg_noise u_noise (
     .clk         (clk_main),
     .rst_n       (rst_main_sync_n),
+    .scan_en     (scan_en),
     .out_en      (out_en),
     .noise_level (noise_level),
     .noise_seed  (noise_seed),

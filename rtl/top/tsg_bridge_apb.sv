@@ -4,6 +4,7 @@ module tsg_bridge_apb (
   input  logic        rst_n,
   input  logic        rst_main_n,            // raw pin, seen here through its own synchronizer
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        apb_psel,
   input  logic        apb_pwrite,
@@ -144,13 +145,22 @@ module tsg_bridge_apb (
   end
 
   // REQUEST HOLD REGISTERS
+  // Synthesis gates no enable of a register that starts a bounded crossing, so these
+  // registers and SCRATCH get their clock gates here.
+  logic hold_clk;
+
+  tsg_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
   // No reset, so a reset of this domain never changes what the main half may be sampling
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      bridge_addr  <= apb_paddr[15:2];
-      bridge_wdata <= apb_pwdata;
-      bridge_write <= apb_pwrite;
-    end
+  always_ff @(posedge hold_clk) begin
+    bridge_addr  <= apb_paddr[15:2];
+    bridge_wdata <= apb_pwdata;
+    bridge_write <= apb_pwrite;
   end
 
   assign bridge_req_tag = req_tag_q;
@@ -159,10 +169,22 @@ module tsg_bridge_apb (
   logic [31:0] scratch_q;
   logic [31:0] local_rdata;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic scratch_write;
+  logic scratch_clk;
+
+  assign scratch_write = local_access && apb_pwrite && (top_offset == 2'd1);
+
+  tsg_clock_gate u_scratch_gate (
+    .clk         (clk),
+    .enable      (scratch_write),
+    .test_enable (scan_en),
+    .gated_clk   (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk or negedge rst_n) begin
     if (!rst_n) begin
       scratch_q <= '0;
-    end else if (local_access && apb_pwrite && (top_offset == 2'd1)) begin
+    end else begin
       scratch_q <= apb_pwdata;
     end
   end

@@ -4,6 +4,7 @@ module tsg_bridge_main (
   input  logic        rst_n,
   input  logic        rst_apb_n,             // raw pin, seen here through its own synchronizer
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        bridge_req_tag,
   input  logic [13:0] bridge_addr,
@@ -115,12 +116,52 @@ module tsg_bridge_main (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CLOCK GATES
+  // Each register bank with an enable takes its clock from a gate of its own.
+  logic local_write;
+  logic [1:0] local_offset;
+  logic host_clk;
+  logic control_clk;
+  logic seed_clk;
+  logic response_clk;
+
+  assign local_write  = local_start && bridge_write;
+  assign local_offset = bridge_addr[1:0];
+
+  tsg_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_start),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
+  tsg_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (local_write && (local_offset == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  tsg_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (local_write && (local_offset == 2'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  tsg_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (done || local_start),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_write <= 1'b0;
       host_addr  <= '0;
       host_wdata <= '0;
-    end else if (host_start) begin
+    end else begin
       host_write <= bridge_write;
       host_addr  <= bridge_addr[13] ? {1'b1, 5'd0, bridge_addr[5:0]} : {1'b0, bridge_addr[10:0]};
       host_wdata <= bridge_wdata;
@@ -128,26 +169,20 @@ module tsg_bridge_main (
   end
 
   // MAIN-DOMAIN REGISTERS
-  logic       local_write;
-  logic [1:0] local_offset;
-
-  assign local_write  = local_start && bridge_write;
-  assign local_offset = bridge_addr[1:0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_en      <= 1'b0;
       noise_level <= '0;
-    end else if (local_write && (local_offset == 2'd0)) begin
+    end else begin
       out_en      <= bridge_wdata[0];
       noise_level <= bridge_wdata[7:4];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seed_clk or negedge rst_n) begin
     if (!rst_n) begin
       noise_seed <= '0;
-    end else if (local_write && (local_offset == 2'd1)) begin
+    end else begin
       noise_seed <= bridge_wdata;
     end
   end
@@ -164,11 +199,11 @@ module tsg_bridge_main (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge response_clk) begin
     if (done) begin
       bridge_rdata <= host_rdata;
       bridge_err   <= host_err;
-    end else if (local_start) begin
+    end else begin
       bridge_rdata <= local_rdata;
       bridge_err   <= 1'b0;
     end

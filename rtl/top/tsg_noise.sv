@@ -2,6 +2,7 @@
 module tsg_noise (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              out_en,
   input  logic [3:0]        noise_level,
   input  logic [31:0]       noise_seed,
@@ -27,10 +28,19 @@ module tsg_noise (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic level_clk;
+
+  tsg_clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (level_clk)
+  );
+
+  always_ff @(posedge level_clk or negedge rst_n) begin
     if (!rst_n) begin
       level_q <= '0;
-    end else if (load) begin
+    end else begin
       level_q <= noise_level;
     end
   end
@@ -42,13 +52,14 @@ module tsg_noise (
     tsg_noise_gen #(
       .KEY (32'(32'h9E37_79B9 * (j + 1)))
     ) u_gen (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .load  (load),
-      .step  (active_q),
-      .seed  (noise_seed),
-      .level (level_q),
-      .noise (noise[j])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (load),
+      .step    (active_q),
+      .seed    (noise_seed),
+      .level   (level_q),
+      .noise   (noise[j])
     );
   end
 

@@ -4,6 +4,7 @@ module tsg_noise_gen #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              load,
   input  logic              step,
   input  logic [31:0]       seed,
@@ -25,12 +26,22 @@ module tsg_noise_gen #(
   assign shift_b     = shift_a ^ (shift_a >> 17);
   assign next_state  = shift_b ^ (shift_b << 5);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The state's clock runs only in cycles that load or step it.
+  logic state_clk;
+
+  tsg_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (load || step),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= '0;
     end else if (load) begin
       state_q <= first_state;
-    end else if (step) begin
+    end else begin
       state_q <= next_state;
     end
   end
