@@ -1,4 +1,4 @@
-set previous_stage route
+set previous_stage eco
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/read_design.tcl

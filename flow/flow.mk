@@ -37,7 +37,7 @@ run_corner_stage = env $(call level_env,$(1)) STAGE=$(2) LIBS= \
                    test $${PIPESTATUS[0]} -eq 0
 
 SHELL = /bin/bash
-STAGES = floorplan pdn place-global place groute cts route finish
+STAGES = floorplan pdn place-global place groute cts route eco finish
 .PHONY: $(foreach s,$(STAGES) abstract early-def pictures picture-routed check,tsg_source-$(s)) \
         $(foreach s,$(STAGES) early-def pictures picture-routed check,kohala_tsg-$(s))
 
@@ -50,6 +50,7 @@ tsg_source-place: $(PART)/place/place.odb
 tsg_source-groute: $(PART)/groute/groute.odb
 tsg_source-cts: $(PART)/cts/cts.odb
 tsg_source-route: $(PART)/route/route.odb
+tsg_source-eco: $(PART)/eco/eco.odb
 tsg_source-finish: $(PART)/final/tsg_source.gds
 tsg_source-abstract: $(PART)/abstract/tsg_source.lef
 
@@ -81,8 +82,13 @@ $(PART)/route/route.odb: $(PART)/cts/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/c
 	mkdir -p $(@D)
 	$(call run_corner_stage,tsg_source,route,route.tcl,$(ROUTE_THREADS))
 
+# The ECO mends the last misses on the routed database, or passes it on unchanged.
+$(PART)/eco/eco.odb: $(PART)/route/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+	mkdir -p $(@D)
+	$(call run_corner_stage,tsg_source,eco,eco.tcl,$(ROUTE_THREADS))
+
 # The GDS is streamed from the final DEF with the cells' and the SRAM's own layouts.
-$(PART)/final/tsg_source.def: $(PART)/route/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+$(PART)/final/tsg_source.def: $(PART)/eco/eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
 	mkdir -p $(@D)
 	$(call run_corner_stage,tsg_source,final,finish.tcl)
 
@@ -146,6 +152,7 @@ $(TOP)/groute/groute.odb: $(TOP)/place/place.odb $(FLOW_DIR)/groute.tcl $(FLOW_D
 
 kohala_tsg-cts: $(TOP)/cts/cts.odb
 kohala_tsg-route: $(TOP)/route/route.odb
+kohala_tsg-eco: $(TOP)/eco/eco.odb
 kohala_tsg-finish: $(TOP)/final/kohala_tsg.gds
 
 $(TOP)/cts/cts.odb: $(TOP)/place/place.odb $(kohala_tsg_SDC) $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/kohala_tsg/clock_tree.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
@@ -156,7 +163,11 @@ $(TOP)/route/route.odb: $(TOP)/cts/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/cor
 	mkdir -p $(@D)
 	$(call run_corner_stage,kohala_tsg,route,route.tcl,$(ROUTE_THREADS))
 
-$(TOP)/final/kohala_tsg.def: $(TOP)/route/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+$(TOP)/eco/eco.odb: $(TOP)/route/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+	mkdir -p $(@D)
+	$(call run_corner_stage,kohala_tsg,eco,eco.tcl,$(ROUTE_THREADS))
+
+$(TOP)/final/kohala_tsg.def: $(TOP)/eco/eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
 	mkdir -p $(@D)
 	$(call run_corner_stage,kohala_tsg,final,finish.tcl)
 
@@ -171,6 +182,26 @@ kohala_tsg-picture-routed: $(TOP)/final/kohala_tsg.def
 	mkdir -p $(TOP)/pictures
 	env $(call level_env,kohala_tsg) PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  $(FLOW_DIR)/kohala_tsg/picture_routed.tcl > $(TOP)/pictures/picture_routed.log 2>&1
+
+# ECO ROUND ON A COPY
+# The top's ECO stage runs on a copy of its routed database twice: with a hold margin above what the
+# design has, so that the round adds hold buffers and routes them again, and with a setup margin that
+# no repair reaches, which must stop the stage. The design's own flow is left as it is.
+ECO_DEMO = $(BUILD)/eco_demo
+eco_demo_run = rm -rf $(ECO_DEMO)/$(1); mkdir -p $(ECO_DEMO)/$(1)/route $(ECO_DEMO)/$(1)/eco; \
+               cp $(TOP)/route/route.odb $(ECO_DEMO)/$(1)/route/; \
+               env $(call level_env,kohala_tsg) BUILD_DIR=$(ECO_DEMO)/$(1) STAGE=eco LIBS= $(2) \
+                 SLOW_LIBS='$(kohala_tsg_SLOW_LIBS)' FAST_LIBS='$(kohala_tsg_FAST_LIBS)' \
+                 $(PNR) -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco.tcl > $(ECO_DEMO)/$(1)/eco/eco.log 2>&1
+
+.PHONY: eco-demo
+eco-demo: $(TOP)/route/route.odb
+	$(call eco_demo_run,hold,ECO_HOLD_MARGIN=0.15) || { tail -20 $(ECO_DEMO)/hold/eco/eco.log; exit 1; }
+	grep -E 'FLW-007[0-3]|violations = ' $(ECO_DEMO)/hold/eco/eco.log
+	! ( $(call eco_demo_run,unreachable,ECO_SETUP_MARGIN=5) )
+	grep -E 'FLW-007[0-6]' $(ECO_DEMO)/unreachable/eco/eco.log
+	grep -q 'FLW-0076' $(ECO_DEMO)/unreachable/eco/eco.log
+	@echo "eco-demo: the round mended the raised hold margin and stopped on the unreachable setup margin"
 
 # VIEWS FOR SIGN-OFF AND REVIEW
 # The early sign-off run and the pictures read DEF, because only the layout tool reads its own database.
