@@ -307,8 +307,9 @@ Clocks, resets and scan
   the RTL instantiates the wrapper ``tsg_clock_gate`` for each bank: the
   twelve noise generators' states, the noise level in use, the bridge's
   request hold registers, SCRATCH, the host-bus request, the output control,
-  the noise seed and the bridge response. Six single-bit handshake flops of
-  the bridge keep their enable multiplexers.
+  the noise seed and the bridge response. A gate in front of registers with
+  a reset is held open while that reset is asserted. Six single-bit handshake
+  flops of the bridge keep their enable multiplexers.
 * The reset synchronizer has two stages; in test, ``scan_mode`` selects the
   raw reset pin.
 * Every register is a scan flop. Chains stay within one clock domain and

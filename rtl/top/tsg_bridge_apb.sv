@@ -146,7 +146,7 @@ module tsg_bridge_apb (
 
   // REQUEST HOLD REGISTERS
   // Synthesis gates no enable of a register that starts a bounded crossing, so these
-  // registers and SCRATCH get their clock gates here.
+  // registers and SCRATCH get their clock gates here. SCRATCH's gate is open in reset.
   logic hold_clk;
 
   tsg_clock_gate u_hold_gate (
@@ -176,7 +176,7 @@ module tsg_bridge_apb (
 
   tsg_clock_gate u_scratch_gate (
     .clk         (clk),
-    .enable      (scratch_write),
+    .enable      (scratch_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (scratch_clk)
   );

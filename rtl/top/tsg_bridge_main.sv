@@ -117,7 +117,9 @@ module tsg_bridge_main (
   end
 
   // CLOCK GATES
-  // Each register bank with an enable takes its clock from a gate of its own.
+  // Each register bank with an enable takes its clock from a gate of its own. A gate
+  // in front of reset registers is held open in reset, because a reset that is already
+  // low when a simulation starts gives a closed gate's registers no event to clear on.
   logic local_write;
   logic [1:0] local_offset;
   logic host_clk;
@@ -130,21 +132,21 @@ module tsg_bridge_main (
 
   tsg_clock_gate u_host_gate (
     .clk         (clk),
-    .enable      (host_start),
+    .enable      (host_start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (host_clk)
   );
 
   tsg_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (local_write && (local_offset == 2'd0)),
+    .enable      ((local_write && (local_offset == 2'd0)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
 
   tsg_clock_gate u_seed_gate (
     .clk         (clk),
-    .enable      (local_write && (local_offset == 2'd1)),
+    .enable      ((local_write && (local_offset == 2'd1)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (seed_clk)
   );

@@ -32,7 +32,7 @@ module tsg_noise (
 
   tsg_clock_gate u_level_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (level_clk)
   );

@@ -26,12 +26,12 @@ module tsg_noise_gen #(
   assign shift_b     = shift_a ^ (shift_a >> 17);
   assign next_state  = shift_b ^ (shift_b << 5);
 
-  // The state's clock runs only in cycles that load or step it.
+  // The state's clock runs only in cycles that load or step it, and in reset
   logic state_clk;
 
   tsg_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (load || step),
+    .enable      (load || step || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
