@@ -26,6 +26,10 @@ set setup_margin [eco_value ECO_SETUP_MARGIN 0]
 set hold_margin [eco_value ECO_HOLD_MARGIN 0]
 set cap_margin [eco_value CAP_MARGIN 0]
 
+# The repairs aim beyond the bars, because they judge new wires by global routes, and the
+# detailed routes read slower once extracted (hold 0.006 ns short of a 0.15 ns bar without this).
+set repair_extra [eco_value ECO_REPAIR_EXTRA 0.03]
+
 proc eco_misses {setup_margin hold_margin} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
@@ -68,8 +72,8 @@ if {$misses eq {}} {
   set before [eco_snapshot $block]
   global_route -start_incremental
   repair_design -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin [expr {$setup_margin + $repair_extra}]
+  repair_timing -hold -hold_margin [expr {$hold_margin + $repair_extra}]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
