@@ -1,6 +1,6 @@
 CHECKS = $(BUILD)/checks
 OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad xprop-tsg_source xprop-kohala_tsg xprop-bad flat-timing \
-             floorplan-check-bad clock-tree-check clock-tree-check-bad
+             tsg_source-check kohala_tsg-check floorplan-check-bad clock-tree-check clock-tree-check-bad
 .PHONY: own-checks $(OWN_CHECKS)
 
 # MODELS
