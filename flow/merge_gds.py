@@ -37,7 +37,10 @@ if empty:
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(top.name).copy_tree(top)
+# No time stamps, so that the same DEF always gives the same file, and a level's sign-off run
+# still judges its GDS after a rebuild.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 output.write(os.environ["GDS"], save)
 print("wrote", os.environ["GDS"], "cells", output.cells())
