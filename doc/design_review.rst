@@ -1,12 +1,12 @@
 Kohala-TSG design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. A second round of cases
-(S1 to S4) came later, from a reading of the plan and the requirements. Each
-row gives the failing case, its severity, the fix now in the specification,
-and the test or run that covers it. Test names are runs of the top-level
-testbench (``+test=NAME``); the others are flow stages and checks.
+Findings R1 to R11 come from the review of the plan that preceded design
+work. A second round of cases (S1 to S4) came later, from a reading of the
+plan and the requirements. Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. Test
+names are runs of the top-level testbench (``+test=NAME``). The others are
+flow stages and checks.
 
 The plan's rates, read-ahead depth, SRAM read path (about 7.4 ns of 8.68 ns
 at the slow corner), accumulator loop (about 3.5 ns), accumulator word and

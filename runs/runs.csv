@@ -13,3 +13,11 @@ kohala_tsg_backend_1,2026-12-22,53ba3b8,kohala_tsg,signoff,0.691,0,0.107,,0,1387
 kohala_tsg_backend_1,2026-12-22,d86c070,tsg_source,signoff,1.280,0,0.066,,0,23698,385110,"SIGNOFF OPEN: coverage open; second whole run on the GDS that the top merges"
 kohala_tsg_backend_1,2026-12-22,80332c8,tsg_source,signoff,1.280,0,0.066,,0,23698,385110,"SIGNOFF PASS with the bench's coverage build mended (99.5% of lines), on the GDS that the top merges"
 kohala_tsg_backend_1,2026-12-22,80332c8,kohala_tsg,signoff,0.691,0,0.107,,0,13874,227061,"SIGNOFF OPEN on structure alone (apb_paddr[1:0] unread), levels pass; setup is the worst slack at the slow corner and hold at the fast one"
+kohala_tsg_backend_2,2026-12-22,8eb7a79,tsg_source,route,0.00,0.00,0.09,0,0,23698,385110,"worst setup slack +1.26 ns after extraction, ECO stage found no miss"
+kohala_tsg_backend_2,2026-12-22,8eb7a79,tsg_source,signoff,1.280,0,0.066,0,0,23698,385110,SIGNOFF PASS; setup at the slow corner and hold at the fast one
+kohala_tsg_backend_2,2026-12-22,8eb7a79,kohala_tsg,place,0.00,0.00,0.29,,,,207400,"19 clock gates in the RTL, die 1890 x 2766.48 um, utilization 24.7%, worst setup slack +1.24 ns"
+kohala_tsg_backend_2,2026-12-22,8eb7a79,kohala_tsg,groute,0.00,0.00,,68,,,,"66 gcell edges over the adjusted capacity in the spine, worst setup slack +0.72 ns"
+kohala_tsg_backend_2,2026-12-22,8eb7a79,kohala_tsg,route,0.00,0.00,0.10,,0,12691,218949,"worst setup slack +0.88 ns after extraction, ECO stage found no miss, flat hold +0.046 ns (fast)"
+kohala_tsg_backend_2,2026-12-22,8eb7a79,kohala_tsg,signoff,0.719,0,0.118,,0,12691,218949,"SIGNOFF PASS with --record; own floorplan check fails on 24.7% utilization"
+kohala_tsg_backend_2_gatesim,2026-12-22,b6af42d,tsg_source,signoff,1.280,0,0.066,0,0,23698,385110,"SIGNOFF FAIL on gatesim: gated top registers read random after reset (regmap, seeds 1 to 3)"
+kohala_tsg_backend_2_gds_hash,2026-12-22,ab141e6,kohala_tsg,signoff,0.719,0,0.118,,8192,12691,218949,"SIGNOFF FAIL: partition GDS rebuilt with a new time stamp, levels failed, SRAM pins off the 5 nm grid when checked flat, LVS failed"
