@@ -198,6 +198,13 @@ That run stopped after the failing floorplan check, before the ECO
 demonstration, so ``make signoff`` now calls these targets with ``-k``. The
 demonstration's figures above come from its own run on the same routed top.
 
+RTL freeze
+----------
+
+With both levels signed off by the command, we declared RTL freeze at
+f74e6eb, the last commit that changed ``rtl/``. A later RTL change needs a
+reason from a report, a review or a failing test.
+
 Not run or not checked
 ----------------------
 
