@@ -198,6 +198,21 @@ That run stopped after the failing floorplan check, before the ECO
 demonstration, so ``make signoff`` now calls these targets with ``-k``. The
 demonstration's figures above come from its own run on the same routed top.
 
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh clone at 85bc04e rebuilt both levels from the
+RTL and ran everything in 21 min 41 s on this machine. Its DEF and GDS files
+equal those of the runs above bit for bit, and its results were the same::
+
+  SIGNOFF PASS tsg_source: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+  SIGNOFF PASS kohala_tsg: 31 passed; not applicable: frozen, rebuilt, faults
+  == kohala_tsg-check: FAIL      (every other own check PASS)
+  eco-demo: the round mended the raised hold margin and stopped on the unreachable setup margin
+
+The top's run compared its figures with ``runs/signoff.csv`` (record) and
+passed. ``make signoff`` exits with 2 because of the top's floorplan check.
+
 RTL freeze
 ----------
 

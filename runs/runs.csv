@@ -21,3 +21,4 @@ kohala_tsg_backend_2,2026-12-22,8eb7a79,kohala_tsg,route,0.00,0.00,0.10,,0,12691
 kohala_tsg_backend_2,2026-12-22,8eb7a79,kohala_tsg,signoff,0.719,0,0.118,,0,12691,218949,"SIGNOFF PASS with --record; own floorplan check fails on 24.7% utilization"
 kohala_tsg_backend_2_gatesim,2026-12-22,b6af42d,tsg_source,signoff,1.280,0,0.066,0,0,23698,385110,"SIGNOFF FAIL on gatesim: gated top registers read random after reset (regmap, seeds 1 to 3)"
 kohala_tsg_backend_2_gds_hash,2026-12-22,ab141e6,kohala_tsg,signoff,0.719,0,0.118,,8192,12691,218949,"SIGNOFF FAIL: partition GDS rebuilt with a new time stamp, levels failed, SRAM pins off the 5 nm grid when checked flat, LVS failed"
+kohala_tsg_backend_2_clean,2026-12-22,85bc04e,kohala_tsg,signoff,0.719,0,0.118,,0,12691,218949,"make signoff in a fresh clone, 21 min 41 s, both levels SIGNOFF PASS, DEF and GDS equal bit for bit, own floorplan check of the top fails on utilization"
