@@ -18,18 +18,18 @@ same script, got 112 gates for 605 bits. We now instantiate the wrapper
 ``tsg_clock_gate`` (``sg13g2_slgcp_1`` with ``scan_en`` on its test enable)
 for each bank at the top.
 
-====================================== ====== =====
-Bank                                   Bits   Gates
-====================================== ====== =====
-noise generator states                 384    12
-bridge request hold registers (APB)    47     1
-SCRATCH (APB)                          32     1
-host-bus request (address, data, write) 45    1
-output control and noise level         5      1
-noise seed                             32     1
-bridge response                        33     1
-noise level in use                     4      1
-====================================== ====== =====
+======================================= ====== =====
+Bank                                    Bits   Gates
+======================================= ====== =====
+noise generator states                  384    12
+bridge request hold registers (APB)     47     1
+SCRATCH (APB)                           32     1
+host-bus request (address, data, write) 45     1
+output control and noise level          5      1
+noise seed                              32     1
+bridge response                         33     1
+noise level in use                      4      1
+======================================= ====== =====
 
 Six single-bit handshake flops of the bridge keep their multiplexers. The
 top's synthesis fell from 11,883 to 10,366 cells and its area from 184,533
