@@ -167,6 +167,15 @@ Mutants that the bench leaves alive::
   kohala_tsg  survivor 23: rtl/source/tsg_chip_memory.sv:29: u_src2.u_memory.fetch_valid stuck at 1
   kohala_tsg  survivor 103 (control): rtl/source/tsg_source_regs.sv:216: 'state == READY' stuck at 1
 
+After these runs the bench gained a check that releases the main reset 0 to
+50 ns after the APB reset, with a bridged write in the first APB cycle. A
+write that ends with PSLVERR must leave nothing, and one that completes must
+land. It kills top survivor 9. Bench, coverage, mutants and the gate-level
+bench then ran again at both levels on c21867b and passed, with 28 of 30
+mutants caught at the top (19 of 20 control) and 28 of 30 in the partition.
+The five survivors left give the same port values as the design in all
+twelve runs, and ``tb/README.rst`` gives the reason for each.
+
 Project checks
 --------------
 
