@@ -42,6 +42,202 @@ if {$percent < $least || $percent > $most} {
   fail [format "utilization %.1f%% is outside %s%% to %s%%" $percent $least $most]
 }
 
+# SPINE AND ARM
+# The top's blocks are its partitions. The spine is the gap between the west and east columns, and the
+# arm the gap between the north and south rows, across the whole width inside the margin, junction
+# included. A gap of at most 40 um is a plain channel and holds no logic by plan, so it is exempt.
+# Port buffers stand in the margin, outside both gaps, and count only toward the total above.
+proc clipped {box area} {
+  lassign $area x0 y0 x1 y1
+  return [list [expr {max([lindex $box 0], $x0)}] [expr {max([lindex $box 1], $y0)}] \
+    [expr {min([lindex $box 2], $x1)}] [expr {min([lindex $box 3], $y1)}]]
+}
+
+proc box_of {object} {
+  set box [$object getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc merged {intervals} {
+  set result {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval low high
+    if {[llength $result] && $low <= [lindex $result end 1]} {
+      lset result end 1 [expr {max([lindex $result end 1], $high)}]
+    } else {
+      lappend result [list $low $high]
+    }
+  }
+  return $result
+}
+
+# row area of the gap less placement blockages, and the area of the cells in it
+# A partial blockage keeps its density's share of the row. A soft one leaves the row whole.
+proc gap_areas {areas} {
+  global block dbu
+  set row_area 0.0
+  set cell_area 0.0
+  foreach area $areas {
+    foreach row [$block getRows] {
+      lassign [clipped [box_of $row] $area] x0 y0 x1 y1
+      if {$x1 <= $x0 || $y1 <= $y0} {
+        continue
+      }
+      set free [expr {double($x1 - $x0)}]
+      set blocked {}
+      foreach blockage [$block getBlockages] {
+        lassign [clipped [box_of $blockage] [list $x0 $y0 $x1 $y1]] bx0 by0 bx1 by1
+        if {[$blockage isSoft] || $bx1 <= $bx0 || $by1 <= $by0} {
+          continue
+        }
+        set density [$blockage getMaxDensity]
+        if {$density > 0} {
+          set free [expr {$free - ($bx1 - $bx0) * (100 - $density) / 100.0}]
+        } else {
+          lappend blocked [list $bx0 $bx1]
+        }
+      }
+      foreach span [merged $blocked] {
+        set free [expr {$free - ([lindex $span 1] - [lindex $span 0])}]
+      }
+      set row_area [expr {$row_area + double($free) * ($y1 - $y0)}]
+    }
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        continue
+      }
+      lassign [clipped [box_of $inst] $area] x0 y0 x1 y1
+      if {$x1 > $x0 && $y1 > $y0} {
+        set cell_area [expr {$cell_area + double($x1 - $x0) * ($y1 - $y0)}]
+      }
+    }
+  }
+  return [list [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}]]
+}
+
+# longest stretch along the gap without top logic, as {length from to}
+proc longest_empty {area axis} {
+  global block
+  lassign $area x0 y0 x1 y1
+  if {$axis eq "x"} {
+    set start $x0
+    set end $x1
+  } else {
+    set start $y0
+    set end $y1
+  }
+  set covered {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+      continue
+    }
+    lassign [clipped [box_of $inst] $area] cx0 cy0 cx1 cy1
+    if {$cx1 > $cx0 && $cy1 > $cy0} {
+      lappend covered [expr {$axis eq "x" ? [list $cx0 $cx1] : [list $cy0 $cy1]}]
+    }
+  }
+  set best [list 0 $start $start]
+  set from $start
+  foreach span [concat [merged $covered] [list [list $end $end]]] {
+    lassign $span low high
+    if {$low - $from > [lindex $best 0]} {
+      set best [list [expr {$low - $from}] $from $low]
+    }
+    set from [expr {max($from, $high)}]
+  }
+  return $best
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [box_of $inst]
+  }
+}
+if {[info exists ::env(PARTITION_MASTER)] && [llength $partitions] != 4} {
+  fail "[llength $partitions] partitions where four are planned, so the spine and arm can't be found"
+} elseif {[info exists ::env(PARTITION_MASTER)]} {
+  set by_x [lsort -integer -index 0 $partitions]
+  set by_y [lsort -integer -index 1 $partitions]
+  set spine_x0 [expr {max([lindex $by_x 0 2], [lindex $by_x 1 2])}]
+  set spine_x1 [expr {min([lindex $by_x 2 0], [lindex $by_x 3 0])}]
+  set arm_y0 [expr {max([lindex $by_y 0 3], [lindex $by_y 1 3])}]
+  set arm_y1 [expr {min([lindex $by_y 2 1], [lindex $by_y 3 1])}]
+  set inner_x0 [lindex $by_x 0 0]
+  set inner_x1 [lindex [lsort -integer -index 2 $partitions] end 2]
+  set inner_y0 [lindex $by_y 0 1]
+  set inner_y1 [lindex [lsort -integer -index 3 $partitions] end 3]
+  set edge [expr {min([lindex $by_x 0 2] - [lindex $by_x 0 0], [lindex $by_x 0 3] - [lindex $by_x 0 1])}]
+  set channel [expr {40 * $dbu}]
+
+  # Margin
+  set margin_cells 0
+  set margin_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP} &&
+        ([$box xMax] <= $inner_x0 || [$box xMin] >= $inner_x1 || [$box yMax] <= $inner_y0 || [$box yMin] >= $inner_y1)} {
+      incr margin_cells
+      set margin_area [expr {$margin_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+    }
+  }
+  utl::info FLW 96 [format "margin %s um west, %s east, %s south, %s north, %d cells of %.0f um2, counted in the total only" \
+    [um [expr {$inner_x0 - [$die xMin]}]] [um [expr {[$die xMax] - $inner_x1}]] [um [expr {$inner_y0 - [$die yMin]}]] \
+    [um [expr {[$die yMax] - $inner_y1}]] $margin_cells $margin_area]
+
+  # Utilization of each gap
+  set gaps [list \
+    spine [expr {$spine_x1 - $spine_x0}] [list [list $spine_x0 $inner_y0 $spine_x1 $arm_y0] [list $spine_x0 $arm_y1 $spine_x1 $inner_y1]] \
+    arm [expr {$arm_y1 - $arm_y0}] [list [list $inner_x0 $arm_y0 $inner_x1 $arm_y1]]]
+  lassign $::env(UTILIZATION_RANGE) least most
+  set wide {}
+  foreach {name width areas} $gaps {
+    if {$width <= 0} {
+      fail "the partitions overlap where the $name should be"
+      continue
+    }
+    if {$width <= $channel} {
+      utl::info FLW 96 "$name [um $width] um wide, a plain channel, exempt"
+      continue
+    }
+    lappend wide $name
+    lassign [gap_areas $areas] cell_area row_area
+    if {$row_area <= 0} {
+      fail "$name [um $width] um wide has no rows"
+      continue
+    }
+    set percent [expr {100.0 * $cell_area / $row_area}]
+    utl::info FLW 96 [format "%s %s um wide: utilization %.1f%% (cells %.0f um2 over %.0f um2 of rows), held to %s%% to %s%%" \
+      $name [um $width] $percent $cell_area $row_area $least $most]
+    if {$percent < $least || $percent > $most} {
+      fail [format "%s utilization %.1f%% is outside %s%% to %s%%" $name $percent $least $most]
+    }
+  }
+
+  # Stretches without top logic
+  # Along each half of a wide gap the longest stretch without top logic may not exceed the shorter
+  # edge of a partition. At present each half of the arm is exactly that long, so only the arm's
+  # utilization can fail there.
+  set parts [list \
+    "spine north" spine y [list $spine_x0 $arm_y1 $spine_x1 $inner_y1] \
+    "spine south" spine y [list $spine_x0 $inner_y0 $spine_x1 $arm_y0] \
+    "arm west" arm x [list $inner_x0 $arm_y0 $spine_x0 $arm_y1] \
+    "arm east" arm x [list $spine_x1 $arm_y0 $inner_x1 $arm_y1]]
+  foreach {name gap axis area} $parts {
+    if {$gap ni $wide} {
+      continue
+    }
+    lassign [longest_empty $area $axis] length from to
+    utl::info FLW 97 "$name: longest stretch without top logic [um $length] um ($axis [um $from] to [um $to]), held to [um $edge] um"
+    if {$length > $edge} {
+      fail "$name holds no top logic over [um $length] um, longer than the partition's [um $edge] um edge"
+    }
+  }
+}
+
 # OUTLINE
 # The top's die is held near 1.4:1, height over width. The partition's outline is set by its macro row.
 if {$::env(DESIGN) eq "kohala_tsg"} {
