@@ -1,6 +1,6 @@
 CHECKS = $(BUILD)/checks
 OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad xprop-tsg_source xprop-kohala_tsg xprop-bad flat-timing \
-             tsg_source-check kohala_tsg-check floorplan-check-bad clock-tree-check clock-tree-check-bad
+             tsg_source-check kohala_tsg-check floorplan-check-bad floorplan-spine-bad clock-tree-check clock-tree-check-bad
 .PHONY: own-checks $(OWN_CHECKS)
 
 # MODELS
@@ -112,6 +112,20 @@ floorplan-check-bad:
 	grep -E 'FLW-0095|FLW-0099' $(FLOORPLAN_BAD)/check.log
 	grep -q 'outline ratio .* is outside' $(FLOORPLAN_BAD)/check.log
 	@echo "floorplan-check-bad: the square die failed, as it must"
+
+# SPINE AND ARM
+# The placed top with every cell taken out of the spine above the arm must fail on the stretch
+# rule, whatever the floorplan gives the rest of the top.
+floorplan-spine-bad: $(BUILD)/kohala_tsg/place/place.odb
+	@mkdir -p $(FLOORPLAN_BAD)
+	$(call layout_script,tests/cases/clear_spine_north.tcl,$(FLOORPLAN_BAD)/clear.log, \
+	  INPUT_DB=$< OUTPUT_DB=$(FLOORPLAN_BAD)/cleared.odb) || { tail -5 $(FLOORPLAN_BAD)/clear.log; exit 1; }
+	grep 'clear_spine_north:' $(FLOORPLAN_BAD)/clear.log
+	! $(call layout_script,scripts/check_floorplan.tcl,$(FLOORPLAN_BAD)/spine.log, \
+	  $(call level_env,kohala_tsg) CHECK_DB=$(FLOORPLAN_BAD)/cleared.odb)
+	grep -E 'FLW-009[0679]' $(FLOORPLAN_BAD)/spine.log
+	grep -q 'spine north holds no top logic over' $(FLOORPLAN_BAD)/spine.log
+	@echo "floorplan-spine-bad: the cleared spine failed, as it must"
 
 # CLOCK TREES
 # Skew and insertion delay of every clock on the routed top with its four partitions, against the
