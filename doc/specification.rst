@@ -543,8 +543,22 @@ Checks
 ~~~~~~
 
 The placed design of each level is held to this floorplan by the project's
-floorplan check: utilization within 47% to 57% in the partition and 25% to
+floorplan check: utilization within 47% to 57% in the partition and 45% to
 55% at the top, the top's outline ratio, no row or cell inside a macro
 keep-out, pins on their edges and layers, macro orientations, free TopMetal1
 tracks, supply straps only on the grid layers, and every chain whole, on one
 clock and ending on its scan output.
+
+At the top the spine and the arm are also held to that range one by one.
+Each figure is the cell area inside the gap over its row area less placement
+blockages, with fill, decap and tap cells left out. The arm runs the whole
+width between the margins and takes the junction, and the spine is the gap
+above and below it. The port buffers stand in the margin, so they count
+toward the total but toward neither gap. A gap of at most 40 um is a plain
+channel and is exempt.
+
+Along each half of a wider gap (the spine north and south of the arm, the arm
+west and east of the spine) no stretch may be without top logic for longer
+than a partition's shorter edge, 850 um. Top logic is every cell but fill,
+decap, tap and antenna cells. Each half of the arm is exactly that long, so
+only the arm's utilization can fail there.
