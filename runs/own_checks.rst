@@ -32,6 +32,9 @@ Target                       What it runs
                              (``tests/cases/delay_clock_pin.py``)
 ``floorplan-check-bad``      the placed top with its die cut to a square
                              (``tests/cases/square_die.tcl``)
+``floorplan-spine-bad``      the placed top with every cell taken out of the
+                             spine above the arm
+                             (``tests/cases/clear_spine_north.tcl``)
 ============================ ====================================================
 
 The scan bench shifts a pseudo-random pattern into every chain at once, with
@@ -167,8 +170,59 @@ The placed top of the same build, and that of the main build, measure
 floorplan check on another count, a utilization that rounds to 25.0% but
 lies under the 25% floor.
 
+Spine and arm
+-------------
+
+We ran the floorplan check with its spine, arm and stretch rules (37cec66)
+on the placed top that ``make kohala_tsg-place`` rebuilt from the flow of
+e539e47, on the bad input of ``floorplan-spine-bad``, and on two copies of
+the placed top that a scratch script filled with cells. That script is not
+kept. It put unconnected ``sg13g2_buf_8`` cells on free sites of the rows
+inside the spine and arm, spread evenly at the share that brings each gap to
+about 50% of its row area. In the second copy it filled only the spine below
+the arm, to 90%. Neither copy is a design. They show the rules pass on a
+filled top, and that the stretch rule fails where both utilizations pass.
+Each check took under a second.
+
+The spine is 130 um wide and the arm 287.28 um, so neither is a plain
+channel. The stretch limit is the partitions' shorter edge, 850 um.
+
+=============================== ===== ===== ===== ======== ======== ==== ==== ======
+Input                           Total Spine Arm   Spine N  Spine S  Arm  Arm  Result
+                                                  (um)     (um)     W    E
+=============================== ===== ===== ===== ======== ======== ==== ==== ======
+placed top                      24.7% 12.1% 32.3% 956.10   960.36   2.40 0    fails
+spine cleared above the arm     22.5% 6.0%  32.3% 1,209.60 960.36   2.40 0    fails
+filled to 50%                   47.5% 47.3% 48.8% 3.54     3.54     0    0    passes
+spine filled below the arm only 47.7% 47.8% 48.8% 956.10   3.54     0    0    fails
+=============================== ===== ===== ===== ======== ======== ==== ==== ======
+
+The stretch columns give the longest stretch without top logic along each
+half. On the placed top the rules fail as follows::
+
+  [WARNING FLW-0090] check_floorplan: utilization 24.7% is outside 45% to 55%
+  [INFO FLW-0096] margin 30.00 um west, 30.00 east, 30.00 south, 30.00 north, 699 cells of 5073 um2, counted in the total only
+  [INFO FLW-0096] spine 130.00 um wide: utilization 12.1% (cells 36860 um2 over 304239 um2 of rows), held to 45% to 55%
+  [WARNING FLW-0090] check_floorplan: spine utilization 12.1% is outside 45% to 55%
+  [INFO FLW-0096] arm 287.28 um wide: utilization 32.3% (cells 165437 um2 over 512838 um2 of rows), held to 45% to 55%
+  [WARNING FLW-0090] check_floorplan: arm utilization 32.3% is outside 45% to 55%
+  [INFO FLW-0097] spine north: longest stretch without top logic 956.10 um (y 1780.38 to 2736.48), held to 850.00 um
+  [WARNING FLW-0090] check_floorplan: spine north holds no top logic over 956.10 um, longer than the partition's 850.00 um edge
+  [INFO FLW-0097] spine south: longest stretch without top logic 960.36 um (y 30.00 to 990.36), held to 850.00 um
+  [WARNING FLW-0090] check_floorplan: spine south holds no top logic over 960.36 um, longer than the partition's 850.00 um edge
+  [ERROR FLW-0099] check_floorplan: 5 faults in kohala_tsg (build/kohala_tsg/place/place.odb)
+
+The pair sums fill only the 253.5 um (north) and 249.2 um (south) of the
+spine next to the arm, and the rest of each half holds no cell. The
+cleared input of ``floorplan-spine-bad`` lost 1,101 cells, which also cuts
+chain 17 and leaves two scan flops out of every chain, so it fails seven
+counts. The target asks for the stretch fault alone.
+
 Not checked
 -----------
+
+* The stretch rule on the arm's halves, which are exactly one partition
+  edge long and so can't fail it at the present sizes.
 
 * Per-corner parasitics. The script reads sign-off's files for each corner
   once a sign-off run of the same layout has written them.
