@@ -6,13 +6,10 @@ kohala_tsg_LIBS = $(SLOW_LIBS) $(BUILD)/tsg_source/abstract/tsg_source_slow.lib
 
 # FLOORPLAN
 kohala_tsg_PARTITION_MASTER = tsg_source
-kohala_tsg_PARTITION_SAMPLE_PINS = smp_*
 kohala_tsg_MARGIN = 30
 kohala_tsg_CORE_MARGIN = 2.88 3.78
-kohala_tsg_SPINE_LEAST = 130
-kohala_tsg_SPINE_WIRES = 440
-kohala_tsg_SPINE_TRACK_SHARE = 0.85
-kohala_tsg_DIE_AREA_MAX = 4800000
+kohala_tsg_SPINE_WIRES = 300
+kohala_tsg_SPINE_TRACK_SHARE = 0.6
 kohala_tsg_UTILIZATION = 50
 kohala_tsg_UTILIZATION_RANGE = 45 55
 kohala_tsg_SIGNAL_LAYERS = Metal2-TopMetal1
@@ -20,28 +17,20 @@ kohala_tsg_WEST_PINS = clk_* rst_* trig_start* apb_* scan_*
 kohala_tsg_EAST_PINS = dac_*
 kohala_tsg_SOUTH_PINS = cap_in*
 kohala_tsg_NORTH_PINS = cap_out*
-kohala_tsg_PIN_REACH = 150
+kohala_tsg_PIN_REACH = 0
 
 # CAPTURE REGISTERS
 kohala_tsg_CAPTURE_IN = u_cap_stage1.*
 kohala_tsg_CAPTURE_OUT = u_cap_stage2.*
-kohala_tsg_CAPTURE_ROWS = 3
-kohala_tsg_CAPTURE_SPINE_CLEARANCE = 150
+kohala_tsg_CAPTURE_ROWS = 4
 
 # PLACEMENT REGIONS (instance name patterns)
 kohala_tsg_REGION_ROOM = 1.8
 kohala_tsg_REGION_LEAST = 20
-kohala_tsg_REGION_GAP = 40
-kohala_tsg_NOISE_BOXES = 3
-kohala_tsg_JUNCTION_REACH = 0
-kohala_tsg_REGION_JUNCTION = u_final_sum.* u_bridge_main.* u_noise.active_q* u_noise.valid_q* u_noise.level_q* u_noise.u_level_gate.*
-kohala_tsg_REGION_PAIR_NORTH = u_pair_north.*
-kohala_tsg_REGION_PAIR_SOUTH = u_pair_south.*
-kohala_tsg_REGION_NOISE_NORTH = u_noise.g_gen??[0-5]??.*
-kohala_tsg_NOISE_SHARED = u_noise.level_q*
-kohala_tsg_REGION_NOISE_SOUTH = u_noise.g_gen??[6-9]??.* u_noise.g_gen??1[01]??.*
-kohala_tsg_REGION_ARM_WEST = u_bridge_apb.* trig_q*
-kohala_tsg_REGION_ARM_EAST = u_output.*
+kohala_tsg_REGION_SPINE_NORTH = u_pair_north.*
+kohala_tsg_REGION_SPINE_SOUTH = u_pair_south.*
+kohala_tsg_REGION_ARM_WEST = u_bridge_apb.* u_bridge_main.* trig_q*
+kohala_tsg_REGION_ARM_EAST = u_final_sum.* u_noise.* u_output.*
 
 # POWER GRID
 kohala_tsg_RAIL_WIDTH = 0.44
@@ -53,9 +42,8 @@ kohala_tsg_SUPPLY_LAYERS = Metal1 TopMetal1 TopMetal2
 
 # PLACEMENT
 kohala_tsg_PLACE_DENSITY = 0.6
-kohala_tsg_PLACE_ROUTABILITY = 1
 kohala_tsg_KEEP_RESIZE = 0
-kohala_tsg_ROUTING_ADJUSTMENT = Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+kohala_tsg_ROUTING_ADJUSTMENT = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 
 # SCAN
 kohala_tsg_SCAN_CHAINS = clk_main clk_main clk_apb clk_cap

@@ -10,9 +10,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 
 # FIRST PLACEMENT
 # KEEP_RESIZE sets how much of the placer's own buffering and sizing stays in the netlist.
-# A level that crowds its wires into channels spreads its cells by the router's estimate too.
-set routability [expr {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
-global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) -keep_resize_below_overflow $::env(KEEP_RESIZE)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow $::env(KEEP_RESIZE)
 
 # SCAN CHAINS
 # Chains are stitched by location, then the placement is refined with their wires.
@@ -47,7 +45,7 @@ if {[info exists ::env(MARGIN)]} {
 }
 global_connect
 # The second pass keeps the netlist, since a register copy would fork a chain.
-global_placement -incremental -timing_driven {*}$routability -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
 # CONSTRAINED ENDPOINTS
 # Inputs without an input delay are not searched for, because asynchronous inputs are bounded by

@@ -361,15 +361,12 @@ foreach bterm [$block getBTerms] {
   if {$::env(DESIGN) eq "tsg_source"} {
     set wanted east
     set layers $::env(PIN_LAYERS)
-    set y [expr {[[$bterm getBBox] yCenter] - [$core yMin]}]
-    if {[matches $name $::env(NEAR_PINS)]} {
-      set span [list 0 $::env(NEAR_SPAN)]
-    } else {
-      set span [list $::env(NEAR_SPAN) [expr {$::env(NEAR_SPAN) + $::env(SAMPLE_SPAN)}]]
-    }
-    if {$y < [lindex $span 0] * $dbu || $y > [lindex $span 1] * $dbu} {
-      fail "pin $name lies [um $y] um up the inner edge, outside its group's span of $span um"
-      incr pin_faults
+    if {[matches $name $::env(OUTPUT_PINS)]} {
+      set y [[$bterm getBBox] yMax]
+      if {$y > [$core yMin] + $::env(OUTPUT_SPAN) * $dbu} {
+        fail "output pin $name lies [um $y] um up the inner edge, beyond its south group"
+        incr pin_faults
+      }
     }
   } else {
     set layers {Metal2 Metal3 Metal4 Metal5}

@@ -96,34 +96,31 @@ place_in_region bank_mux [list [list [expr {$address_x - $reach}] [expr {$band_m
   [expr {$address_x + $reach}] [expr {$band_middle + $half_height}]]] $cells
 
 # PINS
-# Every signal pin is on the inner edge (east in R0), in two groups from its south end, which
-# faces the die centre. The clock, host, trigger and scan pins take the first stretch, next to
-# the top's final sum and host bridge, and the sample outputs the stretch above it, next to the
-# top's pair sum.
-set near_pins {}
-set sample_pins {}
+# Every signal pin is on the inner edge (east in R0). Outputs and the clock take its south end,
+# which faces the die centre.
+set output_pins {}
+set input_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
-  set group ""
-  foreach {kind patterns} [list near $::env(NEAR_PINS) sample $::env(SAMPLE_PINS)] {
-    foreach pattern $patterns {
-      if {$group eq "" && [string match $pattern $name]} {
-        set group $kind
-      }
+  set is_output 0
+  foreach pattern $::env(OUTPUT_PINS) {
+    if {[string match $pattern $name]} {
+      set is_output 1
+      break
     }
   }
-  if {$group eq ""} {
-    utl::error FLW 32 "pin $name is in neither pin group"
+  if {$is_output} {
+    lappend output_pins $name
+  } else {
+    lappend input_pins $name
   }
-  lappend ${group}_pins $name
 }
-set near_y [expr {$core_y0 + $::env(NEAR_SPAN)}]
-set sample_y [expr {$near_y + $::env(SAMPLE_SPAN)}]
-set_io_pin_constraint -pin_names $near_pins -region right:[format %.2f $core_y0]-[format %.2f $near_y]
-set_io_pin_constraint -pin_names $sample_pins -region right:[format %.2f $near_y]-[format %.2f $sample_y]
+set split_y [expr {$core_y0 + $::env(OUTPUT_SPAN)}]
+set_io_pin_constraint -pin_names $output_pins -region right:[format %.2f $core_y0]-[format %.2f $split_y]
+set_io_pin_constraint -pin_names $input_pins -region right:[format %.2f $split_y]-[format %.2f $core_y1]
 place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers Metal2 \
   -exclude top:* -exclude bottom:* -exclude left:*
 

@@ -115,7 +115,7 @@ module kohala_tsg (
   logic [3:0]  smp_valid;
   logic        out_en;
   logic [3:0]  noise_level;
-  logic [1:0][31:0] noise_seed;
+  logic [31:0] noise_seed;
 
   tsg_bridge_main u_bridge_main (
     .clk            (clk_main),

@@ -26,7 +26,7 @@ module tsg_bridge_main (
   input  logic [3:0]  smp_valid,
   output logic        out_en,
   output logic [3:0]  noise_level,
-  output logic [1:0][31:0] noise_seed   // one copy for each half of the noise generators
+  output logic [31:0] noise_seed
 );
 
   // APB RESET AND REQUEST SYNCHRONIZERS
@@ -185,7 +185,7 @@ module tsg_bridge_main (
     if (!rst_n) begin
       noise_seed <= '0;
     end else begin
-      noise_seed <= {2{bridge_wdata}};
+      noise_seed <= bridge_wdata;
     end
   end
 
@@ -196,7 +196,7 @@ module tsg_bridge_main (
   always_comb begin
     case (local_offset)
       2'd0:    local_rdata = {24'd0, noise_level, 3'd0, out_en};
-      2'd1:    local_rdata = noise_seed[0];
+      2'd1:    local_rdata = noise_seed;
       default: local_rdata = {28'd0, smp_valid};
     endcase
   end

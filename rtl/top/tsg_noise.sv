@@ -5,7 +5,7 @@ module tsg_noise (
   input  logic              scan_en,
   input  logic              out_en,
   input  logic [3:0]        noise_level,
-  input  logic [1:0][31:0]  noise_seed,       // copy k seeds generators 6k to 6k+5
+  input  logic [31:0]       noise_seed,
   output logic [11:0][9:0]  noise,            // generator 2k for lane k's I, 2k+1 for its Q
   output logic              noise_valid
 );
@@ -57,7 +57,7 @@ module tsg_noise (
       .scan_en (scan_en),
       .load    (load),
       .step    (active_q),
-      .seed    (noise_seed[j / 6]),
+      .seed    (noise_seed),
       .level   (level_q),
       .noise   (noise[j])
     );
