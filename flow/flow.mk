@@ -41,6 +41,23 @@ STAGES = floorplan pdn place-global place groute cts route eco finish
 .PHONY: $(foreach s,$(STAGES) abstract early-def pictures picture-routed check,tsg_source-$(s)) \
         $(foreach s,$(STAGES) early-def pictures picture-routed check,kohala_tsg-$(s))
 
+# STAGE INPUTS
+# Each stage's output depends on its stamp alone, and the stamp on the content of the stage's inputs:
+# its script with every Tcl file and SDC that it sources, the level's settings and libraries, and the
+# databases that it reads.
+STAMPS ?= $(BUILD)/stamps
+stage_files = $(shell env $(call level_env,$(1)) FLOW_DIR=$(FLOW_DIR) tclsh scripts/stage_files.tcl $(FLOW_DIR)/$(2)) \
+              $(if $(filter-out 0,$(.SHELLSTATUS)),$(error no input list for $(FLOW_DIR)/$(2)))
+stage_inputs = $(call stage_files,$(1),$(2)) $(FLOW_DIR)/$(1).mk $($(1)_LEFS) $($(1)_LIBS)
+corner_libs = $(or $($(1)_SLOW_LIBS),$(SLOW_LIBS)) $(or $($(1)_FAST_LIBS),$(FAST_LIBS))
+
+LAYOUT_STAMPS = $(foreach level,tsg_source kohala_tsg, \
+                  $(addprefix $(STAMPS)/$(level)-,floorplan pdn place_global place groute cts route eco final gds picture)) \
+                $(STAMPS)/tsg_source-abstract
+
+$(LAYOUT_STAMPS): FORCE
+	$(content_stamp)
+
 # PARTITION
 PART = $(BUILD)/tsg_source
 tsg_source-floorplan: $(PART)/floorplan/floorplan.odb
@@ -54,46 +71,58 @@ tsg_source-eco: $(PART)/eco/eco.odb
 tsg_source-finish: $(PART)/final/tsg_source.gds
 tsg_source-abstract: $(PART)/abstract/tsg_source.lef
 
-$(PART)/floorplan/floorplan.odb: $(tsg_source_NETLIST) $(tsg_source_SDC) $(KIT_DIR)/$(SRAM).lef $(FLOW_DIR)/tsg_source/floorplan.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+$(STAMPS)/tsg_source-floorplan: $(tsg_source_NETLIST) $(call stage_inputs,tsg_source,tsg_source/floorplan.tcl)
+$(PART)/floorplan/floorplan.odb: $(STAMPS)/tsg_source-floorplan
 	mkdir -p $(@D)
 	$(call run_stage,tsg_source,floorplan,tsg_source/floorplan.tcl)
 
-$(PART)/pdn/pdn.odb: $(PART)/floorplan/floorplan.odb $(FLOW_DIR)/tsg_source/pdn.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+$(STAMPS)/tsg_source-pdn: $(PART)/floorplan/floorplan.odb $(call stage_inputs,tsg_source,tsg_source/pdn.tcl)
+$(PART)/pdn/pdn.odb: $(STAMPS)/tsg_source-pdn
 	mkdir -p $(@D)
 	$(call run_stage,tsg_source,pdn,tsg_source/pdn.tcl)
 
-$(PART)/place_global/place_global.odb: $(PART)/pdn/pdn.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+$(STAMPS)/tsg_source-place_global: $(PART)/pdn/pdn.odb $(call stage_inputs,tsg_source,place_global.tcl)
+$(PART)/place_global/place_global.odb: $(STAMPS)/tsg_source-place_global
 	mkdir -p $(@D)
 	$(call run_stage,tsg_source,place_global,place_global.tcl)
 
-$(PART)/place/place.odb: $(PART)/place_global/place_global.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/utilization.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+$(STAMPS)/tsg_source-place: $(PART)/place_global/place_global.odb $(call stage_inputs,tsg_source,place.tcl)
+$(PART)/place/place.odb: $(STAMPS)/tsg_source-place
 	mkdir -p $(@D)
 	$(call run_stage,tsg_source,place,place.tcl)
 
-$(PART)/groute/groute.odb: $(PART)/place/place.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+$(STAMPS)/tsg_source-groute: $(PART)/place/place.odb $(call stage_inputs,tsg_source,groute.tcl)
+$(PART)/groute/groute.odb: $(STAMPS)/tsg_source-groute
 	mkdir -p $(@D)
 	$(call run_stage,tsg_source,groute,groute.tcl)
 
-$(PART)/cts/cts.odb: $(PART)/place/place.odb $(tsg_source_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+$(STAMPS)/tsg_source-cts: $(PART)/place/place.odb $(call stage_inputs,tsg_source,cts.tcl) $(call corner_libs,tsg_source)
+$(PART)/cts/cts.odb: $(STAMPS)/tsg_source-cts
 	mkdir -p $(@D)
 	$(call run_corner_stage,tsg_source,cts,cts.tcl)
 
-$(PART)/route/route.odb: $(PART)/cts/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+$(STAMPS)/tsg_source-route: $(PART)/cts/cts.odb $(call stage_inputs,tsg_source,route.tcl) $(call corner_libs,tsg_source)
+$(PART)/route/route.odb: $(STAMPS)/tsg_source-route
 	mkdir -p $(@D)
 	$(call run_corner_stage,tsg_source,route,route.tcl,$(ROUTE_THREADS))
 
 # The ECO mends the last misses on the routed database, or passes it on unchanged.
-$(PART)/eco/eco.odb: $(PART)/route/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+$(STAMPS)/tsg_source-eco: $(PART)/route/route.odb $(call stage_inputs,tsg_source,eco.tcl) $(call corner_libs,tsg_source)
+$(PART)/eco/eco.odb: $(STAMPS)/tsg_source-eco
 	mkdir -p $(@D)
 	$(call run_corner_stage,tsg_source,eco,eco.tcl,$(ROUTE_THREADS))
 
-# The GDS is streamed from the final DEF with the cells' and the SRAM's own layouts.
-$(PART)/final/tsg_source.def: $(PART)/eco/eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
+$(STAMPS)/tsg_source-final: $(PART)/eco/eco.odb $(call stage_inputs,tsg_source,finish.tcl) $(call corner_libs,tsg_source)
+$(PART)/final/tsg_source.def: $(STAMPS)/tsg_source-final
 	mkdir -p $(@D)
 	$(call run_corner_stage,tsg_source,final,finish.tcl)
 
-$(PART)/final/tsg_source.gds: $(PART)/final/tsg_source.def $(FLOW_DIR)/merge_gds.py $(KIT_DIR)/$(SRAM).gds
-	DEF=$< GDS=$@.part TOP=tsg_source LEFS='$(tsg_source_LEFS)' CELL_GDS='$(CELL_GDS) $(KIT_DIR)/$(SRAM).gds' \
+$(PART)/final/final.odb: $(PART)/final/tsg_source.def ;
+
+# The GDS is streamed from the final DEF with the cells' and the SRAM's own layouts.
+$(STAMPS)/tsg_source-gds: $(PART)/final/tsg_source.def $(FLOW_DIR)/merge_gds.py $(tsg_source_LEFS) $(CELL_GDS) $(KIT_DIR)/$(SRAM).gds
+$(PART)/final/tsg_source.gds: $(STAMPS)/tsg_source-gds
+	DEF=$(PART)/final/tsg_source.def GDS=$@.part TOP=tsg_source LEFS='$(tsg_source_LEFS)' CELL_GDS='$(CELL_GDS) $(KIT_DIR)/$(SRAM).gds' \
 	  $(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py > $(PART)/final/merge_gds.log 2>&1 || { tail -20 $(PART)/final/merge_gds.log; exit 1; }
 	mv $@.part $@
 
@@ -106,82 +135,99 @@ abstract_corner = env $(call level_env,tsg_source) STAGE=abstract SDC=$(ABSTRACT
                   $(PNR) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/tsg_source/abstract.tcl > $(PART)/abstract/abstract_$(1).log 2>&1 \
                   || { tail -20 $(PART)/abstract/abstract_$(1).log; exit 1; }
 
-$(ABSTRACT_SDC): $(wildcard constraints/tsg_source_*.sdc)
-	mkdir -p $(@D)
-	for sdc in $^; do grep -v '^set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
-
-$(PART)/abstract/tsg_source.lef: $(PART)/final/tsg_source.def $(ABSTRACT_SDC) $(FLOW_DIR)/tsg_source/abstract.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/tsg_source.mk
-	mkdir -p $(@D)
+$(STAMPS)/tsg_source-abstract: $(PART)/final/final.odb $(call stage_inputs,tsg_source,tsg_source/abstract.tcl) $(TYP_LIBS) $(FAST_LIBS)
+$(PART)/abstract/tsg_source.lef: $(STAMPS)/tsg_source-abstract
+	mkdir -p $(dir $(ABSTRACT_SDC))
+	for sdc in $(wildcard constraints/tsg_source_*.sdc); do grep -v '^set_driving_cell' $$sdc > $(dir $(ABSTRACT_SDC))$$(basename $$sdc); done
 	$(call abstract_corner,slow,$(SLOW_LIBS))
 	$(call abstract_corner,typ,$(TYP_LIBS))
 	$(call abstract_corner,fast,$(FAST_LIBS))
 
+$(addprefix $(PART)/abstract/tsg_source_,slow.lib typ.lib fast.lib): $(PART)/abstract/tsg_source.lef ;
+
 # Routed picture for the README
-tsg_source-picture-routed: $(PART)/final/tsg_source.def
-	mkdir -p $(PART)/pictures
-	env $(call level_env,tsg_source) PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  $(FLOW_DIR)/tsg_source/picture_routed.tcl > $(PART)/pictures/picture_routed.log 2>&1
+$(STAMPS)/tsg_source-picture: $(PART)/final/tsg_source.def $(call stage_files,tsg_source,tsg_source/picture_routed.tcl) $(tsg_source_LEFS)
+$(PART)/pictures/tsg_source_routed.png: $(STAMPS)/tsg_source-picture
+	mkdir -p $(@D)
+	env $(call level_env,tsg_source) PICTURE_DEF=$(PART)/final/tsg_source.def QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/tsg_source/picture_routed.tcl > $(@D)/picture_routed.log 2>&1
+
+tsg_source-picture-routed: $(PART)/pictures/tsg_source_routed.png
 
 # TOP
+# The partition comes in through its abstract and timing views, and its GDS at the merge.
 TOP = $(BUILD)/kohala_tsg
 kohala_tsg-floorplan: $(TOP)/floorplan/floorplan.odb
 kohala_tsg-pdn: $(TOP)/pdn/pdn.odb
 kohala_tsg-place-global: $(TOP)/place_global/place_global.odb
 kohala_tsg-place: $(TOP)/place/place.odb
 kohala_tsg-groute: $(TOP)/groute/groute.odb
-
-$(TOP)/floorplan/floorplan.odb: $(kohala_tsg_TOOL_SETTINGS) $(kohala_tsg_NETLIST) $(kohala_tsg_SDC) $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/kohala_tsg/floorplan.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
-	mkdir -p $(@D)
-	$(call run_stage,kohala_tsg,floorplan,kohala_tsg/floorplan.tcl)
-
-$(TOP)/pdn/pdn.odb: $(TOP)/floorplan/floorplan.odb $(FLOW_DIR)/kohala_tsg/pdn.tcl $(FLOW_DIR)/kohala_tsg/spine_tracks.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
-	mkdir -p $(@D)
-	$(call run_stage,kohala_tsg,pdn,kohala_tsg/pdn.tcl)
-
-$(TOP)/place_global/place_global.odb: $(TOP)/pdn/pdn.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
-	mkdir -p $(@D)
-	$(call run_stage,kohala_tsg,place_global,place_global.tcl)
-
-$(TOP)/place/place.odb: $(TOP)/place_global/place_global.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/utilization.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
-	mkdir -p $(@D)
-	$(call run_stage,kohala_tsg,place,place.tcl)
-
-$(TOP)/groute/groute.odb: $(TOP)/place/place.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/kohala_tsg/overflow.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
-	mkdir -p $(@D)
-	$(call run_stage,kohala_tsg,groute,groute.tcl)
-
 kohala_tsg-cts: $(TOP)/cts/cts.odb
 kohala_tsg-route: $(TOP)/route/route.odb
 kohala_tsg-eco: $(TOP)/eco/eco.odb
 kohala_tsg-finish: $(TOP)/final/kohala_tsg.gds
 
-$(TOP)/cts/cts.odb: $(TOP)/place/place.odb $(kohala_tsg_SDC) $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/kohala_tsg/clock_tree.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+$(STAMPS)/kohala_tsg-floorplan: $(kohala_tsg_NETLIST) $(call stage_inputs,kohala_tsg,kohala_tsg/floorplan.tcl)
+$(TOP)/floorplan/floorplan.odb: $(STAMPS)/kohala_tsg-floorplan
+	mkdir -p $(@D)
+	$(call run_stage,kohala_tsg,floorplan,kohala_tsg/floorplan.tcl)
+
+$(STAMPS)/kohala_tsg-pdn: $(TOP)/floorplan/floorplan.odb $(call stage_inputs,kohala_tsg,kohala_tsg/pdn.tcl)
+$(TOP)/pdn/pdn.odb: $(STAMPS)/kohala_tsg-pdn
+	mkdir -p $(@D)
+	$(call run_stage,kohala_tsg,pdn,kohala_tsg/pdn.tcl)
+
+$(STAMPS)/kohala_tsg-place_global: $(TOP)/pdn/pdn.odb $(call stage_inputs,kohala_tsg,place_global.tcl)
+$(TOP)/place_global/place_global.odb: $(STAMPS)/kohala_tsg-place_global
+	mkdir -p $(@D)
+	$(call run_stage,kohala_tsg,place_global,place_global.tcl)
+
+$(STAMPS)/kohala_tsg-place: $(TOP)/place_global/place_global.odb $(call stage_inputs,kohala_tsg,place.tcl)
+$(TOP)/place/place.odb: $(STAMPS)/kohala_tsg-place
+	mkdir -p $(@D)
+	$(call run_stage,kohala_tsg,place,place.tcl)
+
+$(STAMPS)/kohala_tsg-groute: $(TOP)/place/place.odb $(call stage_inputs,kohala_tsg,groute.tcl)
+$(TOP)/groute/groute.odb: $(STAMPS)/kohala_tsg-groute
+	mkdir -p $(@D)
+	$(call run_stage,kohala_tsg,groute,groute.tcl)
+
+$(STAMPS)/kohala_tsg-cts: $(TOP)/place/place.odb $(call stage_inputs,kohala_tsg,cts.tcl) $(call corner_libs,kohala_tsg)
+$(TOP)/cts/cts.odb: $(STAMPS)/kohala_tsg-cts
 	mkdir -p $(@D)
 	$(call run_corner_stage,kohala_tsg,cts,cts.tcl)
 
-$(TOP)/route/route.odb: $(TOP)/cts/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+$(STAMPS)/kohala_tsg-route: $(TOP)/cts/cts.odb $(call stage_inputs,kohala_tsg,route.tcl) $(call corner_libs,kohala_tsg)
+$(TOP)/route/route.odb: $(STAMPS)/kohala_tsg-route
 	mkdir -p $(@D)
 	$(call run_corner_stage,kohala_tsg,route,route.tcl,$(ROUTE_THREADS))
 
-$(TOP)/eco/eco.odb: $(TOP)/route/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+$(STAMPS)/kohala_tsg-eco: $(TOP)/route/route.odb $(call stage_inputs,kohala_tsg,eco.tcl) $(call corner_libs,kohala_tsg)
+$(TOP)/eco/eco.odb: $(STAMPS)/kohala_tsg-eco
 	mkdir -p $(@D)
 	$(call run_corner_stage,kohala_tsg,eco,eco.tcl,$(ROUTE_THREADS))
 
-$(TOP)/final/kohala_tsg.def: $(TOP)/eco/eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/kohala_tsg.mk
+$(STAMPS)/kohala_tsg-final: $(TOP)/eco/eco.odb $(call stage_inputs,kohala_tsg,finish.tcl) $(call corner_libs,kohala_tsg)
+$(TOP)/final/kohala_tsg.def: $(STAMPS)/kohala_tsg-final
 	mkdir -p $(@D)
 	$(call run_corner_stage,kohala_tsg,final,finish.tcl)
 
 # The top's GDS takes the partition's own GDS beside the cells' and the SRAM's layouts.
-$(TOP)/final/kohala_tsg.gds: $(TOP)/final/kohala_tsg.def $(PART)/final/tsg_source.gds $(FLOW_DIR)/merge_gds.py $(KIT_DIR)/$(SRAM).gds
-	DEF=$< GDS=$@.part TOP=kohala_tsg LEFS='$(kohala_tsg_LEFS)' CELL_GDS='$(CELL_GDS) $(KIT_DIR)/$(SRAM).gds $(PART)/final/tsg_source.gds' \
+$(STAMPS)/kohala_tsg-gds: $(TOP)/final/kohala_tsg.def $(PART)/final/tsg_source.gds $(FLOW_DIR)/merge_gds.py $(kohala_tsg_LEFS) \
+                          $(CELL_GDS) $(KIT_DIR)/$(SRAM).gds
+$(TOP)/final/kohala_tsg.gds: $(STAMPS)/kohala_tsg-gds
+	DEF=$(TOP)/final/kohala_tsg.def GDS=$@.part TOP=kohala_tsg LEFS='$(kohala_tsg_LEFS)' CELL_GDS='$(CELL_GDS) $(KIT_DIR)/$(SRAM).gds $(PART)/final/tsg_source.gds' \
 	  $(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py > $(TOP)/final/merge_gds.log 2>&1 || { tail -20 $(TOP)/final/merge_gds.log; exit 1; }
 	mv $@.part $@
 
 # Routed picture for the README
-kohala_tsg-picture-routed: $(TOP)/final/kohala_tsg.def
-	mkdir -p $(TOP)/pictures
-	env $(call level_env,kohala_tsg) PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  $(FLOW_DIR)/kohala_tsg/picture_routed.tcl > $(TOP)/pictures/picture_routed.log 2>&1
+$(STAMPS)/kohala_tsg-picture: $(TOP)/final/kohala_tsg.def $(call stage_files,kohala_tsg,kohala_tsg/picture_routed.tcl) $(kohala_tsg_LEFS)
+$(TOP)/pictures/kohala_tsg_routed.png: $(STAMPS)/kohala_tsg-picture
+	mkdir -p $(@D)
+	env $(call level_env,kohala_tsg) PICTURE_DEF=$(TOP)/final/kohala_tsg.def QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/kohala_tsg/picture_routed.tcl > $(@D)/picture_routed.log 2>&1
+
+kohala_tsg-picture-routed: $(TOP)/pictures/kohala_tsg_routed.png
 
 # ECO ROUND ON A COPY
 # The top's ECO stage runs on a copy of its routed database twice: with a hold margin above what the
