@@ -10,10 +10,14 @@ SRAM_MODELS = $(BUILD)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(BUILD)/kit/RM_IHP
 MODEL_DEFINES = FUNCTIONAL
 
 # NETLISTS
-# The newest stitched netlist of a level. A stale final netlist is passed over while a new layout is
-# under way, because its chains need not match the new stitching log.
-layout_netlist = $(or $(shell ls -t $(wildcard $(BUILD)/$1/final/$1.v $(BUILD)/$1/place/$1.v \
-                   $(BUILD)/$1/place_global/$1.v) 2>/dev/null | head -1),$(BUILD)/$1/final/$1.v)
+# The final netlist of a level while its final stage is up to date, else the newest stitched one. A
+# stale final netlist is passed over while a new layout is under way, because its chains need not
+# match the new stitching log. Dates alone can't tell, since a stage that gives the same database
+# again leaves the stages after it as they are.
+final_current = $(shell $(MAKE) -q --no-print-directory $(BUILD)/$1/final/$1.def > /dev/null 2>&1 && echo yes)
+layout_netlist = $(if $(call final_current,$1),$(BUILD)/$1/final/$1.v, \
+                   $(or $(shell ls -t $(wildcard $(BUILD)/$1/final/$1.v $(BUILD)/$1/place/$1.v \
+                   $(BUILD)/$1/place_global/$1.v) 2>/dev/null | head -1),$(BUILD)/$1/final/$1.v))
 with_partition = $(if $(filter kohala_tsg,$1),$(call $2,tsg_source)) $(call $2,$1)
 synth_netlist = $(BUILD)/$1/synth/$1.v
 stitch_log = $(BUILD)/$1/place_global/place_global.log
