@@ -1,0 +1,126 @@
+Kohala-TSG memory change
+========================
+
+Each source plays its packet from a chip memory of 32,768 chips at two bits
+a chip, that is 1,024 words of 64 bits. The architecture held them in one
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` per source. The new memory release
+withdraws that shape, so each source now holds its chips in two
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks, eight macros in the die. The
+address map at the APB port, the registers and the latency are unchanged.
+
+Banks and bank select
+---------------------
+
+Bit 9 of the memory word address, which is bit 14 and the top bit of the
+chip address, selects the bank. Bank 0 holds chips 0 to 16,383 and bank 1
+chips 16,384 to 32,767. At the APB port this is bit 12 of the byte address,
+so bank 0 lies at 0x2000n to 0x2000n + 0xFFF and bank 1 at 0x2000n + 0x1000
+to 0x2000n + 0x1FFF. The host writes 32 bits at a time through the macro's
+bit mask. Each bank sits behind the wrapper ``tsg_sram_bank``, which ties
+the BIST inputs to 0 and ``A_DLY`` to 1, so the macros are tested only
+through the APB port.
+
+Read path
+---------
+
+At the slow corner the kit gives the 512x64 macro a read access of 6.42 ns
+of the 8.68 ns period (7.27 ns for the withdrawn 1024x64). The two banks
+lie on opposite edges of the partition, and a bank mux behind ``A_DOUT``
+would add the wire between them to that read. Each bank's ``A_DOUT``
+therefore goes straight into a capture register beside its pins, and the
+bank mux is registered one cycle later.
+
+============================================= ===========================
+Register stage                                Edge after the fetch issue
+============================================= ===========================
+command register (address, enable, write)     1
+macro read                                    2
+capture register, one per bank                3
+bank mux register                             4
+unpacker into the chip FIFO                   5
+============================================= ===========================
+
+A read thus costs four cycles to the bank mux register, one more than a
+single macro with the same capture register would need. The read-ahead
+absorbs it. The chip FIFO is 64 chips deep, and ARMING (12 cycles) fills the
+FIFO and the chip window before a source reports READY, so no memory read
+lies between a trigger and the first sample. A host access is acknowledged
+2 to 8 cycles after its request.
+
+In the sign-off run ``kohala_tsg_backend_2`` at 8eb7a79 the worst setup path
+of the partition is this read, ``A_DOUT[8]`` of bank 1 into its capture
+register, with 1.280 ns of slack at the slow corner. The other side of the
+macro is hold. The SRAM data and mask inputs need 0.37 ns of hold at the
+fast corner. In run ``tsg_source_backend_1`` at 86f2e45 the hold misses
+after placement lay on those inputs, and hold repair added 93 buffers.
+
+Area and floorplan
+------------------
+
+The figures below come from the kit's LEF views and the partition's
+floorplan derivation (Kohala-TSG specification, section "Floorplan"). No
+layout with the withdrawn macro was made, so its column is derived only.
+
+=============================== ===================== =====================
+Figure                          One 1024x64           Two 512x64
+=============================== ===================== =====================
+macro size                      784.48 x 336.46 um    2 x 784.48 x 191.34 um
+macro area per source           263,946 um²           300,205 um²
+keep-out with halos             277,471 um²           325,800 um²
+partition core height           about 1,144 um        1,202.04 um
+=============================== ===================== =====================
+
+The two banks cost 36,259 um² more macro area per source (14%) and about
+58 um of partition height, at the same width of 850 um, which the macro row
+fixes. The partition is a sandwich. Bank 0 sits on the north edge in R0 and
+bank 1 on the south edge in MX, both flush with the west edge, so their pins
+face the logic band and their address and control pins lie near
+x = 390 um. The command, capture and bank mux registers and the unpacker are
+held in a box centred on those pins. Each strip blocks Metal1 to Metal4, and
+Metal5 straps cross its Metal4 supply pins.
+
+Trigger-to-first-sample latency
+-------------------------------
+
+The testbench's ``latency`` run plays three packets on each source alone
+(two random ones with loops, drift and echoes, and one that saturates every
+lane), then the saturating packet on all four at once. It checks that
+``dac_frame`` follows the trigger's edge by 11 cycles and prints the figure
+for each source. The whole sign-off runs of both levels in
+``kohala_tsg_backend_2`` at 8eb7a79 ran it on the RTL and, from three random
+start states and from all ones, on the synthesized and routed netlists::
+
+  source 0: 344 chips, loop 108+228 x3, offset 19387, echoes 32/7/7 32/7/7, latency 11
+  source 1: 208 chips, loop 102+79 x1, offset 673, echoes 26/-2/4 22/1/-8, latency 11
+  source 2: 283 chips, loop 7+264 x2, offset 1571, echoes 16/-4/-4 21/-8/6, latency 11
+  source 3: 220 chips, loop 8+102 x1, offset 5531, echoes 14/4/-5 21/0/-8, latency 11
+  FIGURE max_start_latency 11
+
+=================================== ======== ======== ======== ========
+Design under test                   Source 0 Source 1 Source 2 Source 3
+=================================== ======== ======== ======== ========
+RTL                                 11       11       11       11
+partition netlists, top RTL         11       11       11       11
+top netlist, partitions RTL         11       11       11       11
+=================================== ======== ======== ======== ========
+
+Every packet of every run gave 11 cycles against the frozen limit of 14.
+The all-source case is checked against 11 but is not printed per source.
+Sign-off records the largest value as ``bench_max_start_latency`` (11, goal
+at most 14) at both levels.
+
+Absence of the withdrawn shape
+------------------------------
+
+* ``make kit`` copies only the 512x64 views from the PDK into the run-time
+  kit and stops if any copied file names the 1024x64 macro.
+* ``make check-1024`` reads every netlist of both levels (synthesized,
+  placed, final and the sign-off layout netlists) and fails on any module
+  or instance whose name contains ``1024x64``. ``make check-1024-bad`` runs
+  it on a netlist that holds one and expects it to fail. Both run in CI and
+  in ``make signoff``, and in ``kohala_tsg_backend_2`` at 8eb7a79 the check
+  passed on 12 netlists.
+* The sign-off configuration of each level names only the 512x64 macro.
+
+The check reads netlists only. The final GDS files of that run hold no cell
+of the withdrawn name either, which we searched by hand.
