@@ -2,83 +2,305 @@ Kohala-TSG integration notes
 ============================
 
 Kohala-TSG is handed to chip integration as the routed top ``kohala_tsg``
-with its four placements of the routed partition ``tsg_source``. These notes
-list what the block needs from the chip and what comes with it. Ports and
-registers are in the interface note, and the floorplan, clocks and budgets in
-the specification.
+with its four placements of the routed partition ``tsg_source``, eight
+512x64 SRAMs in all. These notes give what the block needs from the chip
+and what comes with it. Ports and registers are defined in the interface
+note (Kohala-TSG interface), and the floorplan, clocking and budgets in the
+specification (Kohala-TSG specification).
+
+The block's outline is 1,890 um by 2,766.48 um, 5,228,647 um² (*layout*,
+``kohala_tsg_backend_2``), and the partition's 850 um by 1,209.60 um. The
+design is not signed off yet. Both levels pass the sign-off command, but
+the top misses its utilization target (see "Open items").
+
+Figures marked *layout* below depend on the top's floorplan and will change
+with it. Each is given with the run that produced it, by its name in the run
+table, and the commit of that run. Run ``kohala_tsg_backend_2`` at 8eb7a79
+is the last whole sign-off of both levels (run record "Both levels rebuilt
+and signed off after the top's clock gates").
 
 Hand-off views
 --------------
 
-``make`` builds every view from the repository and the installed tools. The
-views are written under ``build/`` and are never committed.
+``make handoff`` builds the views below for both levels from the routed
+database that sign-off judged. The views are written under ``build/`` and
+are never committed.
 
-============================== ===================================================
-View                           Where ``make`` writes it
-============================== ===================================================
-partition netlist              ``build/tsg_source/final/tsg_source.v``
-partition layout               ``build/tsg_source/final/tsg_source.def`` and ``.gds``
-partition abstract             ``build/tsg_source/abstract/tsg_source.lef``
-partition timing views         ``build/tsg_source/abstract/tsg_source_{slow,typ,fast}.lib``
-top netlist                    ``build/kohala_tsg/final/kohala_tsg.v``
-top layout                     ``build/kohala_tsg/final/kohala_tsg.def`` and ``.gds``
-parasitics                     ``build/signoff/<level>/parasitics/<corner>.spef``
-constraints, function          ``constraints/<level>_func.sdc``
-constraints, scan shift        ``constraints/<level>_shift.sdc``
-============================== ===================================================
+================================ ============================================================
+View                             Contents and how it is built
+================================ ============================================================
+GDS                              The whole layout, streamed from the final DEF with the
+                                 PDK's cell layouts and the SRAM's own GDS. The top's GDS
+                                 also takes the partition's GDS.
+LEF abstract                     Outline, signal and supply pins and routing blockages. The
+                                 partition's abstract shows the TopMetal1 tracks that the
+                                 capture bus uses as free.
+Liberty, slow, typical and fast  Timing views at 1.08 V and 125 C, 1.20 V and 25 C, and
+                                 1.32 V and -40 C, each written in a session of its own from
+                                 the routed database and its parasitics. The constraints for
+                                 them leave out the input driving cell, which would
+                                 otherwise be counted into every arc.
+netlist with scan                The final gate-level netlist, with the stitched chains and
+                                 without supply pins.
+netlist with supplies            The same netlist with ``VDD`` and ``VSS`` on every cell and
+                                 macro, for LVS and power-aware simulation.
+SPEF, one per corner             Parasitics extracted from the routed layout at the slow,
+                                 typical and fast corners.
+SDC, one per mode                Standalone constraints for ``func`` and ``shift``: clocks,
+                                 port budgets, drivers, loads and exceptions. The clock
+                                 latency at each port is written as numbers taken from the
+                                 routed clock trees.
+================================ ============================================================
 
-The routed views of both levels come from the back-end stages. Until a level
-has passed sign-off its views are marked as not signed off in the README.
+The SDC files under ``constraints/`` take their port reference from a
+procedure of the sign-off command, which measures the mean clock arrival at
+the port registers on the layout. The hand-off SDC replaces that reference
+with its measured value, so it needs no other file. The SRAM views stay in the
+PDK and are not part of the hand-off.
 
-Clocks and resets
+Supplies
+--------
+
+The block has one supply, ``VDD`` at 1.2 V, and its ground ``VSS``. The
+SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are tied to them inside each
+partition.
+
+================ ========== ==============================================================
+Level            Pin layer  Grid
+================ ========== ==============================================================
+``kohala_tsg``   TopMetal2  horizontal TopMetal2 straps, 6 um wide every 60 um, across the
+                            whole die, over TopMetal1 straps 2.2 um wide every 60 um and
+                            Metal1 rails in the top's rows
+``tsg_source``   TopMetal1  vertical TopMetal1 straps, 4 um wide every 90 um, over Metal1
+                            rails and Metal5 straps that reach the SRAMs' Metal4 pins
+================ ========== ==============================================================
+
+The top's TopMetal2 straps cross every partition's TopMetal1 supply pins and
+connect there. The chip grid must join the TopMetal2 straps, which reach the
+die edge on both sides. TopMetal2 carries no signal, and TopMetal1 over the
+block carries its straps and the capture bus, so the chip should route no
+signal across the block.
+
+Static IR drop is split as 2.0% inside a partition and 1.0% at the top, 3%
+in all for the block. Each level was analysed with ideal supplies at its own
+pins, with the power of the workload below at 1.20 V.
+
+============== ===== ==================== ==================== =========================
+Level          Share VDD                  VSS                  Run
+============== ===== ==================== ==================== =========================
+``tsg_source`` 2.0%  0.044% (0.53 mV)     0.058% (0.69 mV)     ``kohala_tsg_backend_2``
+``kohala_tsg`` 1.0%  0.273% (3.27 mV)     0.194% (2.33 mV)     ``kohala_tsg_backend_2``,
+                                                               *layout*
+============== ===== ==================== ==================== =========================
+
+The two drops add, so a partition cell sees at most 0.32% on ``VDD`` and
+0.25% on ``VSS`` below the top's pins (*layout*). The chip's own drop up to
+those pins is outside this budget.
+
+Clocks
+------
+
+========== ========== ================ ========================================================
+Clock      Frequency  Period in shift  Serves
+========== ========== ================ ========================================================
+clk_main   115.2 MHz  40 ns            sources, combiner, trigger and output registers, the
+                                       bridge's main half
+clk_apb    50 MHz     40 ns            APB slave, top APB registers, the bridge's APB half
+clk_cap    153.6 MHz  40 ns            the two capture bus stages
+========== ========== ================ ========================================================
+
+``clk_main`` is three times the analyzer's 38.4 MHz reference. The three
+clocks are asynchronous to each other, and the block has no clock of its
+own. The constraints carry a setup uncertainty of 0.26 ns and a hold
+uncertainty of 0.05 ns on every clock.
+
+The ``clk_main`` tree starts at the west pin, runs along the arm to the
+centre and branches there to the four partition clock pins and the top's
+registers. Each partition's clock pin is driven so that the mean arrival at
+its registers lies within 0.1 ns of the mean at the top's own registers.
+The chip sees the block's mean arrival at its port registers as the clock
+latency at each port:
+
+========== ======== ======== ======== =====================================
+Clock      Slow     Typical  Fast     Run
+========== ======== ======== ======== =====================================
+clk_main   2.127 ns 1.347 ns 0.895 ns ``kohala_tsg_backend_2``, *layout*
+clk_apb    0.742 ns 0.466 ns 0.309 ns ``kohala_tsg_backend_2``, *layout*
+clk_cap    0.770 ns 0.493 ns 0.336 ns ``kohala_tsg_backend_2``, *layout*
+========== ======== ======== ======== =====================================
+
+Resets
+------
+
+``rst_main_n``, ``rst_apb_n`` and ``rst_cap_n`` are active low and assert
+asynchronously. Each must be held low for at least 80 ns and is released inside
+the block through a two-stage synchronizer of its own clock. The clocks
+should run while a reset is asserted, because each half of the APB bridge
+sees the other domain's reset only through a synchronizer.
+
+The resets can be asserted and released in any order. The testbench
+releases the main reset 0 to 50 ns after the APB reset, and resets each
+domain alone during traffic. What a reset of one domain does is stated in
+the interface note, section "Clocks and resets". For the chip the points
+that matter are:
+
+* After ``rst_main_n`` the chip memories hold nothing defined. Software
+  must load each source's packet again before it arms the source.
+* Bridged APB accesses end with PSLVERR until BRIDGE_STATUS[0] reads 0, at
+  most 4 ``clk_apb`` cycles after ``rst_main_n`` rises.
+* ``apb_pready`` is 0 while ``rst_apb_n`` is asserted, and playback goes on.
+* ``cap_out`` is 0 from ``rst_cap_n`` until two ``clk_cap`` cycles after its
+  release.
+
+A start-up sequence is therefore: run the clocks, assert all three resets,
+release them, wait for BRIDGE_STATUS[0] to read 0, load the chip memories
+and configuration, arm the sources, set OUT_EN and drive the triggers.
+
+Ports and budgets
 -----------------
 
-* ``clk_main`` (115.2 MHz) is three times the analyzer's 38.4 MHz reference.
-  ``clk_apb`` (50 MHz) and ``clk_cap`` (153.6 MHz) are asynchronous to it
-  and to each other. The block has no clock of its own.
-* Each reset is active low, asserts asynchronously, must be held for at
-  least 80 ns and is released inside the block by a synchronizer of its own
-  clock. The resets can be applied in any order.
-* In test, ``scan_mode`` is held at 1, and the resets then reach the flops
-  straight from their pins.
+Port budgets are counted from the mean clock arrival at the port registers,
+which sit next to their pins. An input may arrive up to its budget after
+that edge, and an output leaves the chip its budget before the next edge.
+Every budget has a minimum of 0 ns. The pin layers below are those of the
+final DEF in ``kohala_tsg_backend_2`` (*layout*).
 
-Timing at the ports
--------------------
+=============== ======== ============== ========== ================================
+Ports           Edge     Layer          Clock      Budget in ``func``
+=============== ======== ============== ========== ================================
+trig_start      west     Metal3, Metal5 clk_main   input 3.5 ns
+apb\_*          west     Metal3, Metal5 clk_apb    input and output 10 ns
+clk\_*, rst\_*  west     Metal3                    resets bounded to 8.68 ns
+scan\_*         west     Metal3, Metal5 each chain a quarter of the chain's period
+dac\_*          east     Metal3, Metal5 clk_main   output 3.9 ns
+cap_in          south    TopMetal1      clk_cap    input 3.3 ns
+cap_out         north    TopMetal1      clk_cap    output 3.3 ns
+=============== ======== ============== ========== ================================
 
-The port budgets are counted from the mean clock arrival at the port
-registers, which sit next to their pins.
+The west and east pins lie within the arm. ``cap_in`` and ``cap_out`` have
+96 pins over each partition on their edge, spread over the TopMetal1 tracks
+that its straps leave free (*layout*, ``kohala_tsg_backend_2``). The scan
+ports take 2.17 ns on the ``clk_main`` chains, 5.0 ns on the ``clk_apb``
+chain and 1.63 ns on the ``clk_cap`` chain in ``func``, and 10 ns in
+``shift``. In ``shift`` the other ports keep their functional budgets in
+nanoseconds.
 
-============== ======== ===================== =====================
-Ports          Edge     Clock                 Budget
-============== ======== ===================== =====================
-trig_start     west     clk_main              input 3.5 ns
-apb\_*         west     clk_apb               input and output 10 ns
-dac\_*         east     clk_main              output 3.9 ns
-cap_in         south    clk_cap               input 3.3 ns
-cap_out        north    clk_cap               output 3.3 ns
-scan\_*        west     40 ns in scan shift   10 ns
-============== ======== ===================== =====================
+Sign-off drives every input with ``sg13g2_buf_4`` and loads every output
+with 20 fF, at a fan-out limit of 8. Crossings between ``clk_apb`` and
+``clk_main`` are bounded to 8.68 ns with no hold check, as the bridge holds
+its data while a toggle tag is in flight. ``clk_cap`` shares no path with the
+other clocks. The partition's own port budgets are in the specification,
+section "Budgets".
+
+========================== ============== ============== =======================================
+Worst slack at sign-off    ``tsg_source`` ``kohala_tsg`` Run
+========================== ============== ============== =======================================
+setup, slow corner         +1.280 ns      +0.719 ns      ``kohala_tsg_backend_2``, top *layout*
+hold, fast corner          +0.066 ns      +0.118 ns      ``kohala_tsg_backend_2``, top *layout*
+flat setup, slow corner                   +0.672 ns      ``kohala_tsg_backend_2``, *layout*
+flat hold, fast corner                    +0.046 ns      ``kohala_tsg_backend_2``, *layout*
+========================== ============== ============== =======================================
+
+The top is timed by the partition's timing views in sign-off. The flat run
+links both final netlists with the partition's parasitics on all four
+instances and covers the paths that cross the partition's pins.
+
+Scan and test controls
+----------------------
+
+Every register is a scan flop, and every clock gate takes ``scan_en`` as
+its test enable. ``scan_mode`` is held at 1 in test and selects the raw
+reset pins in place of the synchronized resets. ``scan_en`` is 1 while
+shifting. In function both are 0.
+
+======= ============ ============ =========================================
+Chains  Clock        Flops        Where
+======= ============ ============ =========================================
+0-15    clk_main     746 or 747   partitions, source n on chains 4n to 4n+3
+16, 17  clk_main     625 each     top
+18      clk_apb      126          top
+19      clk_cap      386          top, mostly the capture bus registers
+======= ============ ============ =========================================
+
+In ``shift`` every clock runs at 25 MHz and the reset pins are held high.
+Chain n then passes ``scan_in[n]`` to ``scan_out[n]`` after as many clock
+edges as it has flops. The project's scan check shifts a pattern through
+every chain of both routed levels, and passed in ``kohala_tsg_backend_2``
+at 8eb7a79. The SRAMs' BIST ports are tied off in their wrappers, so the
+memories are tested through the APB port.
+
+Capture bus
+-----------
+
+The analyzer's capture bus passes through the block on ``clk_cap``.
+``cap_in[191:0]`` enters on the south edge and ``cap_out[191:0]`` leaves on
+the north edge, both on TopMetal1. Each bit has two register stages. The
+first is placed along the arm's south edge, straight above its ``cap_in``
+pin, and the second along the arm's north edge, straight below its
+``cap_out`` pin. ``cap_out`` therefore equals ``cap_in`` two ``clk_cap``
+cycles late. The wires cross the partitions vertically on TopMetal1, and
+each pin has its own buffer in the die margin. ``rst_cap_n`` clears both
+stages, and from the eighth cycle after its release ``cap_out`` follows
+``cap_in`` again.
 
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS``. The top brings them in on
-horizontal TopMetal2 straps, which the chip grid must cross and join. The
-static IR drop is shared as 2.0% inside a partition and 1.0% at the top, so
-the chip grid must deliver the block's pins within its own share of the
-chip's budget. TopMetal2 carries no signals.
+The figure comes from the sustained-workload run of the testbench
+(``+test=workload``, with noise level 9 and the four sources triggered at
+cycles 4, 150, 300 and 450), at the typical corner with extracted
+parasitics. It is the average over the whole 47.8 us run. It is an
+estimate, because the SRAMs' share rests on the kit's typical Liberty and
+every partition is counted with the activity of ``u_src0``.
 
-Memory change
--------------
+=========================================== =========== =========================================
+Part                                        Power       Run
+=========================================== =========== =========================================
+one ``tsg_source``                          23.76 mW    ``kohala_tsg_backend_2``
+four partitions                             95.04 mW    ``kohala_tsg_backend_2``
+top logic                                   24.09 mW    ``kohala_tsg_backend_2``, *layout*
+block                                       119.1 mW    ``kohala_tsg_backend_2``, *layout*
+=========================================== =========== =========================================
 
-Each source keeps its 32,768 chips in two ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-macros selected by word address bit 9, in place of the withdrawn 1024x64
-macro. The chip memory's map at the APB port is unchanged. The kit set-up
-step of the flow copies only the 512x64 views, and a check fails any netlist
-of any level that holds a 1024x64 instance. The trigger-to-first-sample
-latency stays at L = 11 cycles against the frozen limit of 14. The
-testbench's ``latency`` run measures it on each of the four sources; the
-figure of the run that made it is in the README.
+Of one partition's power, 5.37 mW is clock and 0.06 mW the two SRAMs. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
 
-After ``rst_main_n`` the chip memories hold nothing defined, so software
-must reload a source's packet before arming it.
+Chip memory
+-----------
+
+The memory change from one 1024x64 macro to two 512x64 banks per source,
+its read path, its area and the latency measured on each source are
+described in the memory-change note (Kohala-TSG memory change). No netlist
+of either level contains a 1024x64 instance.
+
+Open items
+----------
+
+* The top's utilization is 24.7% of the spine and arm at placement against
+  the planned 50% (*layout*, ``kohala_tsg_backend_2``). The spine is sized
+  by the wires that cross the arm and the arm by its horizontal tracks. The
+  project's floorplan check fails on it, and it stands in
+  ``signoff/pending``.
+* The die area given above is over the goal of at most 4,800,000 um² that
+  was added to the top's limits at e539e47, after the last whole run. The
+  next whole run of the top fails that goal until the die is reduced.
+* The top's DRC ran the kit's main rules only. Neither level's DRC checked
+  density, and the SRAMs are black boxes in DRC and LVS, as the kit
+  delivers them.
+* The IR drop of each level assumes ideal supplies at its pins, and the
+  top's run takes the partitions' power from their own run.
+* The power figure averages over the whole workload run, about 19 us of
+  which is set-up before the first valid output. The sign-off configuration
+  sets no window, although the testbench prints one (18,974 ns to
+  46,907 ns).
+* No mode times a scan capture cycle (``scan_mode`` at 1, ``scan_en`` at 0),
+  the scan check covers shift alone, and no test patterns are delivered.
+* The four-state reset check ran on the RTL and the synthesized netlists,
+  not on the routed ones.
+* Two of 30 mutants survive at each level. The testbench notes, section
+  "Mutants that no port shows", give the reason for each.
+* ``make handoff`` is being added. Until it is in place, only the views
+  that the layout stages write exist (the final netlist with and without
+  supplies, DEF, GDS and one SPEF of each level, and the partition's
+  abstract and timing views).
