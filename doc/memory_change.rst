@@ -31,7 +31,7 @@ therefore goes straight into a capture register beside its pins, and the
 bank mux is registered one cycle later.
 
 ============================================= ===========================
-Register stage                                Edge after the fetch issue
+Register stage                                Edge after the fetch
 ============================================= ===========================
 command register (address, enable, write)     1
 macro read                                    2
@@ -40,11 +40,11 @@ bank mux register                             4
 unpacker into the chip FIFO                   5
 ============================================= ===========================
 
-A read thus costs four cycles to the bank mux register, one more than a
-single macro with the same capture register would need. The read-ahead
-absorbs it. The chip FIFO is 64 chips deep, and ARMING (12 cycles) fills the
-FIFO and the chip window before a source reports READY, so no memory read
-lies between a trigger and the first sample. A host access is acknowledged
+A read thus costs four cycles from the fetch to the bank mux register, one
+more than a single macro with the same capture register would need. The
+read-ahead absorbs it. The chip FIFO is 64 chips deep, and ARMING (12
+cycles) fills the FIFO and the chip window before a source reports READY,
+so no memory read lies between a trigger and the first sample. A host access is acknowledged
 2 to 8 cycles after its request.
 
 In the sign-off run ``kohala_tsg_backend_2`` at 8eb7a79 the worst setup path
@@ -88,7 +88,8 @@ lane), then the saturating packet on all four at once. It checks that
 ``dac_frame`` follows the trigger's edge by 11 cycles and prints the figure
 for each source. The whole sign-off runs of both levels in
 ``kohala_tsg_backend_2`` at 8eb7a79 ran it on the RTL and, from three random
-start states and from all ones, on the synthesized and routed netlists::
+start states and from all ones, on the synthesized and routed netlists.
+The first round of the top's RTL run printed::
 
   source 0: 344 chips, loop 108+228 x3, offset 19387, echoes 32/7/7 32/7/7, latency 11
   source 1: 208 chips, loop 102+79 x1, offset 673, echoes 26/-2/4 22/1/-8, latency 11
