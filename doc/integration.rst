@@ -211,7 +211,7 @@ Scan and test controls
 Every register is a scan flop, and every clock gate takes ``scan_en`` as
 its test enable. ``scan_mode`` is held at 1 in test and selects the raw
 reset pins in place of the synchronized resets. ``scan_en`` is 1 while
-shifting. In function both are 0.
+shifting. In functional mode both are 0.
 
 ======= ============ ============ =========================================
 Chains  Clock        Flops        Where
