@@ -518,6 +518,44 @@ The top's rows get Metal1 rails that rise to vertical TopMetal1 straps
 TopMetal2 straps 6 um wide every 60 um tie them together and cross every
 partition's TopMetal1 supply pins, where they connect.
 
+Outline goal
+~~~~~~~~~~~~
+
+The specification's outline goal for the top is a die of at most
+4,800,000 um² (about 1,846 x 2,584 um at 1.4:1). With the partitions at
+850 x 1,209.60 um and 30 um margins it leaves:
+
+================================ ===================== ==========================================
+Figure                           Value                 Derivation
+================================ ===================== ==========================================
+partitions                       4,112,640 um²         4 · 850 · 1,209.60
+margins                          about 262,000 um²     30 um round a die of about 1,890 x 2,530 um
+spine and arm                    about 425,000 um²     the rest
+top logic at 50%                 about 400,000 um²     200,000 um² of cells with scan
+spine at 130 um                  314,496 um²           2 · 1,209.60 · 130
+arm                              about 60 um           (425,000 - 314,496) / 1,830
+================================ ===================== ==========================================
+
+So the spine must hold most of the top logic over its whole length, and the
+arm little more than the capture rows. We tried three floorplans of that
+kind, each judged at global route (``runs/kohala_tsg_floorplan_a1.rst`` to
+``a3``):
+
+* the noise generators along the spine, with the combiner in the arm;
+* the whole combiner in the spine across the arm, with the pair sums at the
+  partitions' sample pins, the partition's pins regrouped and one seed copy
+  for each half of the generators;
+* the noise added in the pair sums, and a spine widened to 185 um by
+  thinner margins.
+
+None routes. The best, the second, left 7,716 tracks of global-route
+overflow and 2,357 router violations, all in the spine between the pair
+sums, where the pair sums, the final sum and the host interface run along
+it. Those wires need a spine of about 185 um, which then holds its logic
+at a third, below the utilization range. The top therefore keeps the
+routed outline of 1,890 x 2,766.48 um (5,228,647 um²), and the die area and
+the utilization are open items.
+
 Scan
 ~~~~
 

@@ -22,3 +22,10 @@ kohala_tsg_backend_2,2026-12-22,8eb7a79,kohala_tsg,signoff,0.719,0,0.118,,0,1269
 kohala_tsg_backend_2_gatesim,2026-12-22,b6af42d,tsg_source,signoff,1.280,0,0.066,0,0,23698,385110,"SIGNOFF FAIL on gatesim: gated top registers read random after reset (regmap, seeds 1 to 3)"
 kohala_tsg_backend_2_gds_hash,2026-12-22,ab141e6,kohala_tsg,signoff,0.719,0,0.118,,8192,12691,218949,"SIGNOFF FAIL: partition GDS rebuilt with a new time stamp, levels failed, SRAM pins off the 5 nm grid when checked flat, LVS failed"
 kohala_tsg_backend_2_clean,2026-12-22,85bc04e,kohala_tsg,signoff,0.719,0,0.118,,0,12691,218949,"make signoff in a fresh clone, 21 min 41 s, both levels SIGNOFF PASS, DEF and GDS equal bit for bit, own floorplan check of the top fails on utilization"
+kohala_tsg_floorplan_a1,2026-12-22,working copy,kohala_tsg,place,-0.45,-0.90,,,,,,"noise along the spine: die 1865 x 2573.70 um (4799950 um2), spine 105 um, arm 94.50 um, utilization 49.1%"
+kohala_tsg_floorplan_a1,2026-12-22,working copy,kohala_tsg,groute,-3.24,-248.11,,43089,,,,"113 nets shared by north and south noise generators, final sum spread along the arm"
+kohala_tsg_floorplan_a2,2026-12-22,769dd69,kohala_tsg,place,0.00,0.00,,,,,,"combiner across the arm: die 1895 x 2532.12 um (4798367 um2), spine 135 um, arm 52.92 um, utilization 49.6%"
+kohala_tsg_floorplan_a2,2026-12-22,769dd69,kohala_tsg,groute,0.00,0.00,,7716,,,,"routability-driven placement; overflow vertical in the spine between the pair sums"
+kohala_tsg_floorplan_a2,2026-12-22,769dd69,kohala_tsg,route,,,,,2357,,,"global route allowed to leave congestion (local change); the router stopped after ten passes, 290 antenna faults"
+kohala_tsg_floorplan_a3,2026-12-22,working copy,kohala_tsg,groute,-1.14,-26.60,,9461,,,,"noise added in the pair sums (RTL not simulated): die 1890 x 2532.12 um, utilization 49.4%"
+kohala_tsg_floorplan_a3_spine185,2026-12-22,working copy,kohala_tsg,groute,-0.21,,,20432,,,,"15 um margins, spine 185 um at 33.4% (range lowered to judge routing), utilization 38.4%"
