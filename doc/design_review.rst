@@ -3,7 +3,9 @@ Kohala-TSG design review
 
 Findings R1 to R11 come from the review of the plan that preceded design
 work. A second round of cases (S1 to S4) came later, from a reading of the
-plan and the requirements. Each row gives the failing case, its severity,
+plan and the requirements. A third round (T1 to T7) reviewed the floorplan
+after the outline goal and the three floorplan attempts for it, again from
+the requirements and the specification alone. Each row gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Test
 names are runs of the top-level testbench (``+test=NAME``). The others are
 flow stages and checks.
@@ -142,3 +144,60 @@ guard bits and IR split were recomputed in that review and held.
      - Seed and level writes only store values. All generators load together
        when OUT_EN rises, and the first valid cycle carries step 0.
      - ``noise``, ``bridge_r6``
+   * - T1
+     - The top's spine and arm are 874,805 um², so its 207,883 um² of cells
+       fill 23.8%. Neither gap can reach 45% with any placement, and the die
+       is 8.9% over the outline goal.
+     - serious
+     - Three floorplans within the outline were tried at global route; none
+       routes (Outline goal). Pins that meet the arm directly would put the
+       partition's 239 signal pins on its arm-facing edge, where bank 1
+       leaves a strip of 60 um (125 tracks a layer). The die area and the
+       utilization stay open items.
+     - ``runs/kohala_tsg_floorplan_a1.rst`` to ``a3``, the floorplan check
+       (fails, listed in ``signoff/pending``)
+   * - T2
+     - No IR-drop share between the levels was stated, so a partition and a
+       top each at 2.9% would pass while a cell sees 5.8%.
+     - serious
+     - 2% to the partition and 1% to the top, held by each level's limits.
+     - sign-off ``ir`` at both levels
+   * - T3
+     - A repeater against crosstalk halfway along each ``cap_out`` wire has
+       no row over the partition and lands in the spine, so the capture bus
+       enters the spine, against the plan, and takes its tracks.
+     - moderate
+     - The crosstalk repair is off at the top, and the capture pins keep
+       150 um clear of the spine. Capture wires at the arm's edges in the
+       spine fell from 61 and 51 to 28 and 19, all ``cap_out`` wires with a
+       timing repair buffer. No check holds capture cells out of the spine.
+     - ``runs/kohala_tsg_cuts.rst``, routed top
+   * - T4
+     - The plan gave two top outlines (2,785.38 um and 2,766.48 um tall),
+       and the routed arm fell short of its own derivation.
+     - moderate
+     - The table now gives the frozen netlist's measure: east group
+       116,782 um², arm 287.28 um, die 1,890 x 2,766.48 um.
+     - floorplan stage, line FLW-0061
+   * - T5
+     - The gap check subtracted placement blockages, so blocking rows could
+       lift an empty arm into the range. The stretch rule counts any buffer
+       as top logic, so one stray buffer can split an empty stretch.
+     - moderate
+     - Blockages are no longer subtracted. The stretch rule keeps counting
+       every cell but fill, decap, tap and antenna cells, which is the
+       rule's own definition; a lone buffer can still pass it.
+     - ``floorplan-spine-bad``
+   * - T6
+     - The outline goal's note of 1,846 x 2,584 um is 4,770,064 um² and
+       narrower than two partitions and the spine allow.
+     - minor
+     - The plan takes the goal at the die's width of 1,890 um (2,539.68 um
+       tall).
+     - Outline goal table
+   * - T7
+     - Small slips: 124.8 um for 124.7 um, 4.01 tracks a um against 519 in
+       130 um, and 110 capture tracks against 96 pins.
+     - minor
+     - Corrected and explained in the Top and Partition sections.
+     - none needed

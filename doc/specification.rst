@@ -295,7 +295,7 @@ Combiner
 
 Capture bus
   ``cap_in`` passes through two ``clk_cap`` register stages along the arm to
-  ``cap_out``. It never enters the spine.
+  ``cap_out``. Its registers never stand in the spine.
 
 Clocks, resets and scan
 -----------------------
@@ -436,8 +436,13 @@ Metal5 both run horizontally, so Metal5 carries no core straps. Over each
 macro, Metal5 straps 2.2 um wide at a pitch of 30.24 um cross its Metal4
 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and climb to TopMetal1.
 The TopMetal1 straps are the partition's supply pins. They leave 202
-TopMetal1 tracks free over the partition, against the 110 that the capture
-bus needs, and the abstract shows those tracks open.
+TopMetal1 tracks free over the partition, of which the floorplan keeps 110
+for the capture bus (96 pins over each partition at the top), and the
+abstract shows those tracks open.
+
+Static IR drop is shared out between the levels, since their drops add:
+2% of the supply to the partition and 1% to the top, 3% in all, as the
+requirements allow per rail. Each level's sign-off limits hold its share.
 
 Top
 ~~~
@@ -451,8 +456,10 @@ near 1.4:1, height over width, within 1.3 to 1.5.
 The spine is sized by the wires that cross the arm's edges. Each vertical
 track on Metal2 and Metal4 (0.48 um) and TopMetal1 (3.28 um) counts, less
 those that each top TopMetal1 strap and the via stack under it close. At
-300 crossing wires and a 60% share this gives 124.8 um, rounded up to
-130 um.
+300 crossing wires and a 60% share this gives 124.7 um, rounded up to
+130 um. The free tracks counted on the routed spine (519, or 3.99 a um)
+fall a little short of the rate per um, because the spine's edges cut
+tracks.
 
 The arm is sized by its horizontal tracks. It has only Metal3 and Metal5
 for the host bus, the pair sums and the wiring of the final sum and noise
@@ -462,29 +469,34 @@ fit within its own half of the arm, between the spine and the margin, at
 the room factor of the boxes (1.8), beside the rows of the capture
 registers. The east group (final sum, noise and output registers, with the
 gates that feed them) sets the height. The rule that the arm holds all its
-groups at 50% asks only 189 um.
+groups at 50% asks only 189 um. The figures below are those that the
+floorplan script measures on the frozen netlist.
 
 ================================ ===================== ==========================================
 Figure                           Value                 Derivation
 ================================ ===================== ==========================================
-top cell area with scan          207,883 um²           first synthesis
+top cell area with scan          197,198 um²           frozen netlist, flops at their scan twins
 spine width                      130 um                300 / (0.6 · 4.01 tracks per um), rounded up
 free spine tracks                519                   Metal2 245, Metal4 245, TopMetal1 29
 planned crossing share           58%                   300 / 519
-east group                       125,007 um²           its registers and their fan-in cones
+east group                       116,782 um²           its registers and their fan-in cones
 capture rows                     2 · 5 rows            37.80 um, with the empty row on each edge
-arm height                       306.18 um             37.80 + 125,007 · 1.8 / 850, whole rows
+arm height                       287.28 um             37.80 + 116,782 · 1.8 / 850, whole rows
 die width                        1,890 um              2 · 850 + 130 + 2 · 30
-die height                       2,785.38 um           2 · 1,209.60 + 306.18 + 2 · 30, 1.47:1
-utilization after placement      25.0%                 spine sized by wires, arm by tracks
+die height                       2,766.48 um           2 · 1,209.60 + 287.28 + 2 · 30, 1.46:1
+utilization after placement      24.7%                 spine sized by wires, arm by tracks
 ================================ ===================== ==========================================
 
-After global route 418 nets cross the arm's north edge in the spine and
-348 its south edge, 81% and 67% of its free tracks. About 295 at each edge
-are the planned wires. The rest are branches of the ``scan_en`` buffer tree
-and capture-bus wires. The electrical repair puts a repeater against
-crosstalk halfway along each ``cap_out`` wire over the partition, and the
-nearest free rows are then the spine's.
+On the routed top 368 nets cross the arm's north edge in the spine and 356
+its south edge, 63% and 61% of its free tracks (``runs/kohala_tsg_cuts.rst``).
+About 320 at each edge are the pair sums and the host bus with its read
+data. The rest are clocks, resets and 28 and 19 capture wires, which timing
+repair buffered on their way to ``cap_out`` in the spine's nearest free
+rows. The capture pins keep 150 um clear of the spine, because the router
+took the bits whose pins stood next to it down the spine's Metal2 and
+Metal4 (61 and 51 nets at the two edges before). The layout tool's repair
+against crosstalk, which put a repeater halfway along every ``cap_out``
+wire over the partition, is off at the top.
 
 We hold these groups in boxes sized to their cells, with room for 80% more,
 because the placer keeps every other cell out of every box:
@@ -522,18 +534,21 @@ Outline goal
 ~~~~~~~~~~~~
 
 The specification's outline goal for the top is a die of at most
-4,800,000 um² (about 1,846 x 2,584 um at 1.4:1). With the partitions at
-850 x 1,209.60 um and 30 um margins it leaves:
+4,800,000 um². Its note of about 1,846 x 2,584 um at 1.4:1 is narrower than
+two partitions and a spine of 130 um allow (1,890 um with the margins), so
+we take the die at that width, where the goal gives a height of
+2,539.68 um (1.34:1). With the partitions at 850 x 1,209.60 um and 30 um
+margins it leaves:
 
 ================================ ===================== ==========================================
 Figure                           Value                 Derivation
 ================================ ===================== ==========================================
 partitions                       4,112,640 um²         4 · 850 · 1,209.60
-margins                          about 262,000 um²     30 um round a die of about 1,890 x 2,530 um
-spine and arm                    about 425,000 um²     the rest
+margins                          262,181 um²           30 um round a die of 1,890 x 2,539.68 um
+spine and arm                    425,179 um²           the rest
 top logic at 50%                 about 400,000 um²     200,000 um² of cells with scan
 spine at 130 um                  314,496 um²           2 · 1,209.60 · 130
-arm                              about 60 um           (425,000 - 314,496) / 1,830
+arm                              60.48 um              (425,179 - 314,496) / 1,830, 16 rows
 ================================ ===================== ==========================================
 
 So the spine must hold most of the top logic over its whole length, and the
@@ -588,8 +603,10 @@ tracks, supply straps only on the grid layers, and every chain whole, on one
 clock and ending on its scan output.
 
 At the top the spine and the arm are also held to that range one by one.
-Each figure is the cell area inside the gap over its row area less placement
-blockages, with fill, decap and tap cells left out. The arm runs the whole
+Each figure is the cell area inside the gap over its row area, with fill,
+decap and tap cells left out. Rows stop at the macros' keep-outs, and a
+placement blockage is not subtracted, so blocking rows cannot raise a gap's
+figure. The arm runs the whole
 width between the margins and takes the junction, and the spine is the gap
 above and below it. The port buffers stand in the margin, so they count
 toward the total but toward neither gap. A gap of at most 40 um is a plain

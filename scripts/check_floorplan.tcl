@@ -71,8 +71,9 @@ proc merged {intervals} {
   return $result
 }
 
-# row area of the gap less placement blockages, and the area of the cells in it
-# A partial blockage keeps its density's share of the row. A soft one leaves the row whole.
+# row area of the gap and the area of the cells in it
+# Rows already stop at the macros' keep-outs. A placement blockage leaves the row whole, so that
+# blocking rows cannot raise a gap's figure.
 proc gap_areas {areas} {
   global block dbu
   set row_area 0.0
@@ -84,22 +85,6 @@ proc gap_areas {areas} {
         continue
       }
       set free [expr {double($x1 - $x0)}]
-      set blocked {}
-      foreach blockage [$block getBlockages] {
-        lassign [clipped [box_of $blockage] [list $x0 $y0 $x1 $y1]] bx0 by0 bx1 by1
-        if {[$blockage isSoft] || $bx1 <= $bx0 || $by1 <= $by0} {
-          continue
-        }
-        set density [$blockage getMaxDensity]
-        if {$density > 0} {
-          set free [expr {$free - ($bx1 - $bx0) * (100 - $density) / 100.0}]
-        } else {
-          lappend blocked [list $bx0 $bx1]
-        }
-      }
-      foreach span [merged $blocked] {
-        set free [expr {$free - ([lindex $span 1] - [lindex $span 0])}]
-      }
       set row_area [expr {$row_area + double($free) * ($y1 - $y0)}]
     }
     foreach inst [$block getInsts] {
