@@ -10,7 +10,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: all kit synth ci signoff bench check-1024 check-1024-bad FORCE \
+.PHONY: all kit synth ci signoff bench check-1024 check-1024-bad drc-extra-kohala_tsg FORCE \
         $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level))
 
 # Every level through the last layout stage that the flow provides.
@@ -110,6 +110,10 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: all
 	signoff run signoff/$*.toml
+
+# The top's DRC with every rule of the kit's deck, which takes far longer than the main rules
+drc-extra-kohala_tsg: all
+	signoff run signoff/kohala_tsg-drc_extra.toml --only drc --out $(BUILD)/signoff_drc_extra/kohala_tsg
 
 # Both levels' whole runs first, then the project's own checks; each part runs even if an earlier one fails.
 signoff: all
