@@ -9,6 +9,7 @@ space = $(empty) $(empty)
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 .PHONY: all kit synth ci signoff bench check-1024 check-1024-bad FORCE \
         $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level))
@@ -99,7 +100,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: all
 	signoff run signoff/$*.toml
 
 # Both levels' whole runs first, then the project's own checks; each part runs even if an earlier one fails.
-signoff: all
+signoff: all handoff
 	status=0; \
 	signoff run signoff/tsg_source.toml || status=1; \
 	signoff run signoff/kohala_tsg.toml || status=1; \

@@ -1,0 +1,94 @@
+# HAND-OFF VIEWS
+# Written from the final databases of both levels into build/handoff/LEVEL. Every level gets its GDS,
+# LEF abstract, netlist with scan and with supply pins, and for each corner a Liberty, a SPEF and an
+# SDC of each mode that reads without the sign-off install.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = slow typ fast
+PYTHON_EXE ?= python3
+.PHONY: handoff $(addprefix handoff-,$(LEVELS))
+
+handoff_modes = $(filter-out common,$(patsubst constraints/$1_%.sdc,%,$(wildcard constraints/$1_*.sdc)))
+handoff_main_mode = $(patsubst constraints/$1_%.sdc,%,$($1_SDC))
+handoff_block = $($1_PARTITION_MASTER)
+
+# A level with hardened blocks reads their timing views at the same corner.
+corner_libs = $(if $(filter slow,$2),$(SLOW_LIBS),$(if $(filter typ,$2),$(TYP_LIBS),$(FAST_LIBS))) \
+              $(if $(call handoff_block,$1),$(BUILD)/$(call handoff_block,$1)/abstract/$(call handoff_block,$1)_$2.lib)
+block_views = $(if $(call handoff_block,$1),$(BUILD)/$(call handoff_block,$1)/abstract/$(call handoff_block,$1).lef)
+
+# $(call handoff_session,LEVEL,CORNER,SDC,ENVIRONMENT,LOG)
+handoff_session = env DESIGN=$1 CORNER=$2 DATABASE=$(BUILD)/$1/final/final.odb LIBS='$(call corner_libs,$1,$2)' SDC=$3 $4 \
+                  $(PNR) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/handoff_corner.tcl > $(HANDOFF)/$1/work/$5.log 2>&1 \
+                  || { tail -20 $(HANDOFF)/$1/work/$5.log; exit 1; }
+
+define handoff_rules
+HANDOFF_VIEWS_$1 = $(addprefix $(HANDOFF)/$1/$1,.gds .lef .v _power.v \
+                     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
+                       $(foreach mode,$(call handoff_modes,$1),_$(mode)_$(corner).sdc)))
+HANDOFF_ARRIVALS_$1 = $(foreach mode,$(call handoff_modes,$1),$(foreach corner,$(HANDOFF_CORNERS), \
+                        $(HANDOFF)/$1/work/arrivals_$(mode)_$(corner).txt))
+.SECONDARY: $$(HANDOFF_ARRIVALS_$1) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$1/work/$1_views_$(corner).sdc)
+handoff-$1: $$(HANDOFF_VIEWS_$1)
+
+# Netlists and layout, as the final stage wrote them
+$(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_power.v: $(HANDOFF)/$1/%: $(BUILD)/$1/final/$1.def
+	mkdir -p $$(@D)
+	cp $(BUILD)/$1/final/$$* $$@
+
+$(HANDOFF)/$1/$1.gds: $(BUILD)/$1/final/$1.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# SDC BY MODE AND CORNER
+# The mode's constraints are first written with no clock arrival, to time the routed clock trees at
+# each corner, and then again with that corner's mean arrivals as numbers. The arrivals differ by
+# about 1 ns between the slow and the fast corner, more than any one number could cover.
+$(HANDOFF)/$1/work/$1_%_ideal.sdc: constraints/$1_%.sdc $(wildcard constraints/$1_common.sdc) $(FLOW_DIR)/handoff_sdc.tcl
+	mkdir -p $$(@D)
+	tclsh $(FLOW_DIR)/handoff_sdc.tcl $$< $$@
+
+$(HANDOFF)/$1/work/arrivals_%.txt: $(BUILD)/$1/final/$1.def $(call block_views,$1) $(FLOW_DIR)/handoff_corner.tcl \
+                                   $(foreach mode,$(call handoff_modes,$1),$(HANDOFF)/$1/work/$1_$(mode)_ideal.sdc)
+	$$(call handoff_session,$1,$$(lastword $$(subst _, ,$$*)),$(HANDOFF)/$1/work/$1_$$(firstword $$(subst _, ,$$*))_ideal.sdc,ARRIVALS=$$@,arrivals_$$*)
+
+$(HANDOFF)/$1/$1_%.sdc: $(HANDOFF)/$1/work/arrivals_%.txt $(wildcard constraints/$1_*.sdc) $(FLOW_DIR)/handoff_sdc.tcl
+	tclsh $(FLOW_DIR)/handoff_sdc.tcl constraints/$1_$$(firstword $$(subst _, ,$$*)).sdc $$@ $$<
+
+# The timing views are written from the main mode's hand-off SDC without its driving cells, which
+# would otherwise be counted into every arc and again by the chip's own drivers.
+$(HANDOFF)/$1/work/$1_views_%.sdc: $(HANDOFF)/$1/$1_$(call handoff_main_mode,$1)_%.sdc
+	grep -v '^set_driving_cell' $$< > $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+handoff: $(addprefix handoff-,$(LEVELS))
+	@echo "handoff: views of $(LEVELS) in $(HANDOFF) at $$(git rev-parse --short HEAD)"
+	@ls -l $(foreach level,$(LEVELS),$(HANDOFF_VIEWS_$(level)))
+
+# PARTITION
+# Its abstract stage already writes the LEF and one timing view a corner, each in a session of its
+# own, and the top's layout reads those same files.
+$(HANDOFF)/tsg_source/tsg_source.lef: $(PART)/abstract/tsg_source.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tsg_source/tsg_source_%.lib: $(PART)/abstract/tsg_source.lef
+	mkdir -p $(@D)
+	cp $(PART)/abstract/tsg_source_$*.lib $@
+
+# The kit has one set of extraction rules, so each corner's SPEF comes from the same extraction and
+# names its corner.
+$(HANDOFF)/tsg_source/tsg_source_%.spef: $(PART)/final/tsg_source.def $(HANDOFF)/tsg_source/work/tsg_source_views_%.sdc \
+                                         $(FLOW_DIR)/handoff_corner.tcl
+	$(call handoff_session,tsg_source,$*,$(HANDOFF)/tsg_source/work/tsg_source_views_$*.sdc,SPEF=$@,views_$*)
+
+# TOP
+$(HANDOFF)/kohala_tsg/kohala_tsg.lef: $(TOP)/final/kohala_tsg.def $(FLOW_DIR)/handoff_lef.tcl
+	mkdir -p $(@D)/work
+	env $(call level_env,kohala_tsg) DATABASE=$(TOP)/final/final.odb LEF=$@ $(PNR) -exit -no_init -threads $(THREADS) \
+	  $(FLOW_DIR)/handoff_lef.tcl > $(@D)/work/lef.log 2>&1 || { tail -20 $(@D)/work/lef.log; exit 1; }
+
+$(HANDOFF)/kohala_tsg/kohala_tsg_%.lib $(HANDOFF)/kohala_tsg/kohala_tsg_%.spef: $(TOP)/final/kohala_tsg.def \
+  $(HANDOFF)/kohala_tsg/work/kohala_tsg_views_%.sdc $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/handoff_corner.tcl
+	$(call handoff_session,kohala_tsg,$*,$(HANDOFF)/kohala_tsg/work/kohala_tsg_views_$*.sdc, \
+	  SPEF=$(HANDOFF)/kohala_tsg/kohala_tsg_$*.spef LIBERTY=$(HANDOFF)/kohala_tsg/kohala_tsg_$*.lib,views_$*)
