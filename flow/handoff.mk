@@ -92,3 +92,83 @@ $(HANDOFF)/kohala_tsg/kohala_tsg_%.lib $(HANDOFF)/kohala_tsg/kohala_tsg_%.spef: 
   $(HANDOFF)/kohala_tsg/work/kohala_tsg_views_%.sdc $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/handoff_corner.tcl
 	$(call handoff_session,kohala_tsg,$*,$(HANDOFF)/kohala_tsg/work/kohala_tsg_views_$*.sdc, \
 	  SPEF=$(HANDOFF)/kohala_tsg/kohala_tsg_$*.spef LIBERTY=$(HANDOFF)/kohala_tsg/kohala_tsg_$*.lib,views_$*)
+
+# CHECKS ON THE VIEWS
+HANDOFF_CHECKS = $(BUILD)/checks/handoff
+VIEW_CHECKS = check-lef-pins check-lef-pins-bad check-liberty check-liberty-bad
+.PHONY: handoff-checks $(VIEW_CHECKS)
+
+# The top's abstract against the planned pin edges of the top's settings and the planned layers.
+LEF_WEST_LAYERS = Metal2 Metal3 Metal4 Metal5
+LEF_EAST_LAYERS = Metal2 Metal3 Metal4 Metal5
+LEF_SOUTH_LAYERS = TopMetal1
+LEF_NORTH_LAYERS = TopMetal1
+LEF_SUPPLY_LAYERS = TopMetal2
+LEF_PINS_ENV = DATABASE=$(TOP)/final/final.odb WEST_PINS='$(kohala_tsg_WEST_PINS)' EAST_PINS='$(kohala_tsg_EAST_PINS)' \
+               SOUTH_PINS='$(kohala_tsg_SOUTH_PINS)' NORTH_PINS='$(kohala_tsg_NORTH_PINS)' \
+               WEST_LAYERS='$(LEF_WEST_LAYERS)' EAST_LAYERS='$(LEF_EAST_LAYERS)' SOUTH_LAYERS='$(LEF_SOUTH_LAYERS)' \
+               NORTH_LAYERS='$(LEF_NORTH_LAYERS)' SUPPLY_LAYERS='$(LEF_SUPPLY_LAYERS)'
+lef_pins_lines = grep -E '^LEF pins|CHK-005' $1
+
+check-lef-pins: $(HANDOFF)/kohala_tsg/kohala_tsg.lef
+	@mkdir -p $(HANDOFF_CHECKS)
+	@$(call layout_script,scripts/check_lef_pins.tcl,$(HANDOFF_CHECKS)/lef_pins.log,$(LEF_PINS_ENV) LEF=$<); \
+	  status=$$?; $(call lef_pins_lines,$(HANDOFF_CHECKS)/lef_pins.log); test $$status -eq 0
+
+# The top's abstract with dac_valid moved to the west edge and the ground pin dropped to TopMetal1.
+check-lef-pins-bad: $(HANDOFF)/kohala_tsg/kohala_tsg.lef
+	@mkdir -p $(HANDOFF_CHECKS)/bad
+	python3 tests/cases/misplace_lef_pins.py $< $(HANDOFF_CHECKS)/bad/kohala_tsg.lef dac_valid VSS TopMetal1
+	! $(call layout_script,scripts/check_lef_pins.tcl,$(HANDOFF_CHECKS)/bad/lef_pins.log,$(LEF_PINS_ENV) \
+	  LEF=$(HANDOFF_CHECKS)/bad/kohala_tsg.lef)
+	$(call lef_pins_lines,$(HANDOFF_CHECKS)/bad/lef_pins.log)
+	grep -q 'pin dac_valid is on the west edge, planned east' $(HANDOFF_CHECKS)/bad/lef_pins.log
+	grep -q 'supply pin VSS has a shape on TopMetal1' $(HANDOFF_CHECKS)/bad/lef_pins.log
+	@echo "check-lef-pins-bad: the misplaced pins failed, as they must"
+
+# The top's slow Liberty, instanced in a wrapper, against the routed top with its slow SPEF: the worst
+# slack of every port check under the hand-off SDC of the main mode. The views' tables are linear
+# between their index points, and they give each driver the pin's lumped capacitance in place of the
+# routed net, so they can't match the layout exactly. At the SDC's drivers and loads the two differed
+# by at most 9 ps. A tolerance of 20 ps leaves room for that, and is still well below what a view from
+# another corner, another database or without parasitics moves.
+LIBERTY_TOLERANCE = 0.020
+LIBERTY_MODE = $(call handoff_main_mode,kohala_tsg)
+LIBERTY_SDC = $(HANDOFF)/kohala_tsg/kohala_tsg_$(LIBERTY_MODE)_slow.sdc
+LIBERTY_ENV = SDC=$(LIBERTY_SDC) WRAPPER=$(HANDOFF_CHECKS)/kohala_tsg_wrapper.v \
+              TABLE=$(HANDOFF_CHECKS)/liberty_layout.txt TOLERANCE=$(LIBERTY_TOLERANCE) CELL_LIBS='$(SLOW_LIBS)'
+liberty_lines = grep -E '^liberty check|CHK-004' $1
+
+$(HANDOFF_CHECKS)/liberty_layout.txt: $(LIBERTY_SDC) $(HANDOFF)/kohala_tsg/kohala_tsg_slow.spef \
+                                      scripts/check_liberty.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,scripts/check_liberty.tcl,$(HANDOFF_CHECKS)/liberty_layout.log,$(LIBERTY_ENV) STEP=layout \
+	  LIBS='$(call corner_libs,kohala_tsg,slow)' DATABASE=$(TOP)/final/final.odb SPEF=$(HANDOFF)/kohala_tsg/kohala_tsg_slow.spef) \
+	  || { tail -5 $(HANDOFF_CHECKS)/liberty_layout.log; exit 1; }
+	$(call liberty_lines,$(HANDOFF_CHECKS)/liberty_layout.log)
+
+check-liberty: $(HANDOFF_CHECKS)/liberty_layout.txt $(HANDOFF)/kohala_tsg/kohala_tsg_slow.lib
+	@$(call layout_script,scripts/check_liberty.tcl,$(HANDOFF_CHECKS)/liberty.log,$(LIBERTY_ENV) STEP=model \
+	  LIBERTY=$(HANDOFF)/kohala_tsg/kohala_tsg_slow.lib); status=$$?; $(call liberty_lines,$(HANDOFF_CHECKS)/liberty.log); \
+	  test $$status -eq 0
+
+# The same Liberty with the late clock-to-output arc of dac_valid made 50 ps slower.
+check-liberty-bad: $(HANDOFF_CHECKS)/liberty_layout.txt $(HANDOFF)/kohala_tsg/kohala_tsg_slow.lib
+	@mkdir -p $(HANDOFF_CHECKS)/bad
+	python3 tests/cases/shift_liberty_arc.py $(HANDOFF)/kohala_tsg/kohala_tsg_slow.lib $(HANDOFF_CHECKS)/bad/kohala_tsg_slow.lib \
+	  dac_valid 0.050
+	! $(call layout_script,scripts/check_liberty.tcl,$(HANDOFF_CHECKS)/bad/liberty.log,$(LIBERTY_ENV) STEP=model \
+	  LIBERTY=$(HANDOFF_CHECKS)/bad/kohala_tsg_slow.lib)
+	$(call liberty_lines,$(HANDOFF_CHECKS)/bad/liberty.log)
+	grep -q 'dac_valid late: .* -0.05' $(HANDOFF_CHECKS)/bad/liberty.log
+	@echo "check-liberty-bad: the changed arc failed, as it must"
+
+# Every check runs, whatever the ones before it gave.
+handoff-checks:
+	@failed=0; mkdir -p $(HANDOFF_CHECKS); \
+	for check in $(VIEW_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(HANDOFF_CHECKS)/$$check.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "== $$check: $$result"; \
+	done; \
+	test $$failed -eq 0
