@@ -95,7 +95,7 @@ $(HANDOFF)/kohala_tsg/kohala_tsg_%.lib $(HANDOFF)/kohala_tsg/kohala_tsg_%.spef: 
 
 # CHECKS ON THE VIEWS
 HANDOFF_CHECKS = $(BUILD)/checks/handoff
-VIEW_CHECKS = check-lef-pins check-lef-pins-bad check-liberty check-liberty-bad
+VIEW_CHECKS = check-lef-pins check-lef-pins-bad check-liberty check-liberty-bad check-1024-views check-1024-views-bad
 .PHONY: handoff-checks $(VIEW_CHECKS)
 
 # The top's abstract against the planned pin edges of the top's settings and the planned layers.
@@ -162,6 +162,27 @@ check-liberty-bad: $(HANDOFF_CHECKS)/liberty_layout.txt $(HANDOFF)/kohala_tsg/ko
 	$(call liberty_lines,$(HANDOFF_CHECKS)/bad/liberty.log)
 	grep -q 'dac_valid late: .* -0.05' $(HANDOFF_CHECKS)/bad/liberty.log
 	@echo "check-liberty-bad: the changed arc failed, as it must"
+
+# Cell names of the withdrawn memory in the hand-off views of both levels: netlists by the netlist
+# check, LEF, Liberty and GDS by their own readers.
+VIEW_NETLISTS = $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_power.v)
+VIEW_FILES = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.lef .gds \
+               $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)))
+
+check-1024-views: $(VIEW_NETLISTS) $(VIEW_FILES)
+	tclsh scripts/check_no_1024x64.tcl $(VIEW_NETLISTS)
+	$(PYTHON_EXE) scripts/check_views_1024x64.py $(VIEW_FILES)
+
+# A LEF and a Liberty that name the withdrawn macro, and the partition's GDS with its SRAM renamed to it.
+check-1024-views-bad: $(HANDOFF)/tsg_source/tsg_source.gds
+	@mkdir -p $(HANDOFF_CHECKS)/bad
+	$(PYTHON_EXE) tests/cases/rename_gds_cell.py $< $(HANDOFF_CHECKS)/bad/tsg_source.gds $(SRAM) RM_IHPSG13_1P_1024x64_c2_bm_bist
+	for view in tests/cases/abstract_1024x64.lef tests/cases/timing_1024x64.lib $(HANDOFF_CHECKS)/bad/tsg_source.gds; do \
+	  $(PYTHON_EXE) scripts/check_views_1024x64.py $$view > $(HANDOFF_CHECKS)/bad/views_1024x64.log 2>&1; status=$$?; \
+	  cat $(HANDOFF_CHECKS)/bad/views_1024x64.log; \
+	  test $$status -ne 0 && grep -q ': cell .*1024x64' $(HANDOFF_CHECKS)/bad/views_1024x64.log || exit 1; \
+	done
+	@echo "check-1024-views-bad: each view with the withdrawn macro failed, as it must"
 
 # Every check runs, whatever the ones before it gave.
 handoff-checks:
