@@ -9,6 +9,7 @@ space = $(empty) $(empty)
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 .PHONY: all kit synth ci signoff bench check-1024 check-1024-bad drc-extra-kohala_tsg FORCE \
         $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level))
@@ -116,7 +117,7 @@ drc-extra-kohala_tsg: all
 	signoff run signoff/kohala_tsg-drc_extra.toml --only drc --out $(BUILD)/signoff_drc_extra/kohala_tsg
 
 # Both levels' whole runs first, then the project's own checks; each part runs even if an earlier one fails.
-signoff: all
+signoff: all handoff
 	status=0; \
 	signoff run signoff/tsg_source.toml || status=1; \
 	signoff run signoff/kohala_tsg.toml || status=1; \

@@ -121,7 +121,8 @@ Absence of the withdrawn shape
   it on a netlist that holds one and expects it to fail. Both run in CI and
   in ``make signoff``, and in ``kohala_tsg_backend_2`` at 8eb7a79 the check
   passed on 12 netlists.
+* ``make check-1024-views`` reads the hand-off netlists, LEF, Liberty and
+  GDS cell names of both levels and fails on any name with ``1024x64``.
+  ``make check-1024-views-bad`` gives it a LEF, a Liberty and a GDS that
+  hold the name, and each must fail. ``make signoff`` runs both.
 * The sign-off configuration of each level names only the 512x64 macro.
-
-The check reads netlists only. The final GDS files of that run hold no cell
-of the withdrawn name either, which we searched by hand.
