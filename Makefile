@@ -121,7 +121,7 @@ signoff: all handoff
 	status=0; \
 	signoff run signoff/tsg_source.toml || status=1; \
 	signoff run signoff/kohala_tsg.toml || status=1; \
-	$(MAKE) -k check-1024 check-1024-bad own-checks eco-demo || status=1; \
+	$(MAKE) -k check-1024 check-1024-bad handoff-checks own-checks eco-demo || status=1; \
 	exit $$status
 
 # CI
