@@ -23,6 +23,7 @@ kohala_tsg_PIN_REACH = 0
 kohala_tsg_CAPTURE_IN = u_cap_stage1.*
 kohala_tsg_CAPTURE_OUT = u_cap_stage2.*
 kohala_tsg_CAPTURE_ROWS = 4
+kohala_tsg_CAPTURE_SPINE_CLEARANCE = 150
 
 # PLACEMENT REGIONS (instance name patterns)
 kohala_tsg_REGION_ROOM = 1.8

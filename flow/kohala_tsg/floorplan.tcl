@@ -159,7 +159,9 @@ set_io_pin_constraint -pin_names [pins_matching $::env(EAST_PINS)] -region right
 
 # CAPTURE BUS PINS
 # cap_in enters on the south edge and cap_out leaves on the north edge, on TopMetal1 tracks that
-# the partitions' straps leave free, spread evenly over the two partitions of that edge.
+# the partitions' straps leave free, spread evenly over the two partitions of that edge. Tracks
+# near the spine stay unused, because the router took the bits there down the spine's Metal2 and
+# Metal4 instead of TopMetal1.
 set tm1 [$tech findLayer TopMetal1]
 set tm1_spacing [expr {[$tm1 getSpacing] / double($dbu)}]
 set tm1_width [expr {[$tm1 getWidth] / double($dbu)}]
@@ -189,9 +191,13 @@ proc free_tracks {partition} {
     lappend blocked [list [$rect xMin] [$rect xMax]]
   }
   set keep [expr {round(($tm1_spacing + $tm1_width / 2) * $dbu)}]
+  set clearance [expr {round($::env(CAPTURE_SPINE_CLEARANCE) * $dbu)}]
   set free {}
   foreach x $track_xs {
     if {$x - $keep < [$box xMin] || $x + $keep > [$box xMax]} {
+      continue
+    }
+    if {$x > $::spine_x0 * $dbu - $clearance && $x < $::spine_x1 * $dbu + $clearance} {
       continue
     }
     set ok 1
