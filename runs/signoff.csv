@@ -4,19 +4,19 @@ kohala_tsg,bench_max_start_latency,11
 kohala_tsg,bench_samples_per_kcycle,6000
 kohala_tsg,bench_window_end_ns,46907
 kohala_tsg,bench_window_start_ns,18974
-kohala_tsg,cell_area_um2,218949
+kohala_tsg,cell_area_um2,220822
 kohala_tsg,core_area_um2,5.19159e+06
 kohala_tsg,die_area_um2,5.22865e+06
 kohala_tsg,excepted_endpoints,3220
 kohala_tsg,exceptions,8
-kohala_tsg,hold_slack_ns,0.117937
+kohala_tsg,hold_slack_ns,0.106957
 kohala_tsg,max_delays_ns,8.68
 kohala_tsg,period_ns,8.68
-kohala_tsg,power_mw,119.127
-kohala_tsg,setup_slack_ns,0.719302
+kohala_tsg,power_mw,119.193
+kohala_tsg,setup_slack_ns,0.758931
 kohala_tsg,synth_cells,10366
 kohala_tsg,timed_endpoints,10781
-kohala_tsg,wire_length_um,2.07855e+06
+kohala_tsg,wire_length_um,2.00576e+06
 tsg_source,bench_cycles,5509
 tsg_source,bench_max_start_latency,11
 tsg_source,bench_samples_per_kcycle,6000
