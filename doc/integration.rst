@@ -129,7 +129,105 @@ have no arc in a timing view. The check counts them apart (3 on the top).
 The views have not yet been read into a chip-level flow, and ``make
 signoff`` has not been run since they were added to it.
 
-Clocks and resets
+Supplies
+--------
+
+The block has one supply, ``VDD`` at 1.2 V, and its ground ``VSS``. The
+SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are tied to them inside each
+partition.
+
+================ ========== ==============================================================
+Level            Pin layer  Grid
+================ ========== ==============================================================
+``kohala_tsg``   TopMetal2  horizontal TopMetal2 straps, 6 um wide every 60 um, across the
+                            whole die, over TopMetal1 straps 2.2 um wide every 60 um and
+                            Metal1 rails in the top's rows
+``tsg_source``   TopMetal1  vertical TopMetal1 straps, 4 um wide every 90 um, over Metal1
+                            rails and Metal5 straps that reach the SRAMs' Metal4 pins
+================ ========== ==============================================================
+
+The top's TopMetal2 straps cross every partition's TopMetal1 supply pins and
+connect there. The chip grid must join the TopMetal2 straps, which reach the
+die edge on both sides. TopMetal2 carries no signal, and TopMetal1 over the
+block carries its straps and the capture bus, so the chip should route no
+signal across the block.
+
+Static IR drop is split as 2.0% inside a partition and 1.0% at the top, 3%
+in all for the block. Each level was analysed with ideal supplies at its own
+pins, with the power of the workload below at 1.20 V.
+
+============== ===== ==================== ==================== =========================
+Level          Share VDD                  VSS                  Run
+============== ===== ==================== ==================== =========================
+``tsg_source`` 2.0%  0.044% (0.53 mV)     0.058% (0.69 mV)     ``kohala_tsg_backend_2``
+``kohala_tsg`` 1.0%  0.273% (3.27 mV)     0.194% (2.33 mV)     ``kohala_tsg_backend_2``,
+                                                               *layout*
+============== ===== ==================== ==================== =========================
+
+The two drops add, so a partition cell sees at most 0.32% on ``VDD`` and
+0.25% on ``VSS`` below the top's pins (*layout*). The chip's own drop up to
+those pins is outside this budget.
+
+Clocks
+------
+
+========== ========== ================ ========================================================
+Clock      Frequency  Period in shift  Serves
+========== ========== ================ ========================================================
+clk_main   115.2 MHz  40 ns            sources, combiner, trigger and output registers, the
+                                       bridge's main half
+clk_apb    50 MHz     40 ns            APB slave, top APB registers, the bridge's APB half
+clk_cap    153.6 MHz  40 ns            the two capture bus stages
+========== ========== ================ ========================================================
+
+``clk_main`` is three times the analyzer's 38.4 MHz reference. The three
+clocks are asynchronous to each other, and the block has no clock of its
+own. The constraints carry a setup uncertainty of 0.26 ns and a hold
+uncertainty of 0.05 ns on every clock.
+
+The ``clk_main`` tree starts at the west pin, runs along the arm to the
+centre and branches there to the four partition clock pins and the top's
+registers. Each partition's clock pin is driven so that the mean arrival at
+its registers lies within 0.1 ns of the mean at the top's own registers.
+The chip sees the block's mean arrival at its port registers as the clock
+latency at each port:
+
+========== ======== ======== ======== =====================================
+Clock      Slow     Typical  Fast     Run
+========== ======== ======== ======== =====================================
+clk_main   2.127 ns 1.347 ns 0.895 ns ``kohala_tsg_backend_2``, *layout*
+clk_apb    0.742 ns 0.466 ns 0.309 ns ``kohala_tsg_backend_2``, *layout*
+clk_cap    0.770 ns 0.493 ns 0.336 ns ``kohala_tsg_backend_2``, *layout*
+========== ======== ======== ======== =====================================
+
+Resets
+------
+
+``rst_main_n``, ``rst_apb_n`` and ``rst_cap_n`` are active low and assert
+asynchronously. Each must be held low for at least 80 ns and is released inside
+the block through a two-stage synchronizer of its own clock. The clocks
+should run while a reset is asserted, because each half of the APB bridge
+sees the other domain's reset only through a synchronizer.
+
+The resets can be asserted and released in any order. The testbench
+releases the main reset 0 to 50 ns after the APB reset, and resets each
+domain alone during traffic. What a reset of one domain does is stated in
+the interface note, section "Clocks and resets". For the chip the points
+that matter are:
+
+* After ``rst_main_n`` the chip memories hold nothing defined. Software
+  must load each source's packet again before it arms the source.
+* Bridged APB accesses end with PSLVERR until BRIDGE_STATUS[0] reads 0, at
+  most 4 ``clk_apb`` cycles after ``rst_main_n`` rises.
+* ``apb_pready`` is 0 while ``rst_apb_n`` is asserted, and playback goes on.
+* ``cap_out`` is 0 from ``rst_cap_n`` until two ``clk_cap`` cycles after its
+  release.
+
+A start-up sequence is therefore: run the clocks, assert all three resets,
+release them, wait for BRIDGE_STATUS[0] to read 0, load the chip memories
+and configuration, arm the sources, set OUT_EN and drive the triggers.
+
+Ports and budgets
 -----------------
 
 Port budgets are counted from the mean clock arrival at the port registers,
