@@ -8,16 +8,16 @@ and what comes with it. Ports and registers are defined in the interface
 note (Kohala-TSG interface), and the floorplan, clocking and budgets in the
 specification (Kohala-TSG specification).
 
-The block's outline is 1,890 um by 2,766.48 um, 5,228,647 um² (*layout*,
-``kohala_tsg_backend_2``), and the partition's 850 um by 1,209.60 um. The
-design is not signed off yet. Both levels pass the sign-off command, but
-the top misses its utilization target (see "Open items").
+The block's outline is 1,890 um by 2,766.48 um, 5,228,647 um² (*layout*),
+and the partition's 850 um by 1,209.60 um. The design is not signed off.
+The partition passes sign-off. The top passes every check but its outline
+goal of at most 4,800,000 um², and it misses its utilization target (see
+"Open items").
 
-Figures marked *layout* below depend on the top's floorplan and will change
-with it. Each is given with the run that produced it, by its name in the run
-table, and the commit of that run. Run ``kohala_tsg_backend_2`` at 8eb7a79
-is the last whole sign-off of both levels (run record "Both levels rebuilt
-and signed off after the top's clock gates").
+These notes describe release 1.0. Unless a row names another run, figures
+come from its release run, ``make signoff`` in a fresh clone of commit
+fa7dba0 (run record "Release 1.0", ``release_1.0`` in the run table).
+Figures marked *layout* depend on the top's floorplan.
 
 Hand-off views
 --------------
@@ -159,13 +159,12 @@ pins, with the power of the workload below at 1.20 V.
 ============== ===== ==================== ==================== =========================
 Level          Share VDD                  VSS                  Run
 ============== ===== ==================== ==================== =========================
-``tsg_source`` 2.0%  0.044% (0.53 mV)     0.058% (0.69 mV)     ``kohala_tsg_backend_2``
-``kohala_tsg`` 1.0%  0.273% (3.27 mV)     0.194% (2.33 mV)     ``kohala_tsg_backend_2``,
-                                                               *layout*
+``tsg_source`` 2.0%  0.044% (0.53 mV)     0.058% (0.69 mV)     ``release_1.0``
+``kohala_tsg`` 1.0%  0.187% (2.24 mV)     0.169% (2.02 mV)     ``release_1.0``, *layout*
 ============== ===== ==================== ==================== =========================
 
-The two drops add, so a partition cell sees at most 0.32% on ``VDD`` and
-0.25% on ``VSS`` below the top's pins (*layout*). The chip's own drop up to
+The two drops add, so a partition cell sees at most 0.23% on ``VDD`` and
+0.23% on ``VSS`` below the top's pins (*layout*). The chip's own drop up to
 those pins is outside this budget.
 
 Clocks
@@ -195,9 +194,9 @@ latency at each port:
 ========== ======== ======== ======== =====================================
 Clock      Slow     Typical  Fast     Run
 ========== ======== ======== ======== =====================================
-clk_main   2.127 ns 1.347 ns 0.895 ns ``kohala_tsg_backend_2``, *layout*
-clk_apb    0.742 ns 0.466 ns 0.309 ns ``kohala_tsg_backend_2``, *layout*
-clk_cap    0.770 ns 0.493 ns 0.336 ns ``kohala_tsg_backend_2``, *layout*
+clk_main   1.983 ns 1.260 ns 0.847 ns ``release_1.0``, *layout*
+clk_apb    0.731 ns 0.459 ns 0.302 ns ``release_1.0``, *layout*
+clk_cap    0.800 ns 0.518 ns 0.359 ns ``release_1.0``, *layout*
 ========== ======== ======== ======== =====================================
 
 Resets
@@ -234,7 +233,7 @@ Port budgets are counted from the mean clock arrival at the port registers,
 which sit next to their pins. An input may arrive up to its budget after
 that edge, and an output leaves the chip its budget before the next edge.
 Every budget has a minimum of 0 ns. The pin layers below are those of the
-final DEF in ``kohala_tsg_backend_2`` (*layout*).
+final DEF of ``release_1.0`` (*layout*).
 
 =============== ======== ============== ========== ================================
 Ports           Edge     Layer          Clock      Budget in ``func``
@@ -250,7 +249,7 @@ cap_out         north    TopMetal1      clk_cap    output 3.3 ns
 
 The west and east pins lie within the arm. ``cap_in`` and ``cap_out`` have
 96 pins over each partition on their edge, spread over the TopMetal1 tracks
-that its straps leave free (*layout*, ``kohala_tsg_backend_2``). The scan
+that its straps leave free and at least 150 um from the spine (*layout*). The scan
 ports take 2.17 ns on the ``clk_main`` chains, 5.0 ns on the ``clk_apb``
 chain and 1.63 ns on the ``clk_cap`` chain in ``func``, and 10 ns in
 ``shift``. In ``shift`` the other ports keep their functional budgets in
@@ -266,10 +265,10 @@ section "Budgets".
 ========================== ============== ============== =======================================
 Worst slack at sign-off    ``tsg_source`` ``kohala_tsg`` Run
 ========================== ============== ============== =======================================
-setup, slow corner         +1.280 ns      +0.719 ns      ``kohala_tsg_backend_2``, top *layout*
-hold, fast corner          +0.066 ns      +0.118 ns      ``kohala_tsg_backend_2``, top *layout*
-flat setup, slow corner                   +0.672 ns      ``kohala_tsg_backend_2``, *layout*
-flat hold, fast corner                    +0.046 ns      ``kohala_tsg_backend_2``, *layout*
+setup, slow corner         +1.280 ns      +0.759 ns      ``release_1.0``, top *layout*
+hold, fast corner          +0.066 ns      +0.107 ns      ``release_1.0``, top *layout*
+flat setup, slow corner                   +0.710 ns      ``release_1.0``, *layout*
+flat hold, fast corner                    +0.046 ns      ``release_1.0``, *layout*
 ========================== ============== ============== =======================================
 
 The top is timed by the partition's timing views in sign-off. The flat run
@@ -296,8 +295,7 @@ Chains  Clock        Flops        Where
 In ``shift`` every clock runs at 25 MHz and the reset pins are held high.
 Chain n then passes ``scan_in[n]`` to ``scan_out[n]`` after as many clock
 edges as it has flops. The project's scan check shifts a pattern through
-every chain of both routed levels, and passed in ``kohala_tsg_backend_2``
-at 8eb7a79. The SRAMs' BIST ports are tied off in their wrappers, so the
+every chain of both routed levels, and passed in ``release_1.0``. The SRAMs' BIST ports are tied off in their wrappers, so the
 memories are tested through the APB port.
 
 Capture bus
@@ -327,10 +325,10 @@ every partition is counted with the activity of ``u_src0``.
 =========================================== =========== =========================================
 Part                                        Power       Run
 =========================================== =========== =========================================
-one ``tsg_source``                          23.76 mW    ``kohala_tsg_backend_2``
-four partitions                             95.04 mW    ``kohala_tsg_backend_2``
-top logic                                   24.09 mW    ``kohala_tsg_backend_2``, *layout*
-block                                       119.1 mW    ``kohala_tsg_backend_2``, *layout*
+one ``tsg_source``                          23.76 mW    ``release_1.0``
+four partitions                             95.04 mW    ``release_1.0``
+top logic                                   24.15 mW    ``release_1.0``, *layout*
+block                                       119.19 mW   ``release_1.0``, *layout*
 =========================================== =========== =========================================
 
 Of one partition's power, 5.37 mW is clock and 0.06 mW the two SRAMs. The
@@ -349,15 +347,16 @@ timing view or GDS of either level names the macro (``check-1024-views``).
 Open items
 ----------
 
+* The top's die of 5,228,647 um² is over the outline goal of at most
+  4,800,000 um², so the top's sign-off is open. Three floorplans within
+  the goal were tried, and none routes (specification, section "Outline
+  goal"). It stands in ``signoff/pending``.
 * The top's utilization is 24.7% of the spine and arm at placement against
-  the planned 50% (*layout*, ``kohala_tsg_backend_2``). The spine is sized
-  by the wires that cross the arm and the arm by its horizontal tracks. The
-  project's floorplan check fails on it, and it stands in
-  ``signoff/pending``.
-* The die area given above is over the goal of at most 4,800,000 um² that
-  was added to the top's limits at e539e47, after the last whole run. The
-  next whole run of the top fails that goal until the die is reduced.
-* The top's DRC ran the kit's main rules only. Neither level's DRC checked
+  the planned 50% (*layout*). The spine is sized by the wires that cross the
+  arm and the arm by the east group's area. The project's floorplan check
+  fails on it, and it stands in ``signoff/pending``.
+* The top's whole sign-off runs the kit's main DRC rules. The extra rules
+  passed once apart, on the same layout. Neither level's DRC checked
   density, and the SRAMs are black boxes in DRC and LVS, as the kit
   delivers them.
 * The IR drop of each level assumes ideal supplies at its pins, and the
@@ -372,7 +371,4 @@ Open items
   not on the routed ones.
 * Two of 30 mutants survive at each level. The testbench notes, section
   "Mutants that no port shows", give the reason for each.
-* ``make handoff`` is being added. Until it is in place, only the views
-  that the layout stages write exist (the final netlist with and without
-  supplies, DEF, GDS and one SPEF of each level, and the partition's
-  abstract and timing views).
+* No chip-level flow has read the hand-off views yet.

@@ -47,7 +47,7 @@ cycles) fills the FIFO and the chip window before a source reports READY,
 so no memory read lies between a trigger and the first sample. A host access is acknowledged
 2 to 8 cycles after its request.
 
-In the sign-off run ``kohala_tsg_backend_2`` at 8eb7a79 the worst setup path
+In the release run ``release_1.0`` at fa7dba0 the worst setup path
 of the partition is this read, ``A_DOUT[8]`` of bank 1 into its capture
 register, with 1.280 ns of slack at the slow corner. The other side of the
 macro is hold. The SRAM data and mask inputs need 0.37 ns of hold at the
@@ -87,7 +87,7 @@ The testbench's ``latency`` run plays three packets on each source alone
 lane), then the saturating packet on all four at once. It checks that
 ``dac_frame`` follows the trigger's edge by 11 cycles and prints the figure
 for each source. The whole sign-off runs of both levels in
-``kohala_tsg_backend_2`` at 8eb7a79 ran it on the RTL and, from three random
+``release_1.0`` at fa7dba0 ran it on the RTL and, from three random
 start states and from all ones, on the synthesized and routed netlists.
 The first round of the top's RTL run printed::
 
@@ -119,7 +119,7 @@ Absence of the withdrawn shape
   placed, final and the sign-off layout netlists) and fails on any module
   or instance whose name contains ``1024x64``. ``make check-1024-bad`` runs
   it on a netlist that holds one and expects it to fail. Both run in CI and
-  in ``make signoff``, and in ``kohala_tsg_backend_2`` at 8eb7a79 the check
+  in ``make signoff``, and in ``release_1.0`` at fa7dba0 the check
   passed on 12 netlists.
 * ``make check-1024-views`` reads the hand-off netlists, LEF, Liberty and
   GDS cell names of both levels and fails on any name with ``1024x64``.

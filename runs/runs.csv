@@ -29,3 +29,7 @@ kohala_tsg_floorplan_a2,2026-12-22,769dd69,kohala_tsg,groute,0.00,0.00,,7716,,,,
 kohala_tsg_floorplan_a2,2026-12-22,769dd69,kohala_tsg,route,,,,,2357,,,"global route allowed to leave congestion (local change); the router stopped after ten passes, 290 antenna faults"
 kohala_tsg_floorplan_a3,2026-12-22,working copy,kohala_tsg,groute,-1.14,-26.60,,9461,,,,"noise added in the pair sums (RTL not simulated): die 1890 x 2532.12 um, utilization 49.4%"
 kohala_tsg_floorplan_a3_spine185,2026-12-22,working copy,kohala_tsg,groute,-0.21,,,20432,,,,"15 um margins, spine 185 um at 33.4% (range lowered to judge routing), utilization 38.4%"
+kohala_tsg_capclear,2026-12-22,2b606fb,kohala_tsg,signoff,0.759,0,0.107,,0,,220820,"capture pins 150 um clear of the spine; SIGNOFF OPEN on the die area goal only, --record"
+kohala_tsg_drc_extra,2026-12-22,2b606fb,kohala_tsg,signoff,,,,,0,,,"DRC with every rule of the kit's deck, 688 s, PASS"
+release_1.0,2026-12-22,fa7dba0,tsg_source,signoff,1.280,0,0.066,,0,23698,385110,"make signoff in a fresh clone, 1379 s, SIGNOFF PASS"
+release_1.0,2026-12-22,fa7dba0,kohala_tsg,signoff,0.759,0,0.107,28,0,,220820,"SIGNOFF OPEN on the die area goal (5228647 um2 against 4800000); own floorplan check fails on utilization 24.7%"
