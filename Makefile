@@ -23,11 +23,10 @@ all: synth $(if $(STAGES),$(foreach level,$(LEVELS),$(level)-$(lastword $(STAGES
 # The stamp lines also run under make -n and -q, so that these list only the stages whose inputs
 # changed. The stage after one of those is listed only once it has run, because its input is that
 # stage's new database.
-# A new stamp takes the date of its newest input in build/, so that outputs built before the stamps
-# existed are kept where they are newer. Delete an output to have its stage redone.
+# A stamp written for the first time has its stage redone, because nothing records the content that
+# built an output already there.
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
 stamp_inputs = $(filter-out FORCE,$^)
-built_inputs = $(filter $(BUILD)/%,$(stamp_inputs))
 
 define content_stamp
 @+set -o pipefail; \
@@ -35,7 +34,6 @@ define content_stamp
   mkdir -p $(@D); \
   { echo '$(TOOL_VERSIONS)'; sha256sum $(stamp_inputs); } | sha256sum > $@.new || exit 1; \
   if cmp -s $@.new $@; then rm $@.new; exit 0; fi; \
-  test -e $@ || touch $(if $(built_inputs),-r "$$(ls -t $(built_inputs) | head -1)",-d @0) $@.new; \
   mv $@.new $@; echo "inputs of $(@F) changed"
 endef
 
