@@ -5,12 +5,13 @@ kohala_tsg_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef $(BUILD)/tsg_so
 kohala_tsg_LIBS = $(SLOW_LIBS) $(BUILD)/tsg_source/abstract/tsg_source_slow.lib
 
 # FLOORPLAN
+# The outline arithmetic is in the specification's Floorplan section.
 kohala_tsg_PARTITION_MASTER = tsg_source
-kohala_tsg_MARGIN = 30
+kohala_tsg_MARGIN = 18
+kohala_tsg_PARTITION_GAP = 10
 kohala_tsg_CORE_MARGIN = 2.88 3.78
-kohala_tsg_SPINE_WIRES = 300
-kohala_tsg_SPINE_TRACK_SHARE = 0.6
 kohala_tsg_UTILIZATION = 50
+kohala_tsg_ARM_GROWTH = 1.05
 kohala_tsg_UTILIZATION_RANGE = 45 55
 kohala_tsg_SIGNAL_LAYERS = Metal2-TopMetal1
 kohala_tsg_WEST_PINS = clk_* rst_* trig_start* apb_* scan_*
@@ -23,15 +24,12 @@ kohala_tsg_PIN_REACH = 0
 kohala_tsg_CAPTURE_IN = u_cap_stage1.*
 kohala_tsg_CAPTURE_OUT = u_cap_stage2.*
 kohala_tsg_CAPTURE_ROWS = 4
-kohala_tsg_CAPTURE_SPINE_CLEARANCE = 150
 
 # PLACEMENT REGIONS (instance name patterns)
 kohala_tsg_REGION_ROOM = 1.8
 kohala_tsg_REGION_LEAST = 20
-kohala_tsg_REGION_SPINE_NORTH = u_pair_north.*
-kohala_tsg_REGION_SPINE_SOUTH = u_pair_south.*
 kohala_tsg_REGION_ARM_WEST = u_bridge_apb.* u_bridge_main.* trig_q*
-kohala_tsg_REGION_ARM_EAST = u_final_sum.* u_noise.* u_output.*
+kohala_tsg_REGION_ARM_EAST = u_final_sum.* u_output.*
 
 # POWER GRID
 kohala_tsg_RAIL_WIDTH = 0.44
@@ -45,6 +43,13 @@ kohala_tsg_SUPPLY_LAYERS = Metal1 TopMetal1 TopMetal2
 kohala_tsg_PLACE_DENSITY = 0.6
 kohala_tsg_KEEP_RESIZE = 0
 kohala_tsg_ROUTING_ADJUSTMENT = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+
+# RESET AND SCAN ENABLE TREES
+kohala_tsg_TREE_RESET_PIN = RESET_B
+kohala_tsg_TREE_PORTS = scan_en
+kohala_tsg_TREE_LEAF_BUFFER = sg13g2_buf_2
+kohala_tsg_TREE_BUFFER = sg13g2_buf_8
+kohala_tsg_TREE_FANOUT = 8
 
 # SCAN
 kohala_tsg_SCAN_CHAINS = clk_main clk_main clk_apb clk_cap

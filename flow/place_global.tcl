@@ -16,6 +16,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_belo
 # Chains are stitched by location, then the placement is refined with their wires.
 scan_stitch_chains $::env(SCAN_CHAINS) $::env(SCAN_FIRST_PORT)
 
+# RESET AND SCAN ENABLE TREES
+source $::env(FLOW_DIR)/fanout_trees.tcl
+build_planned_trees
+
 # PORT BUFFERS
 # Every switching port gets its own buffer. At the top the capture bus buffers are held in the
 # north and south margins, under their pins, because the placer would otherwise pull some into

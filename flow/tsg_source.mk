@@ -5,19 +5,25 @@ tsg_source_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef
 tsg_source_LIBS = $(SLOW_LIBS)
 
 # FLOORPLAN
-tsg_source_DIE_WIDTH = 850
-tsg_source_CORE_MARGIN = 2.88 3.78
-tsg_source_UTILIZATION = 52
+# The outline and keep-out arithmetic is in the specification's Floorplan section.
+tsg_source_TOPMETAL1_PITCHES = 274
+tsg_source_UTILIZATION = 52.2
 tsg_source_UTILIZATION_RANGE = 47 57
 tsg_source_SRAM_MASTER = $(SRAM)
-tsg_source_HALO_PIN_SIDE = 15
-tsg_source_HALO_INNER_SIDE = 5
-tsg_source_PIN_LAYERS = Metal3 Metal5
-tsg_source_OUTPUT_PINS = clk host_rdata* host_ack host_err smp_* scan_out*
-tsg_source_OUTPUT_SPAN = 300
-tsg_source_BANK_MUX_INSTANCES = *u_memory.command_* *u_memory.read_data* *u_read_ahead.*
-tsg_source_BANK_MUX_REACH = 120
+tsg_source_BANK_GAP = 20
+tsg_source_HALO_LOGIC_SIDE = 20
+tsg_source_HALO_STRIP_SIDE = 10
+tsg_source_PIN_LAYER = Metal4
+tsg_source_PIN_TRACKS = 4
+tsg_source_PIN_END_GAP = 9.6
+tsg_source_PIN_ORDER = rst_n scan_mode scan_en scan_in* scan_out* trig host_req host_write host_addr* host_wdata* \
+                       host_ack host_err host_rdata* smp_valid smp_first smp_i* smp_q* clk
+tsg_source_BANK_MUX_INSTANCES = *u_memory.command_* *u_memory.read_data* {*u_memory.capture\\\[1*}
+tsg_source_CHANNEL_PIN_CLEARANCE = 5
+tsg_source_CHANNEL_BACK_CLEARANCE = 2
+tsg_source_BANK0_INSTANCES = {*u_memory.capture\\\[0*}
 tsg_source_REGION_ROOM = 1.8
+tsg_source_TIE_GROUPS = bank0_capture *g_bank??0??.u_bank.u_macro
 tsg_source_SIGNAL_LAYERS = Metal1-Metal5
 
 # POWER GRID
@@ -33,6 +39,13 @@ tsg_source_SUPPLY_LAYERS = Metal1 Metal5 TopMetal1
 tsg_source_PLACE_DENSITY = 0.62
 tsg_source_KEEP_RESIZE = 1
 tsg_source_ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# RESET AND SCAN ENABLE TREES
+tsg_source_TREE_RESET_PIN = RESET_B
+tsg_source_TREE_PORTS = scan_en
+tsg_source_TREE_LEAF_BUFFER = sg13g2_buf_2
+tsg_source_TREE_BUFFER = sg13g2_buf_8
+tsg_source_TREE_FANOUT = 8
 
 # SCAN
 tsg_source_SCAN_CHAINS = clk clk clk clk

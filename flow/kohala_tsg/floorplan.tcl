@@ -26,49 +26,48 @@ set partition_master [$db findMaster $::env(PARTITION_MASTER)]
 set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
 set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 
-# SPINE AND ARM
-# The spine is as wide as the wires that cross the arm's edges need at the allowed share of its
-# vertical tracks (Metal2, Metal4, TopMetal1). Each top TopMetal1 strap, with the via stack under
-# it, closes the tracks within its half width plus one spacing and half a wire on each layer.
-# The arm then takes the rest of the top's cell area at the target utilization.
-set tracks_per_um 0.0
-foreach {name pitch} {Metal2 0.48 Metal4 0.48 TopMetal1 3.28} {
-  set layer [$tech findLayer $name]
-  set closed [expr {($::env(TOPMETAL1_WIDTH) + (2 * [$layer getSpacing] + [$layer getWidth]) / double($dbu)) / $pitch}]
-  set tracks_per_um [expr {$tracks_per_um + 1 / $pitch - 2 * $closed / $::env(TOPMETAL1_PITCH)}]
-}
-set spine [expr {$::env(SPINE_WIRES) / ($::env(SPINE_TRACK_SHARE) * $tracks_per_um)}]
-set spine [expr {ceil($spine / 10.0) * 10.0}]
-set cross_area [expr {$cell_area * 100.0 / $::env(UTILIZATION)}]
-set arm [expr {($cross_area - 2 * $partition_height * $spine) / (2 * $partition_width + $spine)}]
-
-# The arm must also hold its own groups at the target utilization.
-set arm_cells [with_fanin_cones [instances_matching [concat $::env(CAPTURE_IN) $::env(CAPTURE_OUT) $::env(REGION_ARM_WEST) $::env(REGION_ARM_EAST)]]]
-set arm_length [expr {2 * $partition_width + $spine}]
-set arm [expr {max($arm, [instance_area $arm_cells] * 100.0 / $::env(UTILIZATION) / $arm_length)}]
-
-# Each end group must fit between the capture rows within its own half of the arm, between the
-# spine and the margin, because the host bus and the pair sums run through the middle and the
-# arm has only Metal3 and Metal5 for them. The capture rows include the empty row on each edge.
-set capture_bands [expr {2 * ($::env(CAPTURE_ROWS) + 1) * 3.78}]
-foreach patterns [list $::env(REGION_ARM_WEST) $::env(REGION_ARM_EAST)] {
-  set end_area [instance_area [with_fanin_cones [instances_matching $patterns]]]
-  set arm [expr {max($arm, $capture_bands + $end_area * $::env(REGION_ROOM) / $partition_width)}]
-}
-set arm [expr {ceil($arm / 3.78) * 3.78}]
-set margin $::env(MARGIN)
-set die_width [expr {2 * $partition_width + $spine + 2 * $margin}]
-set die_height [expr {2 * $partition_height + $arm + 2 * $margin}]
-utl::info FLW 61 [format "die %.2f x %.2f um (%.2f:1), spine %.1f um, arm %.2f um, top cell area %.0f um2 with scan" \
-  $die_width $die_height [expr {$die_height / $die_width}] $spine $arm $cell_area]
-
-# Rows cover the spine, arm and margin. The core edge keeps the kit's cell grid.
+# OUTLINE
+# The partitions' signal pins face the arm, which runs across the die between the north and south
+# rows of partitions and holds all top logic. Its rows are as many as the top's cells need at the
+# target utilization, with the growth that placement adds (port buffers and repair), across the
+# core's width.
+# Across the die the west and east partitions stand a narrow gap apart. Their origins are whole
+# TopMetal1 pitches, so that the partitions' open TopMetal1 tracks meet the top's, and the mirrored
+# partition's pin edge falls on the top's Metal4 tracks as the other's does: the west margin is the
+# least multiple of both pitches at or above the margin, and the gap the least multiple of the
+# TopMetal1 pitch at or above the least gap that puts the east partition's mirrored pins on track.
+# Down the die the south margin puts the arm's edges on the row grid.
 foreach lib [$db getLibs] {
   if {[$lib findSite CoreSite] ne "NULL"} {
     set site [$lib findSite CoreSite]
   }
 }
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set tm1_pitch [expr {[[$tech findLayer TopMetal1] getPitch] / double($dbu)}]
+set pin_pitch [expr {[[$tech findLayer Metal4] getPitch] / double($dbu)}]
+proc on_grid {value pitch} {
+  set steps [expr {$value / $pitch}]
+  return [expr {abs($steps - round($steps)) < 1e-6}]
+}
+set margin_x [expr {ceil($::env(MARGIN) / $tm1_pitch - 1e-9) * $tm1_pitch}]
+while {![on_grid $margin_x $pin_pitch]} {
+  set margin_x [expr {$margin_x + $tm1_pitch}]
+}
+set gap [expr {ceil($::env(PARTITION_GAP) / $tm1_pitch - 1e-9) * $tm1_pitch}]
+while {![on_grid [expr {$margin_x + 2 * $partition_width + $gap}] $pin_pitch]} {
+  set gap [expr {$gap + $tm1_pitch}]
+}
 lassign $::env(CORE_MARGIN) core_x core_y
+set die_width [expr {2 * $margin_x + 2 * $partition_width + $gap}]
+set row_width [expr {$die_width - 2 * $core_x}]
+set arm_rows [expr {int(ceil($cell_area * $::env(ARM_GROWTH) * 100.0 / $::env(UTILIZATION) / $row_width / $row_height - 1e-9))}]
+set arm [expr {$arm_rows * $row_height}]
+set margin_y [expr {$core_y + ceil(($::env(MARGIN) - $core_y) / $row_height) * $row_height}]
+set margin_y [expr {$margin_y - ($partition_height - floor($partition_height / $row_height + 1e-9) * $row_height)}]
+set die_height [expr {2 * $margin_y + 2 * $partition_height + $arm}]
+utl::info FLW 61 [format "die %.2f x %.2f um (%.2f:1), %.0f um2; margins %.2f and %.2f um, gap %.2f um; arm %.2f um (%d rows); top cell area %.0f um2 with scan" \
+  $die_width $die_height [expr {$die_height / $die_width}] [expr {$die_width * $die_height}] $margin_x $margin_y $gap $arm $arm_rows $cell_area]
+
 initialize_floorplan -site [$site getName] -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]]
 
@@ -80,13 +79,15 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # PARTITIONS
-# Each inner edge faces the spine: u_src0 NW as drawn, u_src1 NE mirrored across y, u_src2 SW
-# mirrored across x and u_src3 SE turned half round.
-set west_x $margin
-set east_x [expr {$margin + $partition_width + $spine}]
-set south_y $margin
-set north_y [expr {$margin + $partition_height + $arm}]
-set places [list [list $west_x $north_y R0] [list $east_x $north_y MY] [list $west_x $south_y MX] [list $east_x $south_y R180]]
+# Each pin edge faces the arm. The partitions whose samples one pair sum adds share a column, so
+# that each sample bit of the two stands at the same x across the arm: u_src0 NW as drawn, u_src1
+# SW mirrored across x (the pair of u_pair_north), u_src2 NE mirrored across y and u_src3 SE
+# turned half round (the pair of u_pair_south).
+set west_x $margin_x
+set east_x [expr {$margin_x + $partition_width + $gap}]
+set south_y $margin_y
+set north_y [expr {$margin_y + $partition_height + $arm}]
+set places [list [list $west_x $north_y R0] [list $west_x $south_y MX] [list $east_x $north_y MY] [list $east_x $south_y R180]]
 foreach name $partitions place $places {
   lassign $place x y orient
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -94,31 +95,35 @@ foreach name $partitions place $places {
 }
 cut_rows
 
-# REGIONS
-# Pair sums stay in the spine next to the arm on their own side. The APB block, bridge and
-# trigger registers take the arm's west end between the capture rows, and the final sum, noise
-# and output registers its east end. Each box is as large as its cells at the room factor, and
-# at least the least length, so that the rest of the logic keeps its space.
-set spine_x0 [expr {$margin + $partition_width}]
-set spine_x1 [expr {$spine_x0 + $spine}]
-set arm_y0 [expr {$margin + $partition_height}]
+# Rows stay in the arm, for all top logic, and in the north and south margins, for the capture
+# bus's port buffers. The columns beside and between the partitions get none.
+set arm_y0 [expr {$margin_y + $partition_height}]
 set arm_y1 [expr {$arm_y0 + $arm}]
-set inner_x0 $margin
-set inner_x1 [expr {$die_width - $margin}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set in_arm [expr {[$box yMin] >= round($arm_y0 * $dbu) && [$box yMax] <= round($arm_y1 * $dbu)}]
+  set in_margin [expr {[$box yMax] <= round($margin_y * $dbu) || [$box yMin] >= round(($die_height - $margin_y) * $dbu)}]
+  if {!$in_arm && !$in_margin} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+utl::info FLW 66 "$removed rows beside and between the partitions removed"
+
+# REGIONS
+# The APB block, bridge and trigger registers take the arm's west end between the capture rows,
+# and the final sum and output registers its east end. Each box is as long as its cells need at the
+# room factor. The pair sums and noise generators are left to the placer, which draws the pair sums
+# to their partitions' sample pins at the die's centre.
+set inner_x0 $core_x
+set inner_x1 [expr {$die_width - $core_x}]
 set room $::env(REGION_ROOM)
 set least $::env(REGION_LEAST)
 
-set cells [with_fanin_cones [instances_matching $::env(REGION_SPINE_NORTH)]]
-set length [expr {max($least, [instance_area $cells] * $room / $spine)}]
-place_in_region spine_north [list [list $spine_x0 $arm_y1 $spine_x1 [expr {$arm_y1 + $length}]]] $cells
-
-set cells [with_fanin_cones [instances_matching $::env(REGION_SPINE_SOUTH)]]
-set length [expr {max($least, [instance_area $cells] * $room / $spine)}]
-place_in_region spine_south [list [list $spine_x0 [expr {$arm_y0 - $length}] $spine_x1 $arm_y0]] $cells
-
 # The capture registers take the rows along the arm's two edges (placed below).
-set band_y0 [expr {$arm_y0 + ($::env(CAPTURE_ROWS) + 1) * 3.78}]
-set band_y1 [expr {$arm_y1 - ($::env(CAPTURE_ROWS) + 1) * 3.78}]
+set band_y0 [expr {$arm_y0 + ($::env(CAPTURE_ROWS) + 1) * $row_height}]
+set band_y1 [expr {$arm_y1 - ($::env(CAPTURE_ROWS) + 1) * $row_height}]
 
 set cells [with_fanin_cones [instances_matching $::env(REGION_ARM_WEST)]]
 set length [expr {max($least, [instance_area $cells] * $room / ($band_y1 - $band_y0))}]
@@ -159,9 +164,7 @@ set_io_pin_constraint -pin_names [pins_matching $::env(EAST_PINS)] -region right
 
 # CAPTURE BUS PINS
 # cap_in enters on the south edge and cap_out leaves on the north edge, on TopMetal1 tracks that
-# the partitions' straps leave free, spread evenly over the two partitions of that edge. Tracks
-# near the spine stay unused, because the router took the bits there down the spine's Metal2 and
-# Metal4 instead of TopMetal1.
+# the partitions' straps leave free, spread evenly over the two partitions of that edge.
 set tm1 [$tech findLayer TopMetal1]
 set tm1_spacing [expr {[$tm1 getSpacing] / double($dbu)}]
 set tm1_width [expr {[$tm1 getWidth] / double($dbu)}]
@@ -191,13 +194,9 @@ proc free_tracks {partition} {
     lappend blocked [list [$rect xMin] [$rect xMax]]
   }
   set keep [expr {round(($tm1_spacing + $tm1_width / 2) * $dbu)}]
-  set clearance [expr {round($::env(CAPTURE_SPINE_CLEARANCE) * $dbu)}]
   set free {}
   foreach x $track_xs {
     if {$x - $keep < [$box xMin] || $x + $keep > [$box xMax]} {
-      continue
-    }
-    if {$x > $::spine_x0 * $dbu - $clearance && $x < $::spine_x1 * $dbu + $clearance} {
       continue
     }
     set ok 1
@@ -237,8 +236,8 @@ proc place_bus_pins {pins partitions y} {
 
 set cap_in [lsort -dictionary [pins_matching $::env(SOUTH_PINS)]]
 set cap_out [lsort -dictionary [pins_matching $::env(NORTH_PINS)]]
-place_bus_pins $cap_in [lrange $partitions 2 3] $tm1_width
-place_bus_pins $cap_out [lrange $partitions 0 1] [expr {$die_height - $tm1_width}]
+place_bus_pins $cap_in [list [lindex $partitions 1] [lindex $partitions 3]] $tm1_width
+place_bus_pins $cap_out [list [lindex $partitions 0] [lindex $partitions 2]] [expr {$die_height - $tm1_width}]
 
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -exclude top:* -exclude bottom:*
 

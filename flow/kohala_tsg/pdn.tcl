@@ -8,7 +8,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # TOP GRID
-# The top's rows get Metal1 rails that rise to TopMetal1 straps over the spine, arm and margin.
+# The top's rows get Metal1 rails that rise to TopMetal1 straps over the arm and margins.
 # Horizontal TopMetal2 straps tie those together and cross every partition's TopMetal1 pins.
 define_pdn_grid -name top -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
@@ -29,8 +29,5 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-
-# SPINE TRACKS
-source $::env(FLOW_DIR)/kohala_tsg/spine_tracks.tcl
 
 write_db $stage_dir/pdn.odb
