@@ -24,12 +24,14 @@ kohala_tsg_PIN_REACH = 0
 kohala_tsg_CAPTURE_IN = u_cap_stage1.*
 kohala_tsg_CAPTURE_OUT = u_cap_stage2.*
 kohala_tsg_CAPTURE_ROWS = 4
+kohala_tsg_CAPTURE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+kohala_tsg_CAPTURE_BUFFER_RC = 0.2
 
 # PLACEMENT REGIONS (instance name patterns)
 kohala_tsg_REGION_ROOM = 1.8
 kohala_tsg_REGION_LEAST = 20
 kohala_tsg_REGION_ARM_WEST = u_bridge_apb.* u_bridge_main.* trig_q*
-kohala_tsg_REGION_ARM_EAST = u_final_sum.* u_output.*
+kohala_tsg_REGION_ARM_EAST = u_output.*
 
 # POWER GRID
 kohala_tsg_RAIL_WIDTH = 0.44

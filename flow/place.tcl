@@ -8,42 +8,6 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
-# Tie cells of a macro's constant pins join the group of the region that stands at those pins, so
-# that legalization keeps them beside the pins (TIE_GROUPS: group and macro name pattern).
-if {[info exists ::env(TIE_GROUPS)]} {
-  foreach {name pattern} $::env(TIE_GROUPS) {
-    set group [$block findGroup $name]
-    if {$group eq "NULL"} {
-      utl::error FLW 46 "no group $name for the tie cells of $pattern"
-    }
-    set joined 0
-    foreach inst [$block getInsts] {
-      # a tie cell has an output and no input
-      set inputs 0
-      foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-          incr inputs
-        }
-      }
-      if {$inputs > 0 || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} {
-          continue
-        }
-        set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? [[$load getInst] getName] : [continue]}}]
-        if {[llength $loads] > 0 && [llength [lsearch -all -inline -not -glob $loads $pattern]] == 0} {
-          $group addInst $inst
-          incr joined
-        }
-      }
-    }
-    utl::info FLW 47 "$joined tie cells of $pattern join region $name"
-  }
-}
-
 # LEGAL PLACEMENT
 detailed_placement
 check_placement -verbose

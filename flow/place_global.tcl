@@ -21,35 +21,60 @@ source $::env(FLOW_DIR)/fanout_trees.tcl
 build_planned_trees
 
 # PORT BUFFERS
-# Every switching port gets its own buffer. At the top the capture bus buffers are held in the
-# north and south margins, under their pins, because the placer would otherwise pull some into
-# the spine and lead their wires across the partitions. The other port buffers need no fence.
+# Every switching port gets its own buffer.
 buffer_ports -inputs -outputs
-if {[info exists ::env(MARGIN)]} {
-  source $::env(FLOW_DIR)/regions.tcl
-  set buffers {}
-  foreach bterm [$block getBTerms] {
-    set on_edge 0
-    foreach pattern [concat $::env(NORTH_PINS) $::env(SOUTH_PINS)] {
-      if {[string match $pattern [$bterm getName]]} {
-        set on_edge 1
-      }
-    }
-    set net [$bterm getNet]
-    if {!$on_edge || $net eq "NULL" || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    lappend buffers [[lindex [$net getITerms] 0] getInst]
-  }
-  set die [$block getDieArea]
-  set width [expr {[$die dx] / double($dbu)}]
-  set height [expr {[$die dy] / double($dbu)}]
-  set margin $::env(MARGIN)
-  place_in_region bus_buffers [list [list 0 0 $width $margin] [list 0 [expr {$height - $margin}] $width $height]] $buffers
-}
 global_connect
+
+# CAPTURE BUS BUFFERS
+# A capture wire crosses a partition, over 1.1 mm of TopMetal1, so its buffers are placed and sized
+# for it rather than left to the placer and to repair. Each cap_in buffer stands in the south
+# margin under its pin and drives the wire up to the first stage. Each cap_out buffer stands beside
+# its second-stage register in the arm and drives the wire up to the pin. Each takes the smallest
+# of the listed buffers whose drive resistance times the load that the placed wire gives stays
+# within the bar.
+if {[info exists ::env(CAPTURE_BUFFERS)]} {
+  source $::env(FLOW_DIR)/capture_buffers.tcl
+}
+
 # The second pass keeps the netlist, since a register copy would fork a chain.
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
+if {[info exists ::env(CAPTURE_BUFFERS)]} {
+  size_capture_buffers
+}
+
+# CLOCK GATES
+# Each clock gate moves to the middle of the registers that it clocks, so that its branch of the
+# tree stays short. The placer leaves a gate near its enable's source, which at the partition put
+# the bank 0 capture gates in the strips, up to 220 um from their registers in the channel.
+set moved 0
+foreach inst [$block getInsts] {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  if {$cell eq "" || ![get_property $cell is_clock_gate]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set box [$load getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+    }
+  }
+  if {[llength $xs] == 0 || [$inst getPlacementStatus] in {FIRM LOCKED}} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  incr moved
+}
+utl::info FLW 48 "$moved clock gates moved to the middle of their registers"
 
 # CONSTRAINED ENDPOINTS
 # Inputs without an input delay are not searched for, because asynchronous inputs are bounded by

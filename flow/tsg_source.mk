@@ -23,7 +23,6 @@ tsg_source_CHANNEL_PIN_CLEARANCE = 5
 tsg_source_CHANNEL_BACK_CLEARANCE = 2
 tsg_source_BANK0_INSTANCES = {*u_memory.capture\\\[0*}
 tsg_source_REGION_ROOM = 1.8
-tsg_source_TIE_GROUPS = bank0_capture *g_bank??0??.u_bank.u_macro
 tsg_source_SIGNAL_LAYERS = Metal1-Metal5
 
 # POWER GRID

@@ -127,8 +127,7 @@ utl::info FLW 33 [format "bank mux band %.2f to %.2f um wide, %.2f um tall under
 # The macro's read data arrive 6.9 ns after its clock at the slow corner, so bank 0's capture
 # registers must stand at its pins. The gap between the banks gets rows for them, clear of bank 0's
 # pins by the pin clearance and of bank 1 by the back clearance, across the macros' width. They
-# join the strips' rows on both sides. The registers take those rows, within the span of the
-# macro's connected pins, and so do the tie cells of its constant pins (placement stage).
+# join the strips' rows on both sides. The registers are fixed there below, after the scan swap.
 set gap_y0 [expr {$bank1_y + $sram_height}]
 set row_index [expr {int(ceil(($gap_y0 + $::env(CHANNEL_BACK_CLEARANCE) - $core_y0) / $row_height - 1e-9))}]
 set channel_y0 [expr {$core_y0 + $row_index * $row_height}]
@@ -156,23 +155,6 @@ foreach row [$block getRows] {
 }
 utl::info FLW 36 [format "channel between the banks: %d rows from %.2f to %.2f um, %.2f um under bank 0's pins; %d strip rows beside bank 0 removed" \
   $channel_rows $channel_y0 $channel_y1 [expr {$bank0_y - $channel_y1}] $removed]
-
-set bank0_x0 ""
-set bank0_x1 ""
-foreach iterm [[$block findInst $bank0] getITerms] {
-  if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  set x [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
-  if {$bank0_x0 eq "" || $x < $bank0_x0} {
-    set bank0_x0 $x
-  }
-  if {$bank0_x1 eq "" || $x > $bank0_x1} {
-    set bank0_x1 $x
-  }
-}
-set cells [with_fanin_cones [instances_matching $::env(BANK0_INSTANCES)]]
-place_in_region bank0_capture [list [list $bank0_x0 $channel_y0 $bank0_x1 $channel_y1]] $cells
 
 # PINS
 # Every signal pin is on the south edge, which faces the arm, in the order of the pin list from
@@ -213,5 +195,46 @@ utl::info FLW 35 [format "%d pins on the south edge in %s, %.2f um apart, ending
 # SCAN SWAP
 scan_swap_flops
 scan_connect_gates
+
+# BANK 0 CAPTURE REGISTERS
+# Each register stands in the channel straight under the read data pin that it captures. The
+# placer cannot sort 64 registers along three rows by themselves. Successive bits take the rows in
+# turn, so that registers wider than the pins' spacing fit.
+set channel {}
+foreach row [$block getRows] {
+  if {[string match channel_row_* [$row getName]]} {
+    lappend channel $row
+  }
+}
+set ends [lrepeat [llength $channel] -1]
+set placements {}
+foreach inst [instances_matching $::env(BANK0_INSTANCES)] {
+  set x ""
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set x [[$iterm getBBox] xCenter]
+    }
+  }
+  if {$x eq ""} {
+    utl::error FLW 37 "[$inst getName] does not capture a pin of a bank"
+  }
+  lappend placements [list $inst $x]
+}
+set index 0
+foreach placement [lsort -integer -index 1 $placements] {
+  lassign $placement inst x
+  set slot [expr {$index % [llength $channel]}]
+  set row [lindex $channel $slot]
+  lassign [$row getOrigin] row_x row_y
+  set site [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set left [expr {max($row_x + round(($x - $width / 2.0 - $row_x) / $site) * $site, [lindex $ends $slot])}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus FIRM
+  lset ends $slot [expr {$left + $width}]
+  incr index
+}
+utl::info FLW 37 "bank 0 capture: $index registers fixed under their read data pins"
 
 write_db $stage_dir/floorplan.odb
