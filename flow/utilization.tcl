@@ -5,25 +5,19 @@
 # them. Port buffers in the margins count toward neither.
 proc arm_band {} {
   set block [ord::get_db_block]
-  set y0 ""
-  set y1 ""
-  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set boxes {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box yMax] <= $middle && ($y0 eq "" || [$box yMax] > $y0)} {
-      set y0 [$box yMax]
-    }
-    if {[$box yMin] >= $middle && ($y1 eq "" || [$box yMin] < $y1)} {
-      set y1 [$box yMin]
+    if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box yMin] [$box yMax]]
     }
   }
-  if {$y0 eq "" || $y1 eq ""} {
-    utl::error FLW 51 "no arm between the partitions: the north and south rows of partitions are missing"
+  if {[llength $boxes] != 4} {
+    utl::error FLW 51 "[llength $boxes] partitions where four stand around the arm"
   }
-  return [list $y0 $y1]
+  set boxes [lsort -integer -index 0 $boxes]
+  return [list [expr {max([lindex $boxes 0 1], [lindex $boxes 1 1])}] \
+    [expr {min([lindex $boxes 2 0], [lindex $boxes 3 0])}]]
 }
 
 proc plan_utilization {} {

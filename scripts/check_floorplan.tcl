@@ -42,11 +42,12 @@ if {$percent < $least || $percent > $most} {
   fail [format "utilization %.1f%% is outside %s%% to %s%%" $percent $least $most]
 }
 
-# SPINE AND ARM
-# The top's blocks are its partitions. The spine is the gap between the west and east columns, and the
-# arm the gap between the north and south rows, across the whole width inside the margin, junction
-# included. A gap of at most 40 um is a plain channel and holds no logic by plan, so it is exempt.
-# Port buffers stand in the margin, outside both gaps, and count only toward the total above.
+# GAPS BETWEEN PARTITIONS
+# The top's blocks are its partitions. The arm is the gap between the north and south rows, across the
+# whole width inside the margin, and the column gap the one between the west and east columns. A gap
+# of at most 40 um is a plain channel and holds no logic by plan, so it is exempt from the density
+# rules. Any wider gap must hold top logic at the planned density along its whole length. Port
+# buffers stand in the margin, outside both gaps, and count only toward the total above.
 proc clipped {box area} {
   lassign $area x0 y0 x1 y1
   return [list [expr {max([lindex $box 0], $x0)}] [expr {max([lindex $box 1], $y0)}] \
@@ -142,7 +143,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[info exists ::env(PARTITION_MASTER)] && [llength $partitions] != 4} {
-  fail "[llength $partitions] partitions where four are planned, so the spine and arm can't be found"
+  fail "[llength $partitions] partitions where four are planned, so the arm can't be found"
 } elseif {[info exists ::env(PARTITION_MASTER)]} {
   set by_x [lsort -integer -index 0 $partitions]
   set by_y [lsort -integer -index 1 $partitions]
@@ -173,9 +174,14 @@ if {[info exists ::env(PARTITION_MASTER)] && [llength $partitions] != 4} {
     [um [expr {$inner_x0 - [$die xMin]}]] [um [expr {[$die xMax] - $inner_x1}]] [um [expr {$inner_y0 - [$die yMin]}]] \
     [um [expr {[$die yMax] - $inner_y1}]] $margin_cells $margin_area]
 
+  # The columns stand a plain channel apart, with nothing but supply between them.
+  if {$spine_x1 - $spine_x0 > $channel} {
+    fail "the west and east partitions stand [um [expr {$spine_x1 - $spine_x0}]] um apart, more than [um $channel] um"
+  }
+
   # Utilization of each gap
   set gaps [list \
-    spine [expr {$spine_x1 - $spine_x0}] [list [list $spine_x0 $inner_y0 $spine_x1 $arm_y0] [list $spine_x0 $arm_y1 $spine_x1 $inner_y1]] \
+    "column gap" [expr {$spine_x1 - $spine_x0}] [list [list $spine_x0 $inner_y0 $spine_x1 $arm_y0] [list $spine_x0 $arm_y1 $spine_x1 $inner_y1]] \
     arm [expr {$arm_y1 - $arm_y0}] [list [list $inner_x0 $arm_y0 $inner_x1 $arm_y1]]]
   lassign $::env(UTILIZATION_RANGE) least most
   set wide {}
@@ -204,11 +210,10 @@ if {[info exists ::env(PARTITION_MASTER)] && [llength $partitions] != 4} {
 
   # Stretches without top logic
   # Along each half of a wide gap the longest stretch without top logic may not exceed the shorter
-  # edge of a partition. At present each half of the arm is exactly that long, so only the arm's
-  # utilization can fail there.
+  # edge of a partition.
   set parts [list \
-    "spine north" spine y [list $spine_x0 $arm_y1 $spine_x1 $inner_y1] \
-    "spine south" spine y [list $spine_x0 $inner_y0 $spine_x1 $arm_y0] \
+    "column gap north" "column gap" y [list $spine_x0 $arm_y1 $spine_x1 $inner_y1] \
+    "column gap south" "column gap" y [list $spine_x0 $inner_y0 $spine_x1 $arm_y0] \
     "arm west" arm x [list $inner_x0 $arm_y0 $spine_x0 $arm_y1] \
     "arm east" arm x [list $spine_x1 $arm_y0 $inner_x1 $arm_y1]]
   foreach {name gap axis area} $parts {
@@ -238,6 +243,22 @@ if {$::env(DESIGN) eq "kohala_tsg"} {
   }
 }
 
+# TOPMETAL1 GRID
+# The partition's width and the partitions' origins at the top are whole TopMetal1 pitches, so that
+# the partition's open TopMetal1 tracks meet the top's.
+set tm1_pitch [[$tech findLayer TopMetal1] getPitch]
+if {$::env(DESIGN) eq "tsg_source" && [$die dx] % $tm1_pitch} {
+  fail "width [um [$die dx]] um is not a whole number of TopMetal1 pitches ([um $tm1_pitch] um)"
+}
+foreach inst [$block getInsts] {
+  if {[info exists ::env(PARTITION_MASTER)] && [[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
+    set box [$inst getBBox]
+    if {([$box xMin] - [$die xMin]) % $tm1_pitch} {
+      fail "[$inst getName] stands at x = [um [$box xMin]] um, off the TopMetal1 pitch"
+    }
+  }
+}
+
 # MACROS, ORIENTATION AND KEEP-OUTS
 set macros {}
 foreach inst [$block getInsts] {
@@ -247,16 +268,12 @@ foreach inst [$block getInsts] {
 }
 set macros [lsort -dictionary $macros]
 if {$::env(DESIGN) eq "tsg_source"} {
-  set expected [list [list R0 north] [list MX south]]
-  set halo_x [expr {round($::env(HALO_INNER_SIDE) * $dbu)}]
-  set halo_y [expr {round($::env(HALO_PIN_SIDE) * $dbu)}]
-  if {$::env(HALO_PIN_SIDE) < 10 || $::env(HALO_PIN_SIDE) > 20} {
-    fail "pin-side halo $::env(HALO_PIN_SIDE) um is outside 10 to 20 um"
-  }
+  # Both banks stand on the north edge with their pins down, bank 0 on the core's top edge and bank 1
+  # a gap below it. Bank 0's keep-out runs down to the channel's pin clearance, and bank 1's up to
+  # the channel's back clearance and down by the logic-side halo. Both have the strip halo beside them.
+  set expected [list [list R0 north] [list R0 north]]
 } else {
-  set expected [list [list R0 north west] [list MY north east] [list MX south west] [list R180 south east]]
-  set halo_x 0
-  set halo_y 0
+  set expected [list [list R0 north west] [list MX south west] [list MY north east] [list R180 south east]]
 }
 if {[llength $macros] != [llength $expected]} {
   fail "[llength $macros] macros where [llength $expected] are planned"
@@ -278,8 +295,26 @@ foreach name $macros place $expected {
       ("west" in $sides && [$box xMax] > $middle_x) || ("east" in $sides && [$box xMin] < $middle_x)} {
     fail "$name does not lie at its planned place ($sides)"
   }
-  lappend keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}] $name]
+}
+if {$::env(DESIGN) eq "kohala_tsg"} {
+  foreach name $macros {
+    set box [[$block findInst $name] getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+  }
+}
+if {$::env(DESIGN) eq "tsg_source" && [llength $macros] == 2} {
+  lassign [lmap name $macros {[$block findInst $name] getBBox}] bank0 bank1
+  set halo_x [expr {round($::env(HALO_STRIP_SIDE) * $dbu)}]
+  if {[$bank0 yMax] != [$core yMax]} {
+    fail "bank 0 stands [um [expr {[$core yMax] - [$bank0 yMax]}]] um below the core's top edge"
+  }
+  if {[$bank0 yMin] - [$bank1 yMax] != round($::env(BANK_GAP) * $dbu) || [$bank0 xMin] != [$bank1 xMin]} {
+    fail "bank 1 does not stand [format %g $::env(BANK_GAP)] um straight below bank 0"
+  }
+  lappend keepouts [list [expr {[$bank0 xMin] - $halo_x}] [expr {[$bank0 yMin] - round($::env(CHANNEL_PIN_CLEARANCE) * $dbu)}] \
+    [expr {[$bank0 xMax] + $halo_x}] [$bank0 yMax] bank0]
+  lappend keepouts [list [expr {[$bank1 xMin] - $halo_x}] [expr {[$bank1 yMin] - round($::env(HALO_LOGIC_SIDE) * $dbu)}] \
+    [expr {[$bank1 xMax] + $halo_x}] [expr {[$bank1 yMax] + round($::env(CHANNEL_BACK_CLEARANCE) * $dbu)}] bank1]
 }
 
 proc overlaps {box keepout} {
@@ -344,15 +379,8 @@ foreach bterm [$block getBTerms] {
   set side [pin_side $bterm]
   set layer [pin_layer $bterm]
   if {$::env(DESIGN) eq "tsg_source"} {
-    set wanted east
-    set layers $::env(PIN_LAYERS)
-    if {[matches $name $::env(OUTPUT_PINS)]} {
-      set y [[$bterm getBBox] yMax]
-      if {$y > [$core yMin] + $::env(OUTPUT_SPAN) * $dbu} {
-        fail "output pin $name lies [um $y] um up the inner edge, beyond its south group"
-        incr pin_faults
-      }
-    }
+    set wanted south
+    set layers $::env(PIN_LAYER)
   } else {
     set layers {Metal2 Metal3 Metal4 Metal5}
     foreach {edge patterns} [list west $::env(WEST_PINS) east $::env(EAST_PINS) south $::env(SOUTH_PINS) north $::env(NORTH_PINS)] {
@@ -372,6 +400,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 92 "pins: [llength [$block getBTerms]] checked, $pin_faults misplaced"
+
+# The partition's sample outputs run in bit order from west to east, so that the two partitions of
+# a column put each bit at the same x.
+if {$::env(DESIGN) eq "tsg_source"} {
+  foreach bus {smp_i smp_q} {
+    set previous ""
+    set names [lsort -dictionary [lmap bterm [$block getBTerms] {
+      expr {[string match $bus\\\[* [$bterm getName]] ? [$bterm getName] : [continue]}}]]
+    foreach name $names {
+      set x [[[$block findBTerm $name] getBBox] xCenter]
+      if {$previous ne "" && $x <= [lindex $previous 1]} {
+        fail "$name at x = [um $x] um is not east of [lindex $previous 0]"
+        break
+      }
+      set previous [list $name $x]
+    }
+    if {[llength $names] == 0} {
+      fail "no $bus pins to check the bit order of"
+    }
+  }
+}
 
 # CAPTURE BUS TRACKS
 # Over a partition, the TopMetal1 tracks clear of its supply straps carry the capture bus.

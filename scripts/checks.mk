@@ -1,6 +1,6 @@
 CHECKS = $(BUILD)/checks
 OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad xprop-tsg_source xprop-kohala_tsg xprop-bad flat-timing \
-             tsg_source-check kohala_tsg-check floorplan-check-bad floorplan-spine-bad clock-tree-check clock-tree-check-bad
+             tsg_source-check kohala_tsg-check floorplan-check-bad floorplan-gap-bad floorplan-partition-bad clock-tree-check clock-tree-check-bad
 .PHONY: own-checks $(OWN_CHECKS)
 
 # MODELS
@@ -117,19 +117,34 @@ floorplan-check-bad:
 	grep -q 'outline ratio .* is outside' $(FLOORPLAN_BAD)/check.log
 	@echo "floorplan-check-bad: the square die failed, as it must"
 
-# SPINE AND ARM
-# The placed top with every cell taken out of the spine above the arm must fail on the stretch
-# rule, whatever the floorplan gives the rest of the top.
-floorplan-spine-bad: $(BUILD)/kohala_tsg/place/place.odb
+# GAP BETWEEN THE COLUMNS
+# The placed top with its east partitions moved 59.04 um further east must fail: the columns then
+# stand more than 40 um apart, with no top logic between them.
+floorplan-gap-bad: $(BUILD)/kohala_tsg/place/place.odb
 	@mkdir -p $(FLOORPLAN_BAD)
-	$(call layout_script,tests/cases/clear_spine_north.tcl,$(FLOORPLAN_BAD)/clear.log, \
-	  INPUT_DB=$< OUTPUT_DB=$(FLOORPLAN_BAD)/cleared.odb) || { tail -5 $(FLOORPLAN_BAD)/clear.log; exit 1; }
-	grep 'clear_spine_north:' $(FLOORPLAN_BAD)/clear.log
-	! $(call layout_script,scripts/check_floorplan.tcl,$(FLOORPLAN_BAD)/spine.log, \
-	  $(call level_env,kohala_tsg) CHECK_DB=$(FLOORPLAN_BAD)/cleared.odb)
-	grep -E 'FLW-009[0679]' $(FLOORPLAN_BAD)/spine.log
-	grep -q 'spine north holds no top logic over' $(FLOORPLAN_BAD)/spine.log
-	@echo "floorplan-spine-bad: the cleared spine failed, as it must"
+	$(call layout_script,tests/cases/widen_gap.tcl,$(FLOORPLAN_BAD)/widen.log, \
+	  INPUT_DB=$< OUTPUT_DB=$(FLOORPLAN_BAD)/widened.odb) || { tail -5 $(FLOORPLAN_BAD)/widen.log; exit 1; }
+	grep 'widen_gap:' $(FLOORPLAN_BAD)/widen.log
+	! $(call layout_script,scripts/check_floorplan.tcl,$(FLOORPLAN_BAD)/gap.log, \
+	  $(call level_env,kohala_tsg) CHECK_DB=$(FLOORPLAN_BAD)/widened.odb)
+	grep -E 'FLW-009[0679]' $(FLOORPLAN_BAD)/gap.log
+	grep -q 'the west and east partitions stand .* um apart' $(FLOORPLAN_BAD)/gap.log
+	grep -q 'column gap north holds no top logic over' $(FLOORPLAN_BAD)/gap.log
+	@echo "floorplan-gap-bad: the widened gap failed, as it must"
+
+# BANKS AND PINS OF THE PARTITION
+# The placed partition with bank 1 turned to MX and two sample bits swapped must fail on both.
+floorplan-partition-bad: $(BUILD)/tsg_source/place/place.odb
+	@mkdir -p $(FLOORPLAN_BAD)
+	$(call layout_script,tests/cases/misplace_bank_pins.tcl,$(FLOORPLAN_BAD)/misplace.log, \
+	  INPUT_DB=$< OUTPUT_DB=$(FLOORPLAN_BAD)/misplaced.odb) || { tail -5 $(FLOORPLAN_BAD)/misplace.log; exit 1; }
+	grep 'misplace_bank_pins:' $(FLOORPLAN_BAD)/misplace.log
+	! $(call layout_script,scripts/check_floorplan.tcl,$(FLOORPLAN_BAD)/partition.log, \
+	  $(call level_env,tsg_source) CHECK_DB=$(FLOORPLAN_BAD)/misplaced.odb)
+	grep -E 'FLW-009[0279]' $(FLOORPLAN_BAD)/partition.log
+	grep -q 'is MX, planned R0' $(FLOORPLAN_BAD)/partition.log
+	grep -q 'smp_i.1. at x = .* is not east of smp_i.0.' $(FLOORPLAN_BAD)/partition.log
+	@echo "floorplan-partition-bad: the turned bank and swapped bits failed, as they must"
 
 # CLOCK TREES
 # Skew and insertion delay of every clock on the routed top with its four partitions, against the
