@@ -95,7 +95,7 @@ $(HANDOFF)/kohala_tsg/kohala_tsg_%.lib $(HANDOFF)/kohala_tsg/kohala_tsg_%.spef: 
 
 # CHECKS ON THE VIEWS
 HANDOFF_CHECKS = $(BUILD)/checks/handoff
-VIEW_CHECKS = check-lef-pins check-lef-pins-bad check-liberty check-liberty-bad check-1024-views check-1024-views-bad
+VIEW_CHECKS = check-lef-pins check-lef-pins-bad check-lef-pins-partition check-liberty check-liberty-bad check-1024-views check-1024-views-bad
 .PHONY: handoff-checks $(VIEW_CHECKS)
 
 # The top's abstract against the planned pin edges of the top's settings and the planned layers.
@@ -125,6 +125,16 @@ check-lef-pins-bad: $(HANDOFF)/kohala_tsg/kohala_tsg.lef
 	grep -q 'pin dac_valid is on the west edge, planned east' $(HANDOFF_CHECKS)/bad/lef_pins.log
 	grep -q 'supply pin VSS has a shape on TopMetal1' $(HANDOFF_CHECKS)/bad/lef_pins.log
 	@echo "check-lef-pins-bad: the misplaced pins failed, as they must"
+
+# The partition's abstract: every signal pin on the arm-facing edge (south in R0) in its pin layer,
+# and the supply pins on TopMetal1.
+LEF_PARTITION_ENV = DATABASE=$(PART)/final/final.odb WEST_PINS= EAST_PINS= SOUTH_PINS='*' NORTH_PINS= \
+                    SOUTH_LAYERS='$(tsg_source_PIN_LAYER)' SUPPLY_LAYERS=TopMetal1
+
+check-lef-pins-partition: $(HANDOFF)/tsg_source/tsg_source.lef
+	@mkdir -p $(HANDOFF_CHECKS)
+	@$(call layout_script,scripts/check_lef_pins.tcl,$(HANDOFF_CHECKS)/lef_pins_partition.log,$(LEF_PARTITION_ENV) LEF=$<); \
+	  status=$$?; $(call lef_pins_lines,$(HANDOFF_CHECKS)/lef_pins_partition.log); test $$status -eq 0
 
 # The top's slow Liberty, instanced in a wrapper, against the routed top with its slow SPEF: the worst
 # slack of every port check under the hand-off SDC of the main mode. The views' tables are linear

@@ -7,7 +7,7 @@ tsg_source_LIBS = $(SLOW_LIBS)
 # FLOORPLAN
 # The outline and keep-out arithmetic is in the specification's Floorplan section.
 tsg_source_TOPMETAL1_PITCHES = 274
-tsg_source_UTILIZATION = 52.2
+tsg_source_UTILIZATION = 52.3
 tsg_source_UTILIZATION_RANGE = 47 57
 tsg_source_SRAM_MASTER = $(SRAM)
 tsg_source_BANK_GAP = 20

@@ -1,7 +1,7 @@
 include = "signoff/kohala_tsg.limits.toml"
 design = "designs/kohala_tsg.json"
 
-# The die is over 5 mm2, where DRC takes several times the partition's, so its tools get three times
+# The die is about 4.7 mm2, where DRC takes several times the partition's, so its tools get three times
 # their usual time.
 patience = 3
 

@@ -96,7 +96,9 @@ foreach name $partitions place $places {
 cut_rows
 
 # Rows stay in the arm, for all top logic, and in the north and south margins, for the capture
-# bus's port buffers. The columns beside and between the partitions get none.
+# bus's port buffers. Beside and between the partitions only the west margin keeps its rows, under a
+# placement blockage, because the open placer's legality check fails on a die whose rows leave a
+# band of heights empty. Their rails reach the first TopMetal1 strap there.
 set arm_y0 [expr {$margin_y + $partition_height}]
 set arm_y1 [expr {$arm_y0 + $arm}]
 set removed 0
@@ -104,12 +106,16 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set in_arm [expr {[$box yMin] >= round($arm_y0 * $dbu) && [$box yMax] <= round($arm_y1 * $dbu)}]
   set in_margin [expr {[$box yMax] <= round($margin_y * $dbu) || [$box yMin] >= round(($die_height - $margin_y) * $dbu)}]
-  if {!$in_arm && !$in_margin} {
+  set in_west [expr {[$box xMax] <= round($margin_x * $dbu)}]
+  if {!$in_arm && !$in_margin && !$in_west} {
     odb::dbRow_destroy $row
     incr removed
   }
 }
-utl::info FLW 66 "$removed rows beside and between the partitions removed"
+foreach {y0 y1} [list $margin_y $arm_y0 $arm_y1 [expr {$die_height - $margin_y}]] {
+  odb::dbBlockage_create $block 0 [expr {round($y0 * $dbu)}] [expr {round($margin_x * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+utl::info FLW 66 "$removed rows beside and between the partitions removed, the west margin's blocked"
 
 # REGIONS
 # The APB block, bridge and trigger registers take the arm's west end between the capture rows,
@@ -164,7 +170,9 @@ set_io_pin_constraint -pin_names [pins_matching $::env(EAST_PINS)] -region right
 
 # CAPTURE BUS PINS
 # cap_in enters on the south edge and cap_out leaves on the north edge, on TopMetal1 tracks that
-# the partitions' straps leave free, spread evenly over the two partitions of that edge.
+# both the partitions' straps and the top's own straps over the arm and margins leave free, spread
+# evenly over the two partitions of that edge. On a track under a top strap the router took the wire
+# round the partition through the margin on Metal2.
 set tm1 [$tech findLayer TopMetal1]
 set tm1_spacing [expr {[$tm1 getSpacing] / double($dbu)}]
 set tm1_width [expr {[$tm1 getWidth] / double($dbu)}]
@@ -192,6 +200,14 @@ proc free_tracks {partition} {
     set rect [$shape getBox]
     $transform apply $rect
     lappend blocked [list [$rect xMin] [$rect xMax]]
+  }
+  # the top's own straps over the arm and margins, as the grid stage draws them: one every half
+  # pitch from the core's edge plus a quarter pitch, VDD and VSS in turn
+  set core_x0 [[$block getCoreArea] xMin]
+  set strap_half [expr {round($::env(TOPMETAL1_WIDTH) / 2.0 * $dbu)}]
+  set step [expr {round($::env(TOPMETAL1_PITCH) / 2.0 * $dbu)}]
+  for {set centre [expr {$core_x0 + round($::env(TOPMETAL1_PITCH) / 4.0 * $dbu)}]} {$centre < [$box xMax]} {incr centre $step} {
+    lappend blocked [list [expr {$centre - $strap_half}] [expr {$centre + $strap_half}]]
   }
   set keep [expr {round(($tm1_spacing + $tm1_width / 2) * $dbu)}]
   set free {}

@@ -30,4 +30,30 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# CAPTURE TRACKS
+# The floorplan chose the capture pins' tracks clear of the straps that it expected here. A strap
+# within a wire's spacing of such a track stops the stage.
+set tm1 [$tech findLayer TopMetal1]
+set keep [expr {[$tm1 getSpacing] + [$tm1 getWidth] / 2}]
+set crossed 0
+foreach bterm [$block getBTerms] {
+  if {![string match cap_* [$bterm getName]]} {
+    continue
+  }
+  set x [[$bterm getBBox] xCenter]
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $tm1 && [$sbox getDY] > [$sbox getDX] &&
+            $x + $keep > [$sbox xMin] && $x - $keep < [$sbox xMax]} {
+          incr crossed
+        }
+      }
+    }
+  }
+}
+if {$crossed} {
+  utl::error FLW 68 "$crossed TopMetal1 straps stand on capture bus tracks"
+}
+
 write_db $stage_dir/pdn.odb

@@ -19,10 +19,11 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The width is a whole number of TopMetal1 pitches, so that the partition's open TopMetal1 tracks
-# meet the top's in every orientation. The core is a whole number of sites wide from the west edge.
-# It starts one row up from the south edge, since the layout tool puts the core's corner on the
-# cell grid, which leaves the pins a free row, and it ends half a rail short of the north edge, so
-# that the rails stay inside the outline. The height is the least number of rows that gives the
+# meet the top's in every orientation. The core is a whole number of sites wide, one site in from
+# the west edge, so that no rail touches the outline and the abstract's supply pins are its
+# TopMetal1 straps alone. It starts one row up from the south edge, since the layout tool puts the
+# core's corner on the cell grid, which leaves the pins a free row, and it ends half a rail short of
+# the north edge, so that the rails stay inside the outline. The height is the least number of rows that gives the
 # target utilization over the core outside the keep-out.
 #
 # KEEP-OUT
@@ -45,7 +46,7 @@ set halo_logic $::env(HALO_LOGIC_SIDE)
 set halo_strip $::env(HALO_STRIP_SIDE)
 
 set die_width [expr {$::env(TOPMETAL1_PITCHES) * $tm1_pitch}]
-set core_width [expr {floor($die_width / $site_width + 1e-9) * $site_width}]
+set core_width [expr {floor($die_width / $site_width + 1e-9) * $site_width - $site_width}]
 set margin_top [expr {$::env(RAIL_WIDTH) / 2.0}]
 set keepout_width [expr {$sram_width + 2 * $halo_strip}]
 set keepout_height [expr {2 * $sram_height + $gap + $halo_logic}]
@@ -54,7 +55,7 @@ set rows [expr {int(ceil(($cell_area * 100.0 / $::env(UTILIZATION) + $keepout_ar
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$row_height + $core_height + $margin_top}]
 initialize_floorplan -site [$site getName] -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $row_height $core_width [expr {$row_height + $core_height}]]
+  -core_area [list $site_width $row_height [expr {$site_width + $core_width}] [expr {$row_height + $core_height}]]
 utl::info FLW 30 [format "outline %.2f x %.2f um (%d TopMetal1 pitches, %d rows), %.0f um2; cell area %.0f um2 with scan" \
   $die_width $die_height $::env(TOPMETAL1_PITCHES) $rows [expr {$die_width * $die_height}] $cell_area]
 utl::info FLW 32 [format "keep-out %.2f x %.2f um, %.0f um2; utilization %.1f%% planned" $keepout_width $keepout_height \
