@@ -5,7 +5,10 @@ Findings R1 to R11 come from the review of the plan that preceded design
 work. A second round of cases (S1 to S4) came later, from a reading of the
 plan and the requirements. A third round (T1 to T7) reviewed the floorplan
 after the outline goal and the three floorplan attempts for it, again from
-the requirements and the specification alone. Each row gives the failing case, its severity,
+the requirements and the specification alone. For release 1.1 the plan's
+review of the new floorplan gave R12 to R15, and a reviewer given only the
+requirements and the specification's new Floorplan section gave U1 onward.
+Each row gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Test
 names are runs of the top-level testbench (``+test=NAME``). The others are
 flow stages and checks.
@@ -187,7 +190,8 @@ guard bits and IR split were recomputed in that review and held.
      - Blockages are no longer subtracted. The stretch rule keeps counting
        every cell but fill, decap, tap and antenna cells, which is the
        rule's own definition; a lone buffer can still pass it.
-     - ``floorplan-spine-bad``
+     - ``floorplan-spine-bad`` at release 1.0, ``floorplan-gap-bad`` from
+       release 1.1
    * - T6
      - The outline goal's note of 1,846 x 2,584 um is 4,770,064 um² and
        narrower than two partitions and the spine allow.
@@ -200,4 +204,140 @@ guard bits and IR split were recomputed in that review and held.
        130 um, and 110 capture tracks against 96 pins.
      - minor
      - Corrected and explained in the Top and Partition sections.
+     - none needed
+   * - R12
+     - The plan's estimate fits the partition's goal (at most
+       1,030,000 um²) by 1,778 um² and the die's (at most 4,800,000 um²) by
+       0.6%. A 20 um halo on the pin side, or the 30 um margin of release
+       1.0, breaks both.
+     - serious
+     - The keep-out is fixed: no halo on bank 0's die edge, one 20 um gap
+       that the banks share, 20 um under bank 1 and 10 um beside the strips.
+       The partition takes the highest target utilization that keeps its
+       height within the goal (52.3%, 302 rows, 1,029,538 um²). The top's
+       margins are 19.68 um and 18.68 um and its column gap 13.12 um, from
+       the pitch arithmetic, for a die of 4,727,064 um².
+     - floorplan stage lines FLW-0030 and FLW-0032 (partition) and FLW-0061
+       (top), sign-off ``goals`` at both levels
+   * - R13
+     - Every bank 0 wire passes the strips beside bank 1. If the strips hold
+       wires only, the partition grows to about 1,068,600 um².
+     - moderate
+     - The strips beside bank 1 hold cells at the partition's density. The
+       strips beside bank 0 have no rows, since the placer put the drift
+       accumulator's registers there and overflowed the strips below, and
+       bank 0's capture registers stand in a channel of three rows between
+       the banks, under their pins.
+     - partition global route after placement: 12 tracks over the adjusted
+       capacity on 11 gcell edges, all with free tracks
+       (``runs/kohala_tsg_floorplan_a4.rst``)
+   * - R14
+     - The plan had the ``clk_cap`` tree serve port buffers in the margins.
+     - minor
+     - ``clk_cap`` serves the two capture stages in the arm and nothing
+       else. The capture bus buffers are plain buffers.
+     - the bench's capture checker, which expects ``cap_in`` at ``cap_out``
+       two ``clk_cap`` cycles later in every test (``reset_cap``), and
+       ``clock-tree-check`` (386 ``clk_cap`` registers: the two stages and
+       the reset synchronizer)
+   * - R15
+     - A 900 um partition is 274.39 TopMetal1 pitches, so the partitions'
+       open TopMetal1 tracks miss the top's at both columns.
+     - minor
+     - The partition is 274 pitches wide (898.72 um), and its origins at the
+       top are 19.68 um and 931.52 um, whole pitches. The column gap also
+       puts the mirrored partitions' Metal4 pins on the top's tracks.
+     - floorplan check (width and origins on the pitch), routed top's
+       capture wires (``runs/kohala_tsg_floorplan_a4.rst``)
+   * - U1
+     - Neither level meets the kit's metal density rules without fill
+       (TopMetal1 and TopMetal2 at least 25%), and fill placed without a
+       plan would close the capture bus tracks over the partitions and
+       collide with the top's TopMetal2 straps.
+     - serious
+     - Open. The blocks carry no fill, and sign-off's DRC does not check
+       density. The integration notes name the capture bus tracks and the
+       TopMetal2 straps as fill keep-outs for the chip's fill.
+     - none; listed in the README's open items
+   * - U2
+     - The top's TopMetal1 straps, every 30 um over the arm and margins,
+       fall on some of the tracks that the partitions leave free, so a
+       capture wire on such a track cannot run straight.
+     - serious
+     - The floorplan picks the capture tracks clear of the top's straps as
+       well as the partitions', and the grid stage stops if a strap stands
+       on one (seen to stop with 128 such straps when the floorplan did
+       not allow for them). Before, 103 capture wires ran round the
+       partitions through the margins on Metal2.
+     - grid stage line FLW-0068, ``scripts/capture_tracks.py`` on the
+       routed top (``runs/kohala_tsg_floorplan_a4.rst``)
+   * - U3
+     - The macros leave no vertical layer over the banks, so bank 0's wires
+       cannot reach the logic over bank 1, and the gap's ends carry about
+       78 horizontal tracks each.
+     - moderate
+     - The specification now routes bank 0's wires across the gap and down
+       the strips only, and counts them: 64 read data bits, 32 shared write
+       data nets, two mask nets, nine address bits and the controls.
+     - partition global and detailed route
+   * - U4
+     - The utilization figures divided by different areas, so the plan's
+       52% and 50% and the check's ranges did not match.
+     - moderate
+     - One definition (cells over rows) at both levels, the top's over the
+       arm alone. The specification gives the partition's 52.3% target over
+       the core less keep-out next to its 53.0% over the rows.
+     - floorplan check of both levels
+   * - U5
+     - The clock skew and insertion limits span both levels, but the
+       partition is signed off alone, with about two thirds of the worst
+       clock route inside it.
+     - moderate
+     - Open as a split of the limits. The partition is held by sign-off's
+       own port skew limit (0.5 ns), and the flat clock-tree check holds the
+       whole tree to the specification's limits.
+     - sign-off ``clocks`` of the partition, ``clock-tree-check``
+   * - U6
+     - With the growth that the top was given, the partition would place at
+       about 55.8% to 56.8%, near the 57% ceiling.
+     - moderate
+     - Measured: 55.5% after placement with the planned trees.
+     - ``tsg_source-check``
+   * - U7
+     - The pins were said to end 9.6 um from the east end, which is off the
+       Metal4 grid.
+     - minor
+     - They are on Metal4 tracks counted from the west edge, the last at
+       888.96 um.
+     - floorplan stage line FLW-0035
+   * - U8
+     - The read time was given as 6.42 ns in one section and 6.9 ns in
+       another, and the output limit as 0.06 pF.
+     - minor
+     - Both give the timing view's 6.42 to 6.73 ns and 6.9 ns with the late
+       derate, and the limit 0.064 pF.
+     - partition sign-off ``slack`` and ``electrical``
+   * - U9
+     - The channel is 3.44 um clear of bank 1, not 2 um.
+     - minor
+     - Corrected. 2 um is the least clearance that the script allows.
+     - floorplan stage line FLW-0036
+   * - U10
+     - Capture registers 16.8 um wide cannot stand straight under pins
+       11.24 um apart in one row.
+     - minor
+     - Successive bits take the channel's three rows in turn, as the script
+       does.
+     - floorplan stage line FLW-0037, partition sign-off ``placement``
+   * - U11
+     - The partition's port budgets give no minimum.
+     - minor
+     - Each has a minimum of 0 ns, as the sign-off limits state.
+     - hold at both levels and in flat timing
+   * - U12
+     - ``u_pair_north`` and ``u_pair_south`` now add the west and east
+       columns, and the 2.2 mm wire figure was not derived.
+     - minor
+     - The names stay with the frozen RTL and the specification says what
+       they stand for. The longest host wire is about 1.9 mm.
      - none needed

@@ -116,7 +116,7 @@ Combiner, noise and output
 
 Per lane and rail, with a_n the 12-bit sample of source n:
 
-    north = a_0 + a_1,   south = a_2 + a_3           (13 bits, registered in the spine)
+    north = a_0 + a_1,   south = a_2 + a_3           (13 bits, registered in the arm)
     out   = sat12((north + south + w + 1) >>> 1)     (w is the noise)
 
 The 12 noise values of a cycle come from generators j = 0 to 11, generator
@@ -149,7 +149,7 @@ time base and lane phases                               partition 2
 chip window select                                      partition 3
 pulse lookup and adder tree                             partition 4, 5, 6
 echo select and gain, sum and partition output register partition 7, 8
-pair sum register                                       top spine 9
+pair sum register                                       top arm   9
 final sum, noise, round and saturate                    top arm   10
 output register                                         top east  11
 ======================================================= ========= ===============
@@ -168,7 +168,8 @@ Chip memory
   Two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros hold 1,024 words of 32
   chips; word address bit 9 selects the bank. Each sits behind its own
   wrapper, which ties the BIST inputs off and A_DLY to 1. The slow-corner
-  read takes 6.42 ns of the 8.68 ns period, so each bank's A_DOUT goes
+  read takes 6.42 to 6.73 ns of the 8.68 ns period by the macro's timing
+  view, 6.9 ns with the late derate, so each bank's A_DOUT goes
   straight into a capture register beside its pins, and the bank mux is a
   stage later. The host writes 32 bits at a time through the bit mask.
 
@@ -288,14 +289,14 @@ Main-domain registers
 
 Combiner
   The north pair (``u_src0``, ``u_src1``) and the south pair (``u_src2``,
-  ``u_src3``) are summed per rail in the spine on their own side of the arm
-  and registered there, so one 13-bit sum per rail and lane crosses into the
-  arm. The arm adds the two sums and the noise, rounds and saturates, and
-  the east output register drives ``dac_data``.
+  ``u_src3``) are summed per rail in the arm between the pair's sample pins
+  and registered there, one 13-bit sum per rail and lane. The arm adds the
+  two sums and the noise, rounds and saturates, and the east output register
+  drives ``dac_data``.
 
 Capture bus
   ``cap_in`` passes through two ``clk_cap`` register stages along the arm to
-  ``cap_out``. Its registers never stand in the spine.
+  ``cap_out``. Its registers stand along the arm's edges.
 
 Clocks, resets and scan
 -----------------------
@@ -326,7 +327,7 @@ The ``clk_main`` tree starts at the west pin, runs along the arm to the
 centre and branches there to the four partition clock pins and the top's
 registers. Each partition builds its own tree behind its ``clk`` pin.
 ``clk_apb`` serves the west end of the arm, and ``clk_cap`` the two capture
-stages along the arm and the port buffers.
+stages along the arm and nothing else.
 
 The routed trees are held to these limits at the slow and fast corners:
 
@@ -357,23 +358,24 @@ and ``cap_out`` output 3.3 ns, each with a minimum of 0 ns.
 
 The partition's budgets split each ``clk_main`` path that crosses its edge
 between the top and the partition. We give the top the larger share where
-its side carries the long wire from the west arm (up to about 2.2 mm to the
+its side carries the long wire from the west arm (up to about 1.9 mm to the
 farthest partition pin) or an adder, and the partition the larger share
 where a reset tree or a read multiplexer sits behind its pin. The budget is
 the share of the period that the top takes, given as an input or output
-delay. The partition keeps the period less the budget and the 0.26 ns setup
-uncertainty. Budgets are the same shares of the 40 ns period in ``shift``.
+delay, with a minimum of 0 ns. The partition keeps the period less the
+budget and the 0.26 ns setup uncertainty. Budgets are the same shares of the
+40 ns period in ``shift``.
 
 =========================================================== === ===== ========= ============== =====================================================
 Partition port                                              Dir Share func (ns) Partition (ns) Top's side
 =========================================================== === ===== ========= ============== =====================================================
-``host_req``, ``host_write``, ``host_addr``, ``host_wdata`` in  50%   4.34      4.08           bridge register in the west arm, arm and spine
-``trig``                                                    in  60%   5.21      3.21           trigger register at the west edge, arm and spine
+``host_req``, ``host_write``, ``host_addr``, ``host_wdata`` in  50%   4.34      4.08           bridge register in the west arm, wire along the arm
+``trig``                                                    in  60%   5.21      3.21           trigger register at the west edge, wire along the arm
 ``rst_n``                                                   in  40%   3.47      4.95           reset synchronizer (about 2,500 flops behind the pin)
 ``host_rdata``, ``host_ack``, ``host_err``                  out 50%   4.34      4.08           wire to the bridge in the west arm
-``smp_i``, ``smp_q``, ``smp_valid``, ``smp_first``          out 60%   5.21      3.21           13-bit pair adder and register in the spine
-``scan_in``                                                 in  50%   4.34      4.08           top scan port and spine
-``scan_out``                                                out 50%   4.34      4.08           spine and top scan port
+``smp_i``, ``smp_q``, ``smp_valid``, ``smp_first``          out 60%   5.21      3.21           13-bit pair adder and register in the arm
+``scan_in``                                                 in  50%   4.34      4.08           top scan port and arm
+``scan_out``                                                out 50%   4.34      4.08           arm and top scan port
 =========================================================== === ===== ========= ============== =====================================================
 
 The top's scan ports are budgeted at a quarter of their chain's clock
@@ -392,50 +394,99 @@ they reach. ``clk_cap`` shares no path with the other clocks.
 Floorplan
 ---------
 
-Both levels are built from the data flow. The partition is a sandwich of
-its two chip-memory banks with the logic between them, and the top is a
-cross of top logic with one partition in each quadrant. The sizes below are
-derived from the cell areas measured on the first synthesis with the flops
-counted at the size of their scan twins. Utilization is the standard-cell
-area over the core less the macros and their halos. For the top it is taken
-over the spine and arm, and the port buffers in the margin count as cells.
+Both levels are built from the data flow. The partition stacks its two
+chip-memory banks on its outer edge and runs its logic toward the edge that
+faces the arm, where every signal pin lies. The top stands the four
+partitions in two columns around one horizontal arm, which holds all top
+logic. The sizes below are derived by the floorplan scripts from the cell
+areas of the frozen netlists, with the flops counted at the size of their
+scan twins. Utilization is the standard-cell area over the rows' area. The
+rows stop at the macros' keep-outs, so that is the core less the macros and
+their halos. For the top it is taken over the arm, and the port buffers in
+the margins count toward neither.
+
+Release 1.0 kept every partition signal pin on the partition's inner long
+edge, so the samples, host bus and read data of all four partitions ran
+along a vertical spine. The spine needed 130 um for those wires and then
+held little logic, and the top came out at 5,228,647 um² and 24.7%
+utilization. Three floorplans that kept that pin edge overflowed in the
+spine within the outline goal (``runs/kohala_tsg_floorplan_a1.rst`` to
+``a3``). From release 1.1 the pins face the arm and the spine is gone
+(``runs/kohala_tsg_floorplan_a4.rst``).
 
 Partition
 ~~~~~~~~~
 
-Bank 0 sits on the north edge in R0 with its pins facing down, and bank 1
-on the south edge in MX with its pins facing up. Both are flush with the
-west edge, so their address and control pins lie near x = 390 um. The
-unpacker, the bank mux register and the memory command registers are kept
-in a box centred on those pins at the middle of the band, together with
-the gates that feed them.
+Both banks stand on the north edge in R0 with their pins facing down, bank
+0 on the core's top edge and bank 1 a 20 um gap below it. The stack is
+centred across the partition, which leaves a strip of about 47 um beside it
+on each side. The macros block Metal1 to Metal4, so bank 0's wires run
+across the gap between the banks on Metal3 and Metal5 and down the strips
+beside bank 1. That gap carries bank 0's 64 read data bits, 32 write data
+nets shared by both halves, two mask nets, nine address bits and the
+controls, split between its two ends.
 
-================================ ===================== ==========================================
-Figure                           Value                 Derivation
-================================ ===================== ==========================================
-cell area with scan              357,856 um²           synthesis of the pipelined RTL, ``ECHO_TAPS`` = 2
-macro halo                       15 um and 5 um        pin side and inner side; rows stop there
-macro keep-out                   325,800 um²           2 · (784.48 + 5) · (191.34 + 15)
-core width                       844.24 um             850 um die less 2.88 um margins
-core height                      1,202.04 um           (357,856 / 0.52 + 325,800) / 844.24, whole rows
-outline                          850 x 1,209.60 um     core with 3.78 um margins above and below
-utilization after placement      54.3%                 port and repair buffers added
-================================ ===================== ==========================================
+The macro's read data arrive 6.9 ns after its clock at the slow corner
+(6.57 ns from its timing view with the 5% late derate), so a register that
+captures them must stand at the pins. With bank 0's capture registers in
+the strips, the middle bits' read data ran 400 um to them. That missed the
+macro's 0.064 pF output limit at the fast corner and left 0.26 ns of setup
+slack. The gap therefore holds three rows, 3.44 um clear of bank 1 and
+5.22 um clear of bank 0's pins, and bank 0's 64 capture registers are fixed
+there under the pins that they capture. The registers are 16.8 um wide and
+the pins 11.24 um apart, so successive bits take the three rows in turn.
+Their clock gates, the tie cells of bank 0's unused pins and the clock
+tree's leaf buffers also stand in those rows. The strips beside bank 0 above the
+channel have no rows, because a cell there reaches the logic only through
+the strips beside bank 1. With those rows, the placer put the drift
+accumulator's registers there and overflowed the strips below.
 
-The width is held at 850 um because the macro row fixes it. The height
-follows from the area, so the partition comes out a little shorter than
-the planned 1,250 um.
+The bank mux register, bank 1's capture register and the memory command
+registers, with the gates that feed them, stand in a band under bank 1's
+halo across the span of its connected pins, as tall as the cells need with
+room for 80% more.
 
-Every signal pin is on the inner edge (east in R0) on Metal3 and Metal5.
-The outputs and the clock take the 300 um at its south end, which faces
-the die centre in every placement at the top.
+================================ ======================== ==============================================
+Figure                           Value                    Derivation
+================================ ======================== ==============================================
+cell area with scan              357,856 um²              synthesis of the pipelined RTL, ``ECHO_TAPS`` = 2
+width                            898.72 um                274 TopMetal1 pitches of 3.28 um
+core width                       898.08 um                1,871 sites from one site in from the west edge
+keep-out                         804.48 x 422.68 um       784.48 + 2 · 10 by 191.34 + 20 + 191.34 + 20
+keep-out area                    340,038 um²              no halo on bank 0's die edge, one shared gap
+target utilization               52.3%                    the highest whole-row height within the goal
+core height                      1,141.56 um              (357,856 / 0.523 + 340,038) / 898.08, 302 rows
+outline                          898.72 x 1,145.56 um     one row below the core, half a rail above it
+die area                         1,029,538 um²            goal at most 1,030,000 um², 462 um² to spare
+channel                          3 rows, 11.34 um         937.44 to 948.78 um
+rows' area                       675,249 um²              core less keep-out and strips beside bank 0
+utilization at floorplan         53.0%                    357,856 / 675,249
+utilization after placement      55.5%                    reset, scan enable and repair buffers added
+================================ ======================== ==============================================
+
+At 52% the height needs 303 rows and the die comes to 1,032,935 um², over
+the goal, so the target is the highest that keeps 302. The target divides
+by the core less the keep-out, and the rows' area is smaller by the strips
+beside bank 0 and larger by the channel, so the plan's 52% reads as 53.0%
+over the rows. The core starts one row above the south edge, because the
+layout tool puts the core's corner on the cell grid, and that row gives the
+pins a free band. It ends half a rail below the north edge and one site in
+from the west edge, so that no rail touches the outline and the abstract's
+supply pins are the TopMetal1 straps alone.
+
+Every signal pin is on the south edge on Metal4, 1.92 um apart, on Metal4
+tracks counted from the west edge, the last at 888.96 um. From west to east they run: resets, scan and
+trigger, the host bus, the samples and the clock. Buses are in bit order,
+so the two partitions of a column put each bit at the same x, and the
+samples and the clock end at the die's centre line in every orientation at
+the top.
 
 The grid has Metal1 rails under every row, rising straight to vertical
 TopMetal1 straps, 4 um wide, one VDD and one VSS every 90 um. Metal1 and
 Metal5 both run horizontally, so Metal5 carries no core straps. Over each
 macro, Metal5 straps 2.2 um wide at a pitch of 30.24 um cross its Metal4
 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and climb to TopMetal1.
-The TopMetal1 straps are the partition's supply pins. They leave 202
+The TopMetal1 straps are the partition's supply pins. They leave 212
 TopMetal1 tracks free over the partition, of which the floorplan keeps 110
 for the capture bus (96 pins over each partition at the top), and the
 abstract shows those tracks open.
@@ -447,75 +498,59 @@ requirements allow per rail. Each level's sign-off limits hold its share.
 Top
 ~~~
 
-``u_src0`` sits NW in R0, ``u_src1`` NE in MY, ``u_src2`` SW in MX and
-``u_src3`` SE in R180, so that every inner edge faces the vertical spine.
-The horizontal arm runs between the north and south pairs, and a margin of
-30 um runs round the die for the port buffers. The die is a rectangle held
-near 1.4:1, height over width, within 1.3 to 1.5.
+The partitions whose samples one pair sum adds share a column, so that
+each sample bit of the two stands at the same x across the arm. The RTL
+pairs ``u_src0`` with ``u_src1`` (``u_pair_north``) and ``u_src2`` with
+``u_src3`` (``u_pair_south``), names kept from the frozen RTL that now
+stand for the west and east columns, so ``u_src0`` stands NW in R0, ``u_src1``
+SW in MX, ``u_src2`` NE in MY and ``u_src3`` SE in R180. Every pin edge
+faces the arm, and both columns put their samples and clock pins at the
+die's centre line. The west and east partitions stand 13.12 um apart with
+nothing but supply between them.
 
-The spine is sized by the wires that cross the arm's edges. Each vertical
-track on Metal2 and Metal4 (0.48 um) and TopMetal1 (3.28 um) counts, less
-those that each top TopMetal1 strap and the via stack under it close. At
-300 crossing wires and a 60% share this gives 124.7 um, rounded up to
-130 um. The free tracks counted on the routed spine (519, or 3.99 a um)
-fall a little short of the rate per um, because the spine's edges cut
-tracks.
+The arm takes the top's cell area at 50%, with the growth that placement
+gave at release 1.0 (207,629 um² placed from 197,198 um² at the
+floorplan), across the core's width. The partitions' origins are whole
+TopMetal1 pitches, so that their open TopMetal1 tracks meet the top's. The
+west margin is also a whole number of Metal4 tracks, and the column gap
+puts the mirrored partitions' Metal4 pins on the top's tracks as well.
 
-The arm is sized by its horizontal tracks. It has only Metal3 and Metal5
-for the host bus, the pair sums and the wiring of the final sum and noise
-logic. With the east group laid across the spine in a 189 um arm, global
-route overflowed by about 7,700 tracks in the arm, so each end group must
-fit within its own half of the arm, between the spine and the margin, at
-the room factor of the boxes (1.8), beside the rows of the capture
-registers. The east group (final sum, noise and output registers, with the
-gates that feed them) sets the height. The rule that the arm holds all its
-groups at 50% asks only 189 um. The figures below are those that the
-floorplan script measures on the frozen netlist.
+================================ ======================== ==============================================
+Figure                           Value                    Derivation
+================================ ======================== ==============================================
+top cell area with scan          197,198 um²              frozen netlist, flops at their scan twins
+arm                              226.80 um                197,198 · 1.05 / 0.50 / 1,844.16, 60 rows
+west and east margins            19.68 um                 6 TopMetal1 pitches, 41 Metal4 tracks
+column gap                       13.12 um                 4 TopMetal1 pitches, the east origin plus the width on a track
+north and south margins          18.68 um                 5 rows less 0.22 um, so the arm's edges are on the row grid
+die width                        1,849.92 um              2 · 19.68 + 2 · 898.72 + 13.12
+die height                       2,555.28 um              2 · 18.68 + 2 · 1,145.56 + 226.80, 1.38:1
+die area                         4,727,064 um²            goal at most 4,800,000 um², 72,936 um² to spare
+================================ ======================== ==============================================
 
-================================ ===================== ==========================================
-Figure                           Value                 Derivation
-================================ ===================== ==========================================
-top cell area with scan          197,198 um²           frozen netlist, flops at their scan twins
-spine width                      130 um                300 / (0.6 · 4.01 tracks per um), rounded up
-free spine tracks                519                   Metal2 245, Metal4 245, TopMetal1 29
-planned crossing share           58%                   300 / 519
-east group                       116,782 um²           its registers and their fan-in cones
-capture rows                     2 · 5 rows            37.80 um, with the empty row on each edge
-arm height                       287.28 um             37.80 + 116,782 · 1.8 / 850, whole rows
-die width                        1,890 um              2 · 850 + 130 + 2 · 30
-die height                       2,766.48 um           2 · 1,209.60 + 287.28 + 2 · 30, 1.46:1
-utilization after placement      24.7%                 spine sized by wires, arm by tracks
-================================ ===================== ==========================================
+Rows stand in the arm and in the north and south margins, and none beside
+or between the partitions. The APB block, bridge and trigger registers
+stand in a box at the arm's west end and the output registers in one at
+its east end, each as long as its cells need with room for 80% more,
+because the placer keeps every other cell out of a box. The pair sums, the
+final sum and the noise generators are left to the placer, which draws
+each pair sum between its partitions' sample pins and the final sum just
+east of them. With the final sum held at the east end, its 312 input wires
+ran half the arm, and global route was congested over 138 gcells there,
+against 6 without the box.
 
-On the routed top 368 nets cross the arm's north edge in the spine and 356
-its south edge, 63% and 61% of its free tracks (``runs/kohala_tsg_cuts.rst``).
-About 320 at each edge are the pair sums and the host bus with its read
-data. The rest are clocks, resets and 28 and 19 capture wires, which timing
-repair buffered on their way to ``cap_out`` in the spine's nearest free
-rows. The capture pins keep 150 um clear of the spine, because the router
-took the bits whose pins stood next to it down the spine's Metal2 and
-Metal4 (61 and 51 nets at the two edges before). The layout tool's repair
-against crosstalk, which put a repeater halfway along every ``cap_out``
-wire over the partition, is off at the top.
-
-We hold these groups in boxes sized to their cells, with room for 80% more,
-because the placer keeps every other cell out of every box:
-
-* the north and south pair sums in the spine, next to the arm on their own
-  side;
-* the APB block, bridge and trigger registers at the west end of the arm;
-* the final sum, noise and output registers at the east end of the arm,
-  between the capture rows;
-* the capture bus port buffers in the margin of their own pins, one box for
-  each margin.
-
-Each capture bit's first register is fixed in four rows along the
-arm's south edge, straight above its ``cap_in`` pin, and its second
-register in four rows along the north edge, straight below its
-``cap_out`` pin. Successive bits take the rows in turn. The placer left
-bits up to 600 um from their pins in a band, and their wires then ran
-through the spine. The row on each partition's edge stays empty, because
-the grid check failed on its outer rail with registers standing on it.
+Each capture bit's first register is fixed in four rows along the arm's
+south edge, straight above its ``cap_in`` pin, and its second register in
+four rows along the north edge, straight below its ``cap_out`` pin.
+Successive bits take the rows in turn. The row on each partition's edge
+stays empty. A capture wire crosses a partition on 1.1 mm of TopMetal1,
+so its buffers are planned rather than left to repair. Each ``cap_in``
+buffer stands in the south margin under its pin and drives the wire up to
+the first register, and each ``cap_out`` buffer stands beside its second
+register and drives the wire up to the pin. Each takes the smallest buffer
+whose drive resistance times the placed wire's load is within 0.2 ns,
+which gives ``sg13g2_buf_4`` at ``cap_in`` and ``sg13g2_buf_8`` at
+``cap_out``.
 
 ``trig_start``, ``apb_*``, ``scan_*``, the clocks and the resets have their
 pins on the west edge, and ``dac_*`` on the east edge, both within the arm.
@@ -526,50 +561,27 @@ buffer. Top signals route on Metal2 to TopMetal1, and TopMetal2 carries
 power only.
 
 The top's rows get Metal1 rails that rise to vertical TopMetal1 straps
-2.2 um wide every 60 um over the spine, arm and margin. Horizontal
-TopMetal2 straps 6 um wide every 60 um tie them together and cross every
+2.2 um wide every 60 um over the arm and margins. Horizontal TopMetal2
+straps 6 um wide every 60 um tie them together and cross every
 partition's TopMetal1 supply pins, where they connect.
 
-Outline goal
-~~~~~~~~~~~~
+Resets, scan enable and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification's outline goal for the top is a die of at most
-4,800,000 um². Its note of about 1,846 x 2,584 um at 1.4:1 is narrower than
-two partitions and a spine of 130 um allow (1,890 um with the margins), so
-we take the die at that width, where the goal gives a height of
-2,539.68 um (1.34:1). With the partitions at 850 x 1,209.60 um and 30 um
-margins it leaves:
+At both levels every reset net and the scan enable get a buffer tree
+planned from their sinks' places after the first placement. Synthesis's
+own buffers on those nets come out first. The sinks are split in halves
+across their longer extent until each group has at most 8, the kit's
+fanout limit. Each group gets an ``sg13g2_buf_2`` at its centre, and the
+buffers' inputs are grouped the same way up to the driver with
+``sg13g2_buf_8``. The trees are kept from later repair. At release 1.0,
+slew repair strung ``rst_cap`` through 45 buffers along the arm.
 
-================================ ===================== ==========================================
-Figure                           Value                 Derivation
-================================ ===================== ==========================================
-partitions                       4,112,640 um²         4 · 850 · 1,209.60
-margins                          262,181 um²           30 um round a die of 1,890 x 2,539.68 um
-spine and arm                    425,179 um²           the rest
-top logic at 50%                 about 400,000 um²     200,000 um² of cells with scan
-spine at 130 um                  314,496 um²           2 · 1,209.60 · 130
-arm                              60.48 um              (425,179 - 314,496) / 1,830, 16 rows
-================================ ===================== ==========================================
-
-So the spine must hold most of the top logic over its whole length, and the
-arm little more than the capture rows. We tried three floorplans of that
-kind, each judged at global route (``runs/kohala_tsg_floorplan_a1.rst`` to
-``a3``):
-
-* the noise generators along the spine, with the combiner in the arm;
-* the whole combiner in the spine across the arm, with the pair sums at the
-  partitions' sample pins, the partition's pins regrouped and one seed copy
-  for each half of the generators;
-* the noise added in the pair sums, and a spine widened to 185 um by
-  thinner margins.
-
-None routes. The best, the second, left 7,716 tracks of global-route
-overflow and 2,357 router violations, all in the spine between the pair
-sums, where the pair sums, the final sum and the host interface run along
-it. Those wires need a spine of about 185 um, which then holds its logic
-at a third, below the utilization range. The top therefore keeps the
-routed outline of 1,890 x 2,766.48 um (5,228,647 um²), and the die area and
-the utilization are open items.
+Each clock gate moves to the middle of the registers that it clocks before
+the tree is built, so that its branch stays short. The placer leaves a gate
+near its enable's source, which put bank 0's capture gates in the strips,
+up to 220 um from their registers, and the partition's clock arrivals
+spread by 0.64 ns against the 0.5 ns that sign-off allows.
 
 Scan
 ~~~~
@@ -597,23 +609,30 @@ Checks
 
 The placed design of each level is held to this floorplan by the project's
 floorplan check: utilization within 47% to 57% in the partition and 45% to
-55% at the top, the top's outline ratio, no row or cell inside a macro
+55% over the arm at the top, the top's outline ratio, no row or cell inside a macro
 keep-out, pins on their edges and layers, macro orientations, free TopMetal1
 tracks, supply straps only on the grid layers, and every chain whole, on one
 clock and ending on its scan output.
 
-At the top the spine and the arm are also held to that range one by one.
-Each figure is the cell area inside the gap over its row area, with fill,
-decap and tap cells left out. Rows stop at the macros' keep-outs, and a
-placement blockage is not subtracted, so blocking rows cannot raise a gap's
-figure. The arm runs the whole
-width between the margins and takes the junction, and the spine is the gap
-above and below it. The port buffers stand in the margin, so they count
-toward the total but toward neither gap. A gap of at most 40 um is a plain
-channel and is exempt.
+At the top the arm and the gap between the partition columns are held to
+that range one by one. Each figure is the cell area inside the gap over its
+row area, with fill, decap and tap cells left out. Rows stop at the macros'
+keep-outs, and a placement blockage is not subtracted, so blocking rows
+cannot raise a gap's figure. The arm runs the whole width between the
+margins, and the column gap is the gap above and below it. The port buffers
+stand in the margins, so they count toward the total but toward neither
+gap. A gap of at most 40 um is a plain channel and is exempt, and the two
+columns may stand no further apart than that.
 
-Along each half of a wider gap (the spine north and south of the arm, the arm
-west and east of the spine) no stretch may be without top logic for longer
-than a partition's shorter edge, 850 um. Top logic is every cell but fill,
-decap, tap and antenna cells. Each half of the arm is exactly that long, so
-only the arm's utilization can fail there.
+Along each half of a gap wider than 40 um (the arm west and east of the
+column gap, and the column gap itself north and south of the arm should it
+be wider) no stretch may be without top
+logic for longer than a partition's shorter edge, 898.72 um. Top logic is
+every cell but fill, decap, tap and antenna cells.
+
+In the partition the check also holds both banks in R0 on the north edge,
+bank 0 on the core's top edge and bank 1 the planned gap straight below it,
+their keep-outs free of rows and cells but for the channel's, every signal
+pin on the south edge on Metal4, the samples in bit order from west to
+east, and the width a whole number of TopMetal1 pitches. At the top it
+holds each partition's origin on the TopMetal1 pitch.
