@@ -56,4 +56,34 @@ if {$crossed} {
   utl::error FLW 68 "$crossed TopMetal1 straps stand on capture bus tracks"
 }
 
+# ROUTING BLOCKAGES BESIDE THE PARTITIONS
+# The margins and the gap beside the partitions carry no vertical signal wires. Left open, their
+# Metal2 and Metal4 drew 115 capture wires past the partitions instead of over them on TopMetal1.
+# The horizontal layers stay open, since the gcells on the arm's edge would lose their capacity for
+# the wires along it. The blockages follow the grid, whose vias there they would otherwise hold off.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
+    set box [$inst getBBox]
+    lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set die [$block getDieArea]
+set by_x [lsort -integer -index 0 $partitions]
+set columns [list [$die xMin] [lindex $by_x 0 0] [lindex $by_x 0 2] [lindex $by_x 2 0] [lindex $by_x 2 2] [$die xMax]]
+set blocked 0
+foreach partition $partitions {
+  lassign $partition x0 y0 x1 y1
+  foreach {left right} $columns {
+    if {$right <= $left} {
+      continue
+    }
+    foreach name {Metal2 Metal4} {
+      odb::dbObstruction_create $block [$tech findLayer $name] $left $y0 $right $y1
+    }
+    incr blocked
+  }
+}
+utl::info FLW 69 "$blocked stretches beside the partitions blocked on Metal2 and Metal4"
+
 write_db $stage_dir/pdn.odb
