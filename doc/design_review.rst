@@ -267,8 +267,10 @@ guard bits and IR split were recomputed in that review and held.
      - The floorplan picks the capture tracks clear of the top's straps as
        well as the partitions', and the grid stage stops if a strap stands
        on one (seen to stop with 128 such straps when the floorplan did
-       not allow for them). Before, 103 capture wires ran round the
-       partitions through the margins on Metal2.
+       not allow for them). Metal2 and Metal4 are blocked beside the
+       partitions. Before, 100 capture wires ran past the partitions on
+       those layers through the margins and the column gap; now all 384
+       cross on TopMetal1.
      - grid stage line FLW-0068, ``scripts/capture_tracks.py`` on the
        routed top (``runs/kohala_tsg_floorplan_a4.rst``)
    * - U3
