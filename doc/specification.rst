@@ -528,8 +528,11 @@ die height                       2,555.28 um              2 · 18.68 + 2 · 1,14
 die area                         4,727,064 um²            goal at most 4,800,000 um², 72,936 um² to spare
 ================================ ======================== ==============================================
 
-Rows stand in the arm and in the north and south margins, and none beside
-or between the partitions. The APB block, bridge and trigger registers
+Rows stand in the arm and in the north and south margins. Beside the
+partitions only the west margin keeps its rows, under a placement blockage,
+because the open placer's legality check fails on a die whose rows leave a
+band of heights empty. Metal2 and Metal4 are blocked beside and between the
+partitions, so that no vertical signal wire passes them there. The APB block, bridge and trigger registers
 stand in a box at the arm's west end and the output registers in one at
 its east end, each as long as its cells need with room for 80% more,
 because the placer keeps every other cell out of a box. The pair sums, the
@@ -556,7 +559,12 @@ which gives ``sg13g2_buf_4`` at ``cap_in`` and ``sg13g2_buf_8`` at
 pins on the west edge, and ``dac_*`` on the east edge, both within the arm.
 ``cap_in`` enters on the south edge and ``cap_out`` leaves on the north
 edge, on TopMetal1, 96 pins over each partition of that edge, spread over
-the tracks that its straps leave free. Every switching port has its own
+the tracks that both its straps and the top's own TopMetal1 straps over the
+arm and margins leave free (159 to 161 a partition). The grid stage stops
+if a strap stands on a capture track. With the top's straps left out of the
+choice, or with Metal2 and Metal4 open beside the partitions, 100 capture
+wires ran past the partitions through the margins and the column gap
+instead of over them. Every switching port has its own
 buffer. Top signals route on Metal2 to TopMetal1, and TopMetal2 carries
 power only.
 
