@@ -8,16 +8,17 @@ and what comes with it. Ports and registers are defined in the interface
 note (Kohala-TSG interface), and the floorplan, clocking and budgets in the
 specification (Kohala-TSG specification).
 
-The block's outline is 1,890 um by 2,766.48 um, 5,228,647 um² (*layout*),
-and the partition's 850 um by 1,209.60 um. The design is not signed off.
-The partition passes sign-off. The top passes every check but its outline
-goal of at most 4,800,000 um², and it misses its utilization target (see
-"Open items").
+The block's outline is 1,849.92 um by 2,555.28 um, 4,727,064 um²
+(*layout*), and the partition's 898.72 um by 1,145.56 um. Both levels pass
+sign-off with their outline goals. The partitions stand in two columns
+around a horizontal arm of top logic, and each faces all its signal pins to
+the arm.
 
-These notes describe release 1.0. Unless a row names another run, figures
+These notes describe release 1.1. Unless a row names another run, figures
 come from its release run, ``make signoff`` in a fresh clone of commit
-fa7dba0 (run record "Release 1.0", ``release_1.0`` in the run table).
-Figures marked *layout* depend on the top's floorplan.
+d34fc55 (run record "Release 1.1", ``release_1.1`` in the run table).
+Figures marked *layout* depend on the top's floorplan. Release 1.0 is
+commit 629fb20.
 
 Hand-off views
 --------------
@@ -118,16 +119,17 @@ Target                      What it holds                                       
 The timing view's tables are linear between their index points, and the
 view gives each driver the pin's lumped capacitance in place of the routed
 net, so it can't match the layout exactly. At the SDC's drivers
-(``sg13g2_buf_4``) and loads (20 fF) the two differed by at most 9 ps over
-the 1,315 port checks (build at commit 74a1c96), so we hold them to 20 ps. A view of the wrong corner
+(``sg13g2_buf_4``) and loads (20 fF) the two differed by at most 9.1 ps over
+the 1,315 port checks (``release_1.1``), so we hold them to 20 ps. A view of the wrong corner
 is far outside that: the typical view against the slow layout differed at
 1,310 checks, by up to 1.86 ns, and a slow view written without parasitics
 by up to 2.54 ns. Reset paths that end at a multiplexer input, which case
 analysis cuts off in function mode, are bounded by ``set_max_delay`` and
 have no arc in a timing view. The check counts them apart (3 on the top).
 
-The views have not yet been read into a chip-level flow, and ``make
-signoff`` has not been run since they were added to it.
+``check-lef-pins-partition`` holds the partition's LEF in the same way: every
+signal pin on its south edge in Metal4 and the supply pins on TopMetal1
+alone. The views have not yet been read into a chip-level flow.
 
 Supplies
 --------
@@ -159,12 +161,12 @@ pins, with the power of the workload below at 1.20 V.
 ============== ===== ==================== ==================== =========================
 Level          Share VDD                  VSS                  Run
 ============== ===== ==================== ==================== =========================
-``tsg_source`` 2.0%  0.044% (0.53 mV)     0.058% (0.69 mV)     ``release_1.0``
-``kohala_tsg`` 1.0%  0.187% (2.24 mV)     0.169% (2.02 mV)     ``release_1.0``, *layout*
+``tsg_source`` 2.0%  0.042% (0.50 mV)     0.063% (0.76 mV)     ``release_1.1``
+``kohala_tsg`` 1.0%  0.124% (1.49 mV)     0.157% (1.88 mV)     ``release_1.1``, *layout*
 ============== ===== ==================== ==================== =========================
 
-The two drops add, so a partition cell sees at most 0.23% on ``VDD`` and
-0.23% on ``VSS`` below the top's pins (*layout*). The chip's own drop up to
+The two drops add, so a partition cell sees at most 0.17% on ``VDD`` and
+0.22% on ``VSS`` below the top's pins (*layout*). The chip's own drop up to
 those pins is outside this budget.
 
 Clocks
@@ -185,8 +187,8 @@ own. The constraints carry a setup uncertainty of 0.26 ns and a hold
 uncertainty of 0.05 ns on every clock.
 
 The ``clk_main`` tree starts at the west pin, runs along the arm to the
-centre and branches there to the four partition clock pins and the top's
-registers. Each partition's clock pin is driven so that the mean arrival at
+centre, where all four partition clock pins stand, and branches there to
+them and to the top's registers. Each partition's clock pin is driven so that the mean arrival at
 its registers lies within 0.1 ns of the mean at the top's own registers.
 The chip sees the block's mean arrival at its port registers as the clock
 latency at each port:
@@ -194,9 +196,9 @@ latency at each port:
 ========== ======== ======== ======== =====================================
 Clock      Slow     Typical  Fast     Run
 ========== ======== ======== ======== =====================================
-clk_main   1.983 ns 1.260 ns 0.847 ns ``release_1.0``, *layout*
-clk_apb    0.731 ns 0.459 ns 0.302 ns ``release_1.0``, *layout*
-clk_cap    0.800 ns 0.518 ns 0.359 ns ``release_1.0``, *layout*
+clk_main   1.677 ns 1.064 ns 0.714 ns ``release_1.1``, *layout*
+clk_apb    0.757 ns 0.472 ns 0.309 ns ``release_1.1``, *layout*
+clk_cap    0.760 ns 0.497 ns 0.347 ns ``release_1.1``, *layout*
 ========== ======== ======== ======== =====================================
 
 Resets
@@ -233,14 +235,14 @@ Port budgets are counted from the mean clock arrival at the port registers,
 which sit next to their pins. An input may arrive up to its budget after
 that edge, and an output leaves the chip its budget before the next edge.
 Every budget has a minimum of 0 ns. The pin layers below are those of the
-final DEF of ``release_1.0`` (*layout*).
+final DEF of ``release_1.1`` (*layout*).
 
 =============== ======== ============== ========== ================================
 Ports           Edge     Layer          Clock      Budget in ``func``
 =============== ======== ============== ========== ================================
 trig_start      west     Metal3, Metal5 clk_main   input 3.5 ns
 apb\_*          west     Metal3, Metal5 clk_apb    input and output 10 ns
-clk\_*, rst\_*  west     Metal3                    resets bounded to 8.68 ns
+clk\_*, rst\_*  west     Metal3, Metal5            resets bounded to 8.68 ns
 scan\_*         west     Metal3, Metal5 each chain a quarter of the chain's period
 dac\_*          east     Metal3, Metal5 clk_main   output 3.9 ns
 cap_in          south    TopMetal1      clk_cap    input 3.3 ns
@@ -249,7 +251,7 @@ cap_out         north    TopMetal1      clk_cap    output 3.3 ns
 
 The west and east pins lie within the arm. ``cap_in`` and ``cap_out`` have
 96 pins over each partition on their edge, spread over the TopMetal1 tracks
-that its straps leave free and at least 150 um from the spine (*layout*). The scan
+that its straps and the top's own straps leave free (*layout*). The scan
 ports take 2.17 ns on the ``clk_main`` chains, 5.0 ns on the ``clk_apb``
 chain and 1.63 ns on the ``clk_cap`` chain in ``func``, and 10 ns in
 ``shift``. In ``shift`` the other ports keep their functional budgets in
@@ -265,10 +267,10 @@ section "Budgets".
 ========================== ============== ============== =======================================
 Worst slack at sign-off    ``tsg_source`` ``kohala_tsg`` Run
 ========================== ============== ============== =======================================
-setup, slow corner         +1.280 ns      +0.759 ns      ``release_1.0``, top *layout*
-hold, fast corner          +0.066 ns      +0.107 ns      ``release_1.0``, top *layout*
-flat setup, slow corner                   +0.710 ns      ``release_1.0``, *layout*
-flat hold, fast corner                    +0.046 ns      ``release_1.0``, *layout*
+setup, slow corner         +1.165 ns      +0.956 ns      ``release_1.1``, top *layout*
+hold, fast corner          +0.114 ns      +0.098 ns      ``release_1.1``, top *layout*
+flat setup, slow corner                   +0.909 ns      ``release_1.1``, *layout*
+flat hold, fast corner                    +0.004 ns      ``release_1.1``, *layout*
 ========================== ============== ============== =======================================
 
 The top is timed by the partition's timing views in sign-off. The flat run
@@ -287,7 +289,7 @@ shifting. In functional mode both are 0.
 Chains  Clock        Flops        Where
 ======= ============ ============ =========================================
 0-15    clk_main     746 or 747   partitions, source n on chains 4n to 4n+3
-16, 17  clk_main     625 each     top
+16, 17  clk_main     626 and 624  top
 18      clk_apb      126          top
 19      clk_cap      386          top, mostly the capture bus registers
 ======= ============ ============ =========================================
@@ -295,7 +297,7 @@ Chains  Clock        Flops        Where
 In ``shift`` every clock runs at 25 MHz and the reset pins are held high.
 Chain n then passes ``scan_in[n]`` to ``scan_out[n]`` after as many clock
 edges as it has flops. The project's scan check shifts a pattern through
-every chain of both routed levels, and passed in ``release_1.0``. The SRAMs' BIST ports are tied off in their wrappers, so the
+every chain of both routed levels, and passed in ``release_1.1``. The SRAMs' BIST ports are tied off in their wrappers, so the
 memories are tested through the APB port.
 
 Capture bus
@@ -308,7 +310,9 @@ first is placed along the arm's south edge, straight above its ``cap_in``
 pin, and the second along the arm's north edge, straight below its
 ``cap_out`` pin. ``cap_out`` therefore equals ``cap_in`` two ``clk_cap``
 cycles late. The wires cross the partitions vertically on TopMetal1, and
-each pin has its own buffer in the die margin. ``rst_cap_n`` clears both
+no other layer may pass the partitions there. Each ``cap_in`` pin has an
+``sg13g2_buf_4`` in the south margin under it, and each ``cap_out`` wire is
+driven by an ``sg13g2_buf_8`` beside its second register. ``rst_cap_n`` clears both
 stages, and from the eighth cycle after its release ``cap_out`` follows
 ``cap_in`` again.
 
@@ -325,13 +329,13 @@ every partition is counted with the activity of ``u_src0``.
 =========================================== =========== =========================================
 Part                                        Power       Run
 =========================================== =========== =========================================
-one ``tsg_source``                          23.76 mW    ``release_1.0``
-four partitions                             95.04 mW    ``release_1.0``
-top logic                                   24.15 mW    ``release_1.0``, *layout*
-block                                       119.19 mW   ``release_1.0``, *layout*
+one ``tsg_source``                          23.61 mW    ``release_1.1``
+four partitions                             94.42 mW    ``release_1.1``
+top logic                                   23.47 mW    ``release_1.1``, *layout*
+block                                       117.89 mW   ``release_1.1``, *layout*
 =========================================== =========== =========================================
 
-Of one partition's power, 5.37 mW is clock and 0.06 mW the two SRAMs. The
+Of one partition's power, 5.42 mW is clock and 0.06 mW the two SRAMs. The
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
@@ -347,18 +351,13 @@ timing view or GDS of either level names the macro (``check-1024-views``).
 Open items
 ----------
 
-* The top's die of 5,228,647 um² is over the outline goal of at most
-  4,800,000 um², so the top's sign-off is open. Three floorplans within
-  the goal were tried, and none routes (specification, section "Outline
-  goal"). It stands in ``signoff/pending``.
-* The top's utilization is 24.7% of the spine and arm at placement against
-  the planned 50% (*layout*). The spine is sized by the wires that cross the
-  arm and the arm by the east group's area. The project's floorplan check
-  fails on it, and it stands in ``signoff/pending``.
+* Neither level carries fill, and sign-off's DRC does not check metal
+  density. The kit's density rules need fill at the chip level. It must
+  keep off the TopMetal1 tracks of the capture bus over the partitions,
+  which the block's LEF shows open, and the top's TopMetal2 straps.
 * The top's whole sign-off runs the kit's main DRC rules. The extra rules
-  passed once apart, on the same layout. Neither level's DRC checked
-  density, and the SRAMs are black boxes in DRC and LVS, as the kit
-  delivers them.
+  passed once apart, on the same layout. The SRAMs are black boxes in DRC
+  and LVS, as the kit delivers them.
 * The IR drop of each level assumes ideal supplies at its pins, and the
   top's run takes the partitions' power from their own run.
 * The power figure averages over the whole workload run, about 19 us of
@@ -369,6 +368,9 @@ Open items
   the scan check covers shift alone, and no test patterns are delivered.
 * The four-state reset check ran on the RTL and the synthesized netlists,
   not on the routed ones.
+* Flat timing holds hold by 0.004 ns at the fast corner, at the top's output
+  registers against their port budget, where the top's own sign-off reads
+  +0.098 ns.
 * Two of 30 mutants survive at each level. The testbench notes, section
   "Mutants that no port shows", give the reason for each.
 * No chip-level flow has read the hand-off views yet.

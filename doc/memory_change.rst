@@ -7,6 +7,7 @@ a chip, that is 1,024 words of 64 bits. The architecture held them in one
 withdraws that shape, so each source now holds its chips in two
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks, eight macros in the die. The
 address map at the APB port, the registers and the latency are unchanged.
+These notes describe release 1.1.
 
 Banks and bank select
 ---------------------
@@ -23,12 +24,12 @@ through the APB port.
 Read path
 ---------
 
-At the slow corner the kit gives the 512x64 macro a read access of 6.42 ns
-of the 8.68 ns period (7.27 ns for the withdrawn 1024x64). The two banks
-lie on opposite edges of the partition, and a bank mux behind ``A_DOUT``
-would add the wire between them to that read. Each bank's ``A_DOUT``
-therefore goes straight into a capture register beside its pins, and the
-bank mux is registered one cycle later.
+At the slow corner the kit gives the 512x64 macro a read access of 6.42 to
+6.73 ns of the 8.68 ns period by its timing view (7.27 ns for the withdrawn
+1024x64), 6.9 ns with the late derate. A bank mux behind ``A_DOUT`` would
+add the wire between the banks to that read. Each bank's ``A_DOUT``
+therefore goes straight into a capture register at its pins, and the bank
+mux is registered one cycle later.
 
 ============================================= ===========================
 Register stage                                Edge after the fetch
@@ -47,10 +48,10 @@ cycles) fills the FIFO and the chip window before a source reports READY,
 so no memory read lies between a trigger and the first sample. A host access is acknowledged
 2 to 8 cycles after its request.
 
-In the release run ``release_1.0`` at fa7dba0 the worst setup path
-of the partition is this read, ``A_DOUT[8]`` of bank 1 into its capture
-register, with 1.280 ns of slack at the slow corner. The other side of the
-macro is hold. The SRAM data and mask inputs need 0.37 ns of hold at the
+In the release run ``release_1.1`` the worst setup path of the partition is
+the read of bank 1, ``A_DOUT[40]`` into its capture register in the band
+under the bank, with 1.165 ns of slack at the slow corner. The other side of
+the macro is hold. The SRAM data and mask inputs need 0.37 ns of hold at the
 fast corner. In run ``tsg_source_backend_1`` at 86f2e45 the hold misses
 after placement lay on those inputs, and hold repair added 93 buffers.
 
@@ -59,25 +60,29 @@ Area and floorplan
 
 The figures below come from the kit's LEF views and the partition's
 floorplan derivation (Kohala-TSG specification, section "Floorplan"). No
-layout with the withdrawn macro was made, so its column is derived only.
+layout with the withdrawn macro was made, so its column is derived with the
+same keep-out rules only.
 
 =============================== ===================== =====================
 Figure                          One 1024x64           Two 512x64
 =============================== ===================== =====================
 macro size                      784.48 x 336.46 um    2 x 784.48 x 191.34 um
 macro area per source           263,946 um²           300,205 um²
-keep-out with halos             277,471 um²           325,800 um²
-partition core height           about 1,144 um        1,202.04 um
+keep-out                        286,765 um²           340,038 um²
+partition core height           1,084.86 um           1,141.56 um
 =============================== ===================== =====================
 
-The two banks cost 36,259 um² more macro area per source (14%) and about
-58 um of partition height, at the same width of 850 um, which the macro row
-fixes. The partition is a sandwich. Bank 0 sits on the north edge in R0 and
-bank 1 on the south edge in MX, both flush with the west edge, so their pins
-face the logic band and their address and control pins lie near
-x = 390 um. The command, capture and bank mux registers and the unpacker are
-held in a box centred on those pins. Each strip blocks Metal1 to Metal4, and
-Metal5 straps cross its Metal4 supply pins.
+The two banks cost 36,259 um² more macro area per source (14%) and
+53,273 um² more keep-out, 56.70 um (15 rows) of partition height at the
+partition's width of 898.72 um. Both banks stand on the partition's outer edge in R0 with
+their pins facing down, bank 1 a 20 um gap below bank 0, and the logic runs
+from them toward the pin edge that faces the arm. Bank 1's capture register,
+the bank mux and the command registers stand in a band under bank 1's
+pins. Bank 0's pins face the gap between the banks, which holds three rows
+for its 64 capture registers, each fixed under the pin that it captures,
+and bank 0's other wires run across the gap and down the strips beside
+bank 1. The macros block Metal1 to Metal4, and Metal5 straps cross their
+Metal4 supply pins.
 
 Trigger-to-first-sample latency
 -------------------------------
@@ -87,8 +92,7 @@ The testbench's ``latency`` run plays three packets on each source alone
 lane), then the saturating packet on all four at once. It checks that
 ``dac_frame`` follows the trigger's edge by 11 cycles and prints the figure
 for each source. The whole sign-off runs of both levels in
-``release_1.0`` at fa7dba0 ran it on the RTL and, from three random
-start states and from all ones, on the synthesized and routed netlists.
+``release_1.1`` ran it on the RTL and, from three random start states and from all ones, on the synthesized and routed netlists.
 The first round of the top's RTL run printed::
 
   source 0: 344 chips, loop 108+228 x3, offset 19387, echoes 32/7/7 32/7/7, latency 11
@@ -119,7 +123,7 @@ Absence of the withdrawn shape
   placed, final and the sign-off layout netlists) and fails on any module
   or instance whose name contains ``1024x64``. ``make check-1024-bad`` runs
   it on a netlist that holds one and expects it to fail. Both run in CI and
-  in ``make signoff``, and in ``release_1.0`` at fa7dba0 the check
+  in ``make signoff``, and in ``release_1.1`` the check
   passed on 12 netlists.
 * ``make check-1024-views`` reads the hand-off netlists, LEF, Liberty and
   GDS cell names of both levels and fails on any name with ``1024x64``.

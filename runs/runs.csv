@@ -33,3 +33,14 @@ kohala_tsg_capclear,2026-12-22,2b606fb,kohala_tsg,signoff,0.759,0,0.107,,0,,2208
 kohala_tsg_drc_extra,2026-12-22,2b606fb,kohala_tsg,signoff,,,,,0,,,"DRC with every rule of the kit's deck, 688 s, PASS"
 release_1.0,2026-12-22,fa7dba0,tsg_source,signoff,1.280,0,0.066,,0,23698,385110,"make signoff in a fresh clone, 1379 s, SIGNOFF PASS"
 release_1.0,2026-12-22,fa7dba0,kohala_tsg,signoff,0.759,0,0.107,28,0,,220820,"SIGNOFF OPEN on the die area goal (5228647 um2 against 4800000); own floorplan check fails on utilization 24.7%"
+kohala_tsg_drc_extra_1.1,2026-12-23,d34fc55,kohala_tsg,signoff,,,,,0,,,"DRC with every rule of the kit's deck on the release 1.1 layout, 755 s, PASS"
+tsg_source_a4_strips,2026-12-22,working copy before db3b92a,tsg_source,eco,0.262,0,,326,0,,,"banks stacked, bank 0 capture registers in the strips; A_DOUT[33] 0.07 pF against 0.064 (fast), eco stage stopped"
+tsg_source_a4_channel,2026-12-22,working copy before db3b92a,tsg_source,route,,,,1939,4,,,"capture channel as a region; 4 Metal1 spacing faults where channel rails stopped 0.08 um short of the strips"
+tsg_source_a4_trees,2026-12-22,db3b92a,tsg_source,eco,1.227,0,0.091,12,0,,,"planned reset and scan enable trees; sign-off clocks fails, port skew 0.644 ns"
+tsg_source_a4_gates,2026-12-22,f6bf207,tsg_source,signoff,1.237,0,0.078,12,0,,,"bank 0 registers fixed under their pins, clock gates at their registers; clocks, slack and electrical pass, tree skew 158.6 ps"
+kohala_tsg_a4_plan,2026-12-22,working copy before db3b92a,kohala_tsg,groute,0.81,0,,947,,,,"plan's places, u_src1 NE: each pair's sample bits mirrored about the centre, congestion over 465 gcells"
+kohala_tsg_a4_columns,2026-12-22,working copy before db3b92a,kohala_tsg,groute,1.28,0,,199,,,,"pair partitions share a column"
+kohala_tsg_a4_finalsum,2026-12-22,f6bf207,kohala_tsg,signoff,0.856,0,0.092,7,,,,"final sum left to the placer; legality check crashed on the empty row band, 100 capture wires beside the partitions"
+kohala_tsg_a4_blocked,2026-12-23,ea7c64b,kohala_tsg,eco,1.060,0,0.082,0,0,,,"Metal2 and Metal4 blocked beside the partitions; 384 capture wires on TopMetal1; no overflow at the route stage"
+tsg_source_1.1,2026-12-23,ea7c64b,tsg_source,signoff,1.165,0,0.114,,0,23601,387764,"SIGNOFF PASS, --record; die 1029538 um2"
+kohala_tsg_1.1,2026-12-23,7ff057f,kohala_tsg,signoff,0.956,0,0.098,,0,12271,219571,"SIGNOFF PASS, --record; die 4727064 um2"
