@@ -18,8 +18,3 @@ report_wns
 
 write_db $stage_dir/groute.odb
 write_guides $stage_dir/groute.guide
-
-# OVERFLOW BY AREA
-if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/overflow.tcl]} {
-  source $::env(FLOW_DIR)/$::env(DESIGN)/overflow.tcl
-}
