@@ -44,3 +44,5 @@ kohala_tsg_a4_finalsum,2026-12-22,f6bf207,kohala_tsg,signoff,0.856,0,0.092,7,,,,
 kohala_tsg_a4_blocked,2026-12-23,ea7c64b,kohala_tsg,eco,1.060,0,0.082,0,0,,,"Metal2 and Metal4 blocked beside the partitions; 384 capture wires on TopMetal1; no overflow at the route stage"
 tsg_source_1.1,2026-12-23,ea7c64b,tsg_source,signoff,1.165,0,0.114,,0,23601,387764,"SIGNOFF PASS, --record; die 1029538 um2"
 kohala_tsg_1.1,2026-12-23,7ff057f,kohala_tsg,signoff,0.956,0,0.098,,0,12271,219571,"SIGNOFF PASS, --record; die 4727064 um2"
+release_1.1,2026-12-23,d34fc55,tsg_source,signoff,1.165,0,0.114,,0,23601,387764,"make signoff in a fresh clone, 1997 s, SIGNOFF PASS; --release SIGNOFF PASS in 451 s"
+release_1.1,2026-12-23,d34fc55,kohala_tsg,signoff,0.956,0,0.098,0,0,12271,219571,"make signoff in a fresh clone, SIGNOFF PASS with the die area goal (4727064 um2); --release SIGNOFF PASS in 576 s"
