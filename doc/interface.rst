@@ -166,6 +166,7 @@ Address Name           Type Domain    Fields
 0xC010  OUT_CTRL       RW   clk_main  [0] OUT_EN, [7:4] NOISE_LEVEL
 0xC014  NOISE_SEED     RW   clk_main  [31:0] SEED
 0xC018  SRC_STATUS     RO   clk_main  [3:0] source n sending (its smp_valid)
+0xC01C  TRIG_SOFT      WO   clk_main  [3:0] start trigger of source n; reads return 0
 ======= ============== ==== ========= =======================================
 
 Unlisted offsets in 0xC000 to 0xC01F are unmapped. The main-domain
@@ -179,6 +180,30 @@ changes only what is read back and what the next enable uses. The first
 valid cycle after OUT_EN rises carries generator step 0. ``dac_valid``
 rises within 6 ``clk_main`` cycles of the main-domain write that sets
 OUT_EN, and falls within 6 cycles of the write that clears it.
+
+A write to TRIG_SOFT with bit n set is a start trigger to source n, and
+bits 31:4 are ignored. The main half of the bridge performs the write in one
+``clk_main`` cycle, and in that cycle the written bits are ORed with
+``trig_start``, so the top's trigger input register loads them at the same
+edge as a ``trig_start`` pulse of that cycle. From there the soft trigger is
+an ordinary trigger: edge 0 is the edge at which the input register loads
+it, and ``dac_frame`` follows edge L = 11. A write with several bits set
+starts those sources at the same edge, and a soft and a hardware trigger to
+one source in the same cycle are one trigger. A soft trigger to a source that
+is not READY is ignored and counted once in its TRIG_IGNORED. A read of
+TRIG_SOFT ends normally and returns 0. TRIG_SOFT is present from release 1.2
+on; in release 1.1 its address is unmapped.
+
+Edge 0 of a soft trigger is not seen at any port, so it is stated from the
+write. Let A be the ``clk_apb`` edge that ends the write's setup cycle, with
+the bridge idle (no access in flight and BRIDGE_STATUS[0] at 0). The input
+register loads the trigger at the third ``clk_main`` edge after A in
+simulation, where the request tag crosses with no delay, so ``dac_frame`` is
+1 in the cycle after the 14th ``clk_main`` edge after A. In hardware a
+request tag that changes close to a ``clk_main`` edge can take one cycle
+more to resolve, so edge 0 is the third or fourth ``clk_main`` edge after A.
+The write itself ends with PREADY 6 to 16 ``clk_apb`` cycles after A, as any
+bridged access does.
 
 Source registers
 ----------------
@@ -311,3 +336,19 @@ Where requests meet
      - accepted, and it completes exactly once with its own data, possibly after extra wait cycles while the bridge resynchronizes
    * - Bridged access in the first cycles after a main reset ends
      - PSLVERR until BRIDGE_STATUS[0] is 0, then accepted as usual
+   * - TRIG_SOFT write and ``trig_start`` pulse to one source in the same ``clk_main`` cycle
+     - one trigger; if the source was READY it starts, and nothing is counted
+   * - TRIG_SOFT write and ``trig_start`` pulse to one READY source in adjacent cycles
+     - two triggers: the first starts the source, and the second finds it PLAYING, so it is ignored and counted once in TRIG_IGNORED
+   * - TRIG_SOFT write with several bits set
+     - every READY source named starts at the same edge, and their first samples leave together
+   * - TRIG_SOFT write to a source that is IDLE, ARMING, PLAYING or DRAINING
+     - ignored, TRIG_IGNORED counts it once; an IDLE source counts it too
+   * - TRIG_SOFT read while sources play
+     - returns 0 without PSLVERR, and triggers nothing
+   * - TRIG_SOFT write while the main domain is in reset, or before BRIDGE_STATUS[0] returns to 0
+     - PSLVERR, and no source is triggered
+   * - APB reset during a TRIG_SOFT write
+     - the trigger happens once if the main half had started the write, and not at all otherwise; never twice
+   * - TRIG_SOFT write in the first cycle after an APB reset or a main reset ends
+     - after an APB reset the write is accepted and triggers once; after a main reset it ends with PSLVERR until BRIDGE_STATUS[0] is 0
