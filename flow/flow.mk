@@ -229,26 +229,6 @@ $(TOP)/pictures/kohala_tsg_routed.png: $(STAMPS)/kohala_tsg-picture
 
 kohala_tsg-picture-routed: $(TOP)/pictures/kohala_tsg_routed.png
 
-# ECO ROUND ON A COPY
-# The top's ECO stage runs on a copy of its routed database twice: with a hold margin above what the
-# design has, so that the round adds hold buffers and routes them again, and with a setup margin that
-# no repair reaches, which must stop the stage. The design's own flow is left as it is.
-ECO_DEMO = $(BUILD)/eco_demo
-eco_demo_run = rm -rf $(ECO_DEMO)/$(1); mkdir -p $(ECO_DEMO)/$(1)/route $(ECO_DEMO)/$(1)/eco; \
-               cp $(TOP)/route/route.odb $(ECO_DEMO)/$(1)/route/; \
-               env $(call level_env,kohala_tsg) BUILD_DIR=$(ECO_DEMO)/$(1) STAGE=eco LIBS= $(2) \
-                 SLOW_LIBS='$(kohala_tsg_SLOW_LIBS)' FAST_LIBS='$(kohala_tsg_FAST_LIBS)' \
-                 $(PNR) -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco.tcl > $(ECO_DEMO)/$(1)/eco/eco.log 2>&1
-
-.PHONY: eco-demo
-eco-demo: $(TOP)/route/route.odb
-	$(call eco_demo_run,hold,ECO_HOLD_MARGIN=0.15) || { tail -20 $(ECO_DEMO)/hold/eco/eco.log; exit 1; }
-	grep -E 'FLW-007[0-3]|violations = ' $(ECO_DEMO)/hold/eco/eco.log
-	! ( $(call eco_demo_run,unreachable,ECO_SETUP_MARGIN=5) )
-	grep -E 'FLW-007[0-6]' $(ECO_DEMO)/unreachable/eco/eco.log
-	grep -q 'FLW-0076' $(ECO_DEMO)/unreachable/eco/eco.log
-	@echo "eco-demo: the round mended the raised hold margin and stopped on the unreachable setup margin"
-
 # VIEWS FOR SIGN-OFF AND REVIEW
 # The early sign-off run and the pictures read DEF, because only the layout tool reads its own database.
 define view_rules
@@ -266,3 +246,4 @@ $(1)-check: $(BUILD)/$(1)/place/place.odb
 	env $$(call level_env,$(1)) $(PNR) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 endef
 $(foreach level,tsg_source kohala_tsg,$(eval $(call view_rules,$(level))))
+include $(FLOW_DIR)/kohala_tsg-eco1.mk

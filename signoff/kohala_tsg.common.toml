@@ -1,15 +1,8 @@
 include = "signoff/kohala_tsg.limits.toml"
-design = "designs/kohala_tsg.json"
 
 # The die is about 4.7 mm2, where DRC takes several times the partition's, so its tools get three times
 # their usual time.
 patience = 3
-
-[files]
-synth = "build/kohala_tsg/synth/kohala_tsg.v"
-def = "build/kohala_tsg/final/kohala_tsg.def"
-gds = "build/kohala_tsg/final/kohala_tsg.gds"
-
 
 # The layout reads the PDK's own LEF views, whose via rules the DEF names.
 [platform]
