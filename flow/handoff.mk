@@ -11,13 +11,16 @@ handoff_modes = $(filter-out common,$(patsubst constraints/$1_%.sdc,%,$(wildcard
 handoff_main_mode = $(patsubst constraints/$1_%.sdc,%,$($1_SDC))
 handoff_block = $($1_PARTITION_MASTER)
 
+# The top's final folder is the one that TOP_FINAL names.
+final_dir = $(if $(filter kohala_tsg,$1),$(TOP_FINAL),$(BUILD)/$1/final)
+
 # A level with hardened blocks reads their timing views at the same corner.
 corner_libs = $(if $(filter slow,$2),$(SLOW_LIBS),$(if $(filter typ,$2),$(TYP_LIBS),$(FAST_LIBS))) \
               $(if $(call handoff_block,$1),$(BUILD)/$(call handoff_block,$1)/abstract/$(call handoff_block,$1)_$2.lib)
 block_views = $(if $(call handoff_block,$1),$(BUILD)/$(call handoff_block,$1)/abstract/$(call handoff_block,$1).lef)
 
 # $(call handoff_session,LEVEL,CORNER,SDC,ENVIRONMENT,LOG)
-handoff_session = env DESIGN=$1 CORNER=$2 DATABASE=$(BUILD)/$1/final/final.odb LIBS='$(call corner_libs,$1,$2)' SDC=$3 $4 \
+handoff_session = env DESIGN=$1 CORNER=$2 DATABASE=$(call final_dir,$1)/final.odb LIBS='$(call corner_libs,$1,$2)' SDC=$3 $4 \
                   $(PNR) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/handoff_corner.tcl > $(HANDOFF)/$1/work/$5.log 2>&1 \
                   || { tail -20 $(HANDOFF)/$1/work/$5.log; exit 1; }
 
@@ -31,11 +34,11 @@ HANDOFF_ARRIVALS_$1 = $(foreach mode,$(call handoff_modes,$1),$(foreach corner,$
 handoff-$1: $$(HANDOFF_VIEWS_$1)
 
 # Netlists and layout, as the final stage wrote them
-$(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_power.v: $(HANDOFF)/$1/%: $(BUILD)/$1/final/$1.def
+$(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_power.v: $(HANDOFF)/$1/%: $(call final_dir,$1)/$1.def
 	mkdir -p $$(@D)
-	cp $(BUILD)/$1/final/$$* $$@
+	cp $(call final_dir,$1)/$$* $$@
 
-$(HANDOFF)/$1/$1.gds: $(BUILD)/$1/final/$1.gds
+$(HANDOFF)/$1/$1.gds: $(call final_dir,$1)/$1.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -47,7 +50,7 @@ $(HANDOFF)/$1/work/$1_%_ideal.sdc: constraints/$1_%.sdc $(wildcard constraints/$
 	mkdir -p $$(@D)
 	tclsh $(FLOW_DIR)/handoff_sdc.tcl $$< $$@
 
-$(HANDOFF)/$1/work/arrivals_%.txt: $(BUILD)/$1/final/$1.def $(call block_views,$1) $(FLOW_DIR)/handoff_corner.tcl \
+$(HANDOFF)/$1/work/arrivals_%.txt: $(call final_dir,$1)/$1.def $(call block_views,$1) $(FLOW_DIR)/handoff_corner.tcl \
                                    $(foreach mode,$(call handoff_modes,$1),$(HANDOFF)/$1/work/$1_$(mode)_ideal.sdc)
 	$$(call handoff_session,$1,$$(lastword $$(subst _, ,$$*)),$(HANDOFF)/$1/work/$1_$$(firstword $$(subst _, ,$$*))_ideal.sdc,ARRIVALS=$$@,arrivals_$$*)
 
@@ -83,12 +86,12 @@ $(HANDOFF)/tsg_source/tsg_source_%.spef: $(PART)/final/tsg_source.def $(HANDOFF)
 	$(call handoff_session,tsg_source,$*,$(HANDOFF)/tsg_source/work/tsg_source_views_$*.sdc,SPEF=$@,views_$*)
 
 # TOP
-$(HANDOFF)/kohala_tsg/kohala_tsg.lef: $(TOP)/final/kohala_tsg.def $(FLOW_DIR)/handoff_lef.tcl
+$(HANDOFF)/kohala_tsg/kohala_tsg.lef: $(TOP_FINAL)/kohala_tsg.def $(FLOW_DIR)/handoff_lef.tcl
 	mkdir -p $(@D)/work
-	env $(call level_env,kohala_tsg) DATABASE=$(TOP)/final/final.odb LEF=$@ $(PNR) -exit -no_init -threads $(THREADS) \
+	env $(call level_env,kohala_tsg) DATABASE=$(TOP_FINAL)/final.odb LEF=$@ $(PNR) -exit -no_init -threads $(THREADS) \
 	  $(FLOW_DIR)/handoff_lef.tcl > $(@D)/work/lef.log 2>&1 || { tail -20 $(@D)/work/lef.log; exit 1; }
 
-$(HANDOFF)/kohala_tsg/kohala_tsg_%.lib $(HANDOFF)/kohala_tsg/kohala_tsg_%.spef: $(TOP)/final/kohala_tsg.def \
+$(HANDOFF)/kohala_tsg/kohala_tsg_%.lib $(HANDOFF)/kohala_tsg/kohala_tsg_%.spef: $(TOP_FINAL)/kohala_tsg.def \
   $(HANDOFF)/kohala_tsg/work/kohala_tsg_views_%.sdc $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/handoff_corner.tcl
 	$(call handoff_session,kohala_tsg,$*,$(HANDOFF)/kohala_tsg/work/kohala_tsg_views_$*.sdc, \
 	  SPEF=$(HANDOFF)/kohala_tsg/kohala_tsg_$*.spef LIBERTY=$(HANDOFF)/kohala_tsg/kohala_tsg_$*.lib,views_$*)
@@ -104,7 +107,7 @@ LEF_EAST_LAYERS = Metal2 Metal3 Metal4 Metal5
 LEF_SOUTH_LAYERS = TopMetal1
 LEF_NORTH_LAYERS = TopMetal1
 LEF_SUPPLY_LAYERS = TopMetal2
-LEF_PINS_ENV = DATABASE=$(TOP)/final/final.odb WEST_PINS='$(kohala_tsg_WEST_PINS)' EAST_PINS='$(kohala_tsg_EAST_PINS)' \
+LEF_PINS_ENV = DATABASE=$(TOP_FINAL)/final.odb WEST_PINS='$(kohala_tsg_WEST_PINS)' EAST_PINS='$(kohala_tsg_EAST_PINS)' \
                SOUTH_PINS='$(kohala_tsg_SOUTH_PINS)' NORTH_PINS='$(kohala_tsg_NORTH_PINS)' \
                WEST_LAYERS='$(LEF_WEST_LAYERS)' EAST_LAYERS='$(LEF_EAST_LAYERS)' SOUTH_LAYERS='$(LEF_SOUTH_LAYERS)' \
                NORTH_LAYERS='$(LEF_NORTH_LAYERS)' SUPPLY_LAYERS='$(LEF_SUPPLY_LAYERS)'
@@ -153,7 +156,7 @@ $(HANDOFF_CHECKS)/liberty_layout.txt: $(LIBERTY_SDC) $(HANDOFF)/kohala_tsg/kohal
                                       scripts/check_liberty.tcl
 	@mkdir -p $(@D)
 	$(call layout_script,scripts/check_liberty.tcl,$(HANDOFF_CHECKS)/liberty_layout.log,$(LIBERTY_ENV) STEP=layout \
-	  LIBS='$(call corner_libs,kohala_tsg,slow)' DATABASE=$(TOP)/final/final.odb SPEF=$(HANDOFF)/kohala_tsg/kohala_tsg_slow.spef) \
+	  LIBS='$(call corner_libs,kohala_tsg,slow)' DATABASE=$(TOP_FINAL)/final.odb SPEF=$(HANDOFF)/kohala_tsg/kohala_tsg_slow.spef) \
 	  || { tail -5 $(HANDOFF_CHECKS)/liberty_layout.log; exit 1; }
 	$(call liberty_lines,$(HANDOFF_CHECKS)/liberty_layout.log)
 

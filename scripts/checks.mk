@@ -1,6 +1,9 @@
 CHECKS = $(BUILD)/checks
-OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad xprop-tsg_source xprop-kohala_tsg xprop-bad flat-timing \
-             tsg_source-check kohala_tsg-check floorplan-check-bad floorplan-gap-bad floorplan-partition-bad clock-tree-check clock-tree-check-bad
+OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-kohala_tsg-eco1 scan-sim-bad \
+             xprop-tsg_source xprop-kohala_tsg xprop-kohala_tsg-eco1 xprop-bad flat-timing \
+             tsg_source-check kohala_tsg-check kohala_tsg-eco1-check floorplan-check-bad floorplan-gap-bad floorplan-partition-bad \
+             clock-tree-check clock-tree-check-bad
+CHECKED_LEVELS = $(LEVELS) kohala_tsg-eco1
 .PHONY: own-checks $(OWN_CHECKS)
 
 # MODELS
@@ -14,13 +17,16 @@ MODEL_DEFINES = FUNCTIONAL
 # stale final netlist is passed over while a new layout is under way, because its chains need not
 # match the new stitching log. Dates alone can't tell, since a stage that gives the same database
 # again leaves the stages after it as they are.
+# The ECO level kohala_tsg-eco1 is read from its own final folder, and it keeps the top's chains.
+level_name = $(firstword $(subst -, ,$1))
 final_current = $(shell $(MAKE) -q --no-print-directory $(BUILD)/$1/final/$1.def > /dev/null 2>&1 && echo yes)
-layout_netlist = $(if $(call final_current,$1),$(BUILD)/$1/final/$1.v, \
+layout_netlist = $(if $(filter kohala_tsg-eco1,$1),$(ECO1)/final/kohala_tsg.v, \
+                   $(if $(call final_current,$1),$(BUILD)/$1/final/$1.v, \
                    $(or $(shell ls -t $(wildcard $(BUILD)/$1/final/$1.v $(BUILD)/$1/place/$1.v \
-                   $(BUILD)/$1/place_global/$1.v) 2>/dev/null | head -1),$(BUILD)/$1/final/$1.v))
-with_partition = $(if $(filter kohala_tsg,$1),$(call $2,tsg_source)) $(call $2,$1)
-synth_netlist = $(BUILD)/$1/synth/$1.v
-stitch_log = $(BUILD)/$1/place_global/place_global.log
+                   $(BUILD)/$1/place_global/$1.v) 2>/dev/null | head -1),$(BUILD)/$1/final/$1.v)))
+with_partition = $(if $(filter kohala_tsg%,$1),$(call $2,tsg_source)) $(call $2,$1)
+synth_netlist = $(BUILD)/$1/synth/$(call level_name,$1).v
+stitch_log = $(BUILD)/$(call level_name,$1)/place_global/place_global.log
 
 # $(call file_list,LIST,FILES) fails on a file that is missing
 define file_list
@@ -36,11 +42,11 @@ endef
 # SCAN SHIFT
 # Every chain of the stitched netlist shifts a pattern from scan_in to scan_out, with the top's
 # partitions simulated from their own netlist.
-$(addprefix scan-sim-,$(LEVELS)): scan-sim-%:
+$(addprefix scan-sim-,$(CHECKED_LEVELS)): scan-sim-%:
 	@echo "scan-sim-$*: $(call with_partition,$*,layout_netlist) at $$(git rev-parse --short HEAD)"
 	@mkdir -p $(CHECKS)/scan-$*
-	python3 scripts/scan_sim.py $* $(CHECKS)/scan-$*/scan_tb.sv --log $(call stitch_log,$*) \
-	  $(if $(filter kohala_tsg,$*),--partition-log $(call stitch_log,tsg_source))
+	python3 scripts/scan_sim.py $(call level_name,$*) $(CHECKS)/scan-$*/scan_tb.sv --log $(call stitch_log,$*) \
+	  $(if $(filter kohala_tsg%,$*),--partition-log $(call stitch_log,tsg_source))
 	@$(call file_list,$(CHECKS)/scan-$*/files.f,$(CELL_MODELS) $(SRAM_MODELS) \
 	  $(call with_partition,$*,layout_netlist) $(CHECKS)/scan-$*/scan_tb.sv)
 	$(call simulate,$(CHECKS)/scan-$*/files.f,scan_tb,$(CHECKS)/scan-$*/sim.log,$(MODEL_DEFINES)); \
@@ -60,15 +66,15 @@ scan-sim-bad:
 
 # RESET IN FOUR STATES
 # The RTL, then the synthesized netlist with the PDK's cell models.
-$(addprefix xprop-,$(LEVELS)): xprop-%:
+$(addprefix xprop-,$(CHECKED_LEVELS)): xprop-%:
 	@echo "xprop-$*: RTL and $(call with_partition,$*,synth_netlist) at $$(git rev-parse --short HEAD)"
 	@$(call file_list,$(CHECKS)/xprop-$*/rtl.f,$(CELL_MODELS) $$(tclsh scripts/design_files.tcl $*) $(SRAM_MODELS) \
-	  tests/cases/xprop_$*_tb.sv)
-	$(call simulate,$(CHECKS)/xprop-$*/rtl.f,xprop_$*_tb,$(CHECKS)/xprop-$*/rtl.log,$(MODEL_DEFINES))
+	  tests/cases/xprop_$(call level_name,$*)_tb.sv)
+	$(call simulate,$(CHECKS)/xprop-$*/rtl.f,xprop_$(call level_name,$*)_tb,$(CHECKS)/xprop-$*/rtl.log,$(MODEL_DEFINES))
 	@$(call expect_pass,$(CHECKS)/xprop-$*/rtl.log,XPROP)
 	@$(call file_list,$(CHECKS)/xprop-$*/netlist.f,$(CELL_MODELS) $(SRAM_MODELS) \
-	  $(call with_partition,$*,synth_netlist) tests/cases/xprop_$*_tb.sv)
-	$(call simulate,$(CHECKS)/xprop-$*/netlist.f,xprop_$*_tb,$(CHECKS)/xprop-$*/netlist.log,$(MODEL_DEFINES))
+	  $(call with_partition,$*,synth_netlist) tests/cases/xprop_$(call level_name,$*)_tb.sv)
+	$(call simulate,$(CHECKS)/xprop-$*/netlist.f,xprop_$(call level_name,$*)_tb,$(CHECKS)/xprop-$*/netlist.log,$(MODEL_DEFINES))
 	@$(call expect_pass,$(CHECKS)/xprop-$*/netlist.log,XPROP)
 
 # A copy of the RTL in which one control register of the partition has no reset must fail.
@@ -86,14 +92,14 @@ xprop-bad:
 # FLAT TIMING
 # Until the top is routed, its parasitics are estimated from its placement.
 FLAT = $(CHECKS)/flat
-FLAT_ENV = BUILD=$(BUILD) LEFS='$(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef' SLOW_LIBS='$(SLOW_LIBS)' \
+FLAT_ENV = BUILD=$(BUILD) TOP_FINAL=$(TOP_FINAL) TOP_SIGNOFF=$(TOP_SIGNOFF) LEFS='$(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef' SLOW_LIBS='$(SLOW_LIBS)' \
            FAST_LIBS='$(FAST_LIBS)' ESTIMATE=$(FLAT)/kohala_tsg_estimate
 ESTIMATE_ENV = SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
                DATABASE=$(BUILD)/kohala_tsg/place/place.odb SPEF=$(FLAT)/kohala_tsg_estimate.spef
 
 flat-timing:
 	@mkdir -p $(FLAT)
-	$(if $(wildcard $(BUILD)/kohala_tsg/final/kohala_tsg.v),, \
+	$(if $(wildcard $(TOP_FINAL)/kohala_tsg.v),, \
 	  $(call layout_script,scripts/estimate_spef.tcl,$(FLAT)/estimate.log,$(ESTIMATE_ENV)) \
 	  || { tail -5 $(FLAT)/estimate.log; exit 1; })
 	@status=0; for mode in func shift; do \
@@ -151,7 +157,7 @@ floorplan-partition-bad: $(BUILD)/tsg_source/place/place.odb
 # specification's limits (clock, skew in ns, insertion in ns at the slow corner).
 CLOCK_TREE = $(CHECKS)/clock_tree
 CLOCK_LIMITS = clk_main {0.5 2.5} clk_apb {0.3 -} clk_cap {0.3 -}
-CLOCK_TREE_ENV = BUILD=$(BUILD) LEFS='$(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef' SLOW_LIBS='$(SLOW_LIBS)' \
+CLOCK_TREE_ENV = BUILD=$(BUILD) TOP_FINAL=$(TOP_FINAL) TOP_SIGNOFF=$(TOP_SIGNOFF) LEFS='$(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef' SLOW_LIBS='$(SLOW_LIBS)' \
                  FAST_LIBS='$(FAST_LIBS)' SRAM=$(SRAM) SDC=constraints/kohala_tsg_func.sdc CLOCK_LIMITS='$(CLOCK_LIMITS)'
 clock_tree_lines = grep -E '^(kohala_tsg|tsg_source): |^clock |CHK|^Error' $1
 
@@ -164,7 +170,7 @@ clock-tree-check:
 # One top register gets a delay cell in front of its clock pin, so clk_main must fail on skew.
 clock-tree-check-bad:
 	@mkdir -p $(CLOCK_TREE)/bad
-	python3 tests/cases/delay_clock_pin.py $(BUILD)/kohala_tsg/final/kohala_tsg.v $(CLOCK_TREE)/bad/kohala_tsg.v
+	python3 tests/cases/delay_clock_pin.py $(TOP_FINAL)/kohala_tsg.v $(CLOCK_TREE)/bad/kohala_tsg.v
 	! $(call layout_script,scripts/check_clock_tree.tcl,$(CLOCK_TREE)/bad/check.log,$(CLOCK_TREE_ENV) \
 	  TOP_NETLIST=$(CLOCK_TREE)/bad/kohala_tsg.v REPORT=$(CLOCK_TREE)/bad/clock_tree.rpt)
 	$(call clock_tree_lines,$(CLOCK_TREE)/bad/check.log)

@@ -1,34 +1,20 @@
 # INPUTS
-# Each level is read from the sign-off run's layout and parasitics when that run is as new as the
-# flow's final netlist, else from the flow's final netlist and its one extraction for both corners.
 # Until the top is routed it is read from its placement, with parasitics estimated from it.
-set build $::env(BUILD)
-set corners {slow fast}
-set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set instances {u_src0 u_src1 u_src2 u_src3}
+source [file join [file dirname [info script]] level_inputs.tcl]
 
-proc level_inputs {level} {
-  global build corners corner_names
-  set flow $build/$level/final/$level.v
-  set signoff $build/signoff/$level
-  set spefs [lmap corner $corners { string cat $signoff/parasitics/[dict get $corner_names $corner].spef }]
-  set from_signoff [expr {[file exists $signoff/layout/final.v] && [file exists [lindex $spefs 0]] && [file exists [lindex $spefs 1]]}]
-  if {$from_signoff && (![file exists $flow] || [file mtime $signoff/layout/final.v] >= [file mtime $flow])} {
-    return [list $signoff/layout/final.v {*}$spefs]
-  }
-  if {[file exists $flow]} {
-    return [list $flow $build/$level/final/$level.spef $build/$level/final/$level.spef]
-  }
-  if {$level eq "kohala_tsg"} {
+proc flat_inputs {level} {
+  global build
+  set inputs [level_inputs $level]
+  if {$level eq "kohala_tsg" && ![file exists [lindex $inputs 0]] && [info exists ::env(ESTIMATE)]} {
     set estimate $::env(ESTIMATE)
     return [list $build/$level/place/$level.v ${estimate}_slow.spef ${estimate}_fast.spef]
   }
-  return [list $flow $build/$level/final/$level.spef $build/$level/final/$level.spef]
+  return $inputs
 }
 
 set report [open $::env(REPORT) w]
 foreach level {kohala_tsg tsg_source} {
-  lassign [level_inputs $level] netlist($level) spef($level,slow) spef($level,fast)
+  lassign [flat_inputs $level] netlist($level) spef($level,slow) spef($level,fast)
   foreach file [list $netlist($level) $spef($level,slow) $spef($level,fast)] {
     if {![file exists $file]} {
       utl::error CHK 10 "flat timing: missing input $file"
