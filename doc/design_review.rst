@@ -8,6 +8,9 @@ after the outline goal and the three floorplan attempts for it, again from
 the requirements and the specification alone. For release 1.1 the plan's
 review of the new floorplan gave R12 to R15, and a reviewer given only the
 requirements and the specification's new Floorplan section gave U1 onward.
+For release 1.2 the review of the planned functional ECO gave R16 to R20,
+and a reviewer given the requirements, the plan and what the specification
+adds for the ECO gave V1 onward.
 Each row gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Test
 names are runs of the top-level testbench (``+test=NAME``). The others are
@@ -343,3 +346,51 @@ guard bits and IR split were recomputed in that review and held.
      - The names stay with the frozen RTL and the specification says what
        they stand for. The longest host wire is about 1.9 mm.
      - none needed
+   * - R16
+     - A TRIG_SOFT write never reaches the main half: the APB half's decode
+       admits offset 0xC of the top window neither as an APB nor as a main
+       register, so the write ends with PSLVERR. Opening that decode alone
+       makes a read there return ``smp_valid``.
+     - serious
+     - Both halves change. The APB half sends 0xC01C to the main half for
+       reads and writes, and the main half returns 0 on a read there.
+     - ``+test=trig_soft_regmap``; the ECO level's ``equiv`` and ``rtl``
+   * - R17
+     - The cone copy leaves the old decode and read-multiplexer gates
+       unused, and removing them fails sign-off's frozen placement; dropping
+       the clock tree from the keep list gives up the whole tree check.
+     - moderate
+     - Placement and the clock tree stay kept. ``except`` names each of the
+       10 removed start cells with its reason, and no flop is added.
+     - ECO level ``frozen``; cells added and removed in the run record
+   * - R18
+     - Start, result and hand-off databases collide: views written from the
+       top's final folder lack TRIG_SOFT, and an ECO written into that
+       folder fails the top's own ``equiv`` and ``rtl`` and overwrites its
+       frozen start.
+     - serious
+     - The ECO reads the top's final database and writes
+       ``build/kohala_tsg-eco1/final``. ``TOP_FINAL`` names the top for the
+       hand-off views, flat timing and the clock-tree check, and release 1.2
+       sets it to the ECO's folder.
+     - ``make signoff`` with SIGNOFF PASS at all three configurations;
+       ``check-liberty`` on the ECO's views
+   * - R19
+     - New gates on nets from partition pins are judged for antennas only
+       through the abstract's antenna values.
+     - moderate
+     - The ECO round checks antennas with the abstract's values as the route
+       stage does, repairs them, and checks each rerouted net that reaches a
+       partition pin on its own.
+     - ECO stage lines FLW-0097 and FLW-0104; ECO level ``antenna``
+   * - R20
+     - The edge at which ``trig_q`` takes a soft trigger is seen at no port,
+       so a register added on the soft path would move it one cycle late and
+       break the merge with ``trig_start`` while port tests still pass.
+     - moderate
+     - The interface note states edge 0 from the ``clk_apb`` edge that ends
+       the write's setup cycle. The testbench checks ``dac_frame`` against it
+       on every source, and the merge with ``trig_start`` in and beside that
+       cycle through TRIG_IGNORED.
+     - ``+test=trig_soft_edge``, ``+test=trig_soft_merge``; mutants of the
+       new logic at the ECO level

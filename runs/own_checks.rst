@@ -218,6 +218,34 @@ cleared input of ``floorplan-spine-bad`` lost 1,101 cells, which also cuts
 chain 17 and leaves two scan flops out of every chain, so it fails seven
 counts. The target asks for the stretch fault alone.
 
+ECO stages
+----------
+
+Release 1.2 runs the functional ECO stage on the top
+(``flow/kohala_tsg/eco1.tcl``), so the demonstration of the repair stage on
+a copy of the routed top was dropped from ``make signoff``. Its recorded run
+on the routed top of the first full pass (see the run record of that pass)
+stays as the repair stage's bad input: a setup bar of 5 ns, which no repair
+reaches, stopped the stage with ``FLW-0076`` after 3 cells and 36 rerouted
+nets.
+
+The functional ECO stage stops in the same way when a miss is left after
+its repair round. We ran it once from the same start as release 1.2's ECO
+(0eb3cd7) with its setup bar raised from 0.05 ns to 5 ns, into a scratch
+folder. It brought in the new logic as the real run does, ran the repair
+round with every start cell held, and stopped::
+
+  [INFO FLW-0099] eco: new logic routed: setup 1.060 ns, hold 0.082 ns, 1 slew, capacitance or fanout violators
+  [INFO FLW-0099] eco: after the repair round: setup 1.060 ns, hold 0.082 ns, 0 slew, capacitance or fanout violators
+  [ERROR FLW-0103] eco: misses remain after the repair round
+
+The ECO level has its own scan shift (``scan-sim-kohala_tsg-eco1``, on the
+ECO's final netlist with release 1.1's chain lengths), four-state reset
+(``xprop-kohala_tsg-eco1``, on the patched RTL and the ECO's synthesized
+netlist) and floorplan check (``kohala_tsg-eco1-check``, on the ECO's final
+database). Flat timing and the clock-tree check read the top that
+``TOP_FINAL`` names, which is the ECO's.
+
 Not checked
 -----------
 

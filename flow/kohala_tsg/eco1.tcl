@@ -174,6 +174,23 @@ if {$antennas > 0} {
   }
 }
 
+# Every rerouted net that reaches a partition pin is checked alone as well, so that the run record
+# shows the nets on which the abstract's antenna values decide.
+foreach name [lsort -unique $rerouted] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pins [lmap iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+  if {[llength $pins] > 0} {
+    set count [check_antennas -net $name]
+    utl::info FLW 104 "eco: antenna check of $name at [join $pins {, }]: $count violations"
+  }
+}
+
 # TIMING
 # Measured after extraction. A miss gets one repair round in which the start cells are held as they
 # are, so that only new buffers and the new cells change; a miss after it stops the stage.

@@ -1,0 +1,153 @@
+Release 1.2 ECO: software start trigger
+=======================================
+
+Release 1.2 adds TRIG_SOFT to release 1.1's signed-off top as a functional
+ECO. The RTL patch (``eco/rtl.patch``) changes the decode of both bridge
+halves, the main half's read multiplexer and the D input of ``trig_q``. The
+ECO stage (``make kohala_tsg-eco1``) reads release 1.1's final top,
+``build/kohala_tsg/final/final.odb``, and writes
+``build/kohala_tsg-eco1/final``. The runs below were made at 0eb3cd7 and
+its parents on this machine, with the stage at 8 threads. The stage takes
+about 10 s.
+
+Synthesis and scan view
+-----------------------
+
+The patched top synthesized to 10,591 cells, against 10,366 for release
+1.1. The difference lies all over the top, since synthesis restructures
+far more than the bridge, so the ECO brings in the changed cones alone and
+keeps the rest of the routed top.
+
+The first update from the plain synthesized netlist took every scan flop
+back to a plain flop and removed the scan-enable tree: 2,000 cells went,
+1,781 came and 3,839 nets lost their wires. The update pairs registers by
+name and takes their kind from the new netlist. The stage now reads the
+start's chains in shift order (626, 624, 126 and 386 flops on chains 16 to
+19) and gives the new netlist the same scan flops and chains before the
+update. With that scan view, of 9,488 inputs of registers, partitions and
+output ports only the four D inputs of ``trig_q`` take a new signal. The
+update brought in 15 cells, removed 10 and gave 40 nets other pins. The
+changed decodes of both halves reuse the nets of the gates that they
+replace, so their loads keep their pins.
+
+Port buffers and hold
+---------------------
+
+The update tied the new OR gates at ``trig_q`` to the ``trig_start`` ports
+themselves and removed the ports' buffers, which the hold repair of the
+route stage had made delay cells (``sg13g2_dlygate4sd3_1``). That left four
+ports without a buffer and hold at ``trig_q[2]`` at -0.001 ns (fast corner,
+the stage's own extraction)::
+
+  0.68 v trig_start[2] (in)
+  0.74 v _09830__eco5491/X (sg13g2_a21o_1)
+  0.75   data required time
+  0.00   slack (VIOLATED)
+
+The stage now gives every load that a port gains a buffer of its own. A
+first version used ``sg13g2_buf_1`` and a repair round at a hold bar of
+0.05 ns; that round reached hold on the new paths but also padded the
+start's own paths under its 0.08 ns aim with 71 buffers, and rerouted 187
+nets. The new port buffers are now delay cells, as the start's were,
+the hold bar is 0.02 ns, and the round repairs only what misses its bar,
+with every start cell held. Hold on the new paths is then 0.082 ns before
+any repair.
+
+Route, antennas and repair
+--------------------------
+
+One new inverter was legalized 129.5 um from its pins, because the arm's
+rows next to the bridge have no free site nearer once every start cell is
+locked. Its path has 1.06 ns of setup slack.
+
+The detailed router routed the 45 nets without wires with 11 violations in
+its first pass and none after the second. Its antenna step found 2
+violations, mended them with jumpers on 2 nets and a diode (``ANTENNA_24``)
+on ``_00576_``, the net from ``u_src0/smp_valid`` that now also feeds the
+new read multiplexer. The partition's abstract gives that pin's antenna
+values. That is the only rerouted net that reaches a partition pin, and it
+was checked alone afterwards::
+
+  [INFO FLW-0097] eco: 0 antenna violations after the new logic is routed
+  [INFO FLW-0104] eco: antenna check of _00576_ at u_src0/smp_valid: 0 violations
+
+The new decode adds a ninth load to ``u_bridge_apb.bridge_addr[0]``, over
+the kit's fanout limit of 8, so the repair round ran for that miss alone.
+It added one buffer, and its route left no violation::
+
+  [INFO FLW-0099] eco: new logic routed: setup 1.060 ns, hold 0.082 ns, 1 slew, capacitance or fanout violators
+  [INFO FLW-0099] eco: after the repair round: setup 1.060 ns, hold 0.082 ns, 0 slew, capacitance or fanout violators
+  [INFO FLW-0100] eco: 21 cells added, 10 removed, 0 resized, 0 moved, 45 nets routed again
+
+The stage's 21 added cells include the diode, which sign-off does not count
+among the cells added. The stage gives the same DEF bit for bit when it is
+run again from the same start.
+
+Cells
+-----
+
+=========================== ===== ==================================================
+Change                      Cells Cells
+=========================== ===== ==================================================
+logic added                 15    4 ``sg13g2_a21o_1`` at ``trig_q``, and the decodes and
+                                  read multiplexer (``a21oi``, ``nor3``, ``and3``,
+                                  ``and2``, ``nand2``, 3 inverters, one more ``a21o``)
+port buffers added          4     ``eco_input_trig_start_*``, ``sg13g2_dlygate4sd3_1``
+repair added                1     fanout buffer on ``u_bridge_apb.bridge_addr[0]``
+antenna diode added         1     ``ANTENNA_24``
+logic removed               6     ``_09349_``, ``_09352_``, ``_09353_`` (APB half's decode),
+                                  ``_09477_``, ``_09478_``, ``_09489_`` (main half's decode)
+port buffers removed        4     ``input3340`` to ``input3343``
+=========================== ===== ==================================================
+
+Sign-off
+--------
+
+``signoff run signoff/kohala_tsg-eco1.toml`` without the function group, on
+the layout above, passed every check but the bench figures' goals, which
+need the bench, and the record, which had no row yet. Its frozen check
+against release 1.1's final DEF::
+
+  PASS  frozen       7 of 7 items passed
+        note: placement: frozen.except allows 10 changes
+  ports, pins, pin_order, outline, clock_tree: 0 changes
+  placement: 10 changes, each a removed cell named under except
+
+=========================== ============= ============= =======
+Figure                      Release 1.1   ECO           Target
+=========================== ============= ============= =======
+cells added                 --            20            30
+cells removed               --            10            15
+cells moved                 --            0             0
+cells resized               --            0             0
+nets rerouted               --            55            100
+setup, slow corner          +0.956 ns     +0.956 ns
+setup, fast corner          +2.253 ns     +2.253 ns
+hold, fast corner           +0.098 ns     +0.098 ns
+hold, slow corner           +0.369 ns     +0.369 ns
+placed cells                12,271        12,282
+power                       117.89 mW     117.89 mW
+static IR drop, VSS         0.157%        0.157%
+=========================== ============= ============= =======
+
+Sign-off counts 55 rerouted nets where the stage routed 45 again: the
+detailed router moved 10 neighbouring nets with them. The worst paths at
+both corners are those of release 1.1, so the slack is unchanged to the
+picosecond.
+
+The changed endpoints, from sign-off's own timing of the ``func`` mode
+(worst over each group of endpoints, in ns):
+
+================================================ ========== ==========
+Endpoints                                        Setup slow Hold fast
+================================================ ========== ==========
+``trig_q[3:0]`` D, from ``trig_start``           +3.496     +0.268
+``u_bridge_main.bridge_rdata[3:0]`` D            +3.540     +0.274
+APB half: ``pready_q``, ``pslverr_q``,           +7.125     +0.235
+``req_tag_q``, ``busy_q``, ``sent_q`` D
+APB half: request hold clock gate enable         +7.096     +0.408
+================================================ ========== ==========
+
+The soft trigger's own path into ``trig_q``, from the bridge's hold
+registers, is bounded by the 8.68 ns maximum delay between the clocks and
+has 5.865 ns to spare at the slow corner.
