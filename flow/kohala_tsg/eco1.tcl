@@ -142,6 +142,21 @@ proc eco_port_buffers {block before} {
   utl::info FLW 102 "eco: $inserted input ports gave their new loads a buffer"
 }
 
+# Legalize, unwire and route the cells that a round changed, and return the nets routed again
+proc eco_round {block start stage_dir round} {
+  eco_legalize $block $start
+  set nets [eco_unwire $block $start]
+  eco_route $stage_dir $round
+  return $nets
+}
+
+proc eco_antenna_check {stage_dir} {
+  set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+  if {$antennas > 0} {
+    utl::error FLW 98 "eco: $antennas nets break the antenna rules ($stage_dir/antenna.rpt)"
+  }
+}
+
 set start [eco_snapshot $block]
 set port_loads [eco_port_loads $block]
 set rerouted {}
@@ -165,13 +180,8 @@ utl::info FLW 97 "eco: $antennas antenna violations after the new logic is route
 if {$antennas > 0} {
   global_route -start_incremental
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  eco_legalize $block $start
-  lappend rerouted {*}[eco_unwire $block $start]
-  eco_route $stage_dir antenna
-  set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-  if {$antennas > 0} {
-    utl::error FLW 98 "eco: $antennas nets break the antenna rules ($stage_dir/antenna.rpt)"
-  }
+  lappend rerouted {*}[eco_round $block $start $stage_dir antenna]
+  eco_antenna_check $stage_dir
 }
 
 # Every rerouted net that reaches a partition pin is checked alone as well, so that the run record
@@ -230,13 +240,8 @@ if {$misses ne {}} {
   foreach inst $held {
     $inst setDoNotTouch 0
   }
-  eco_legalize $block $start
-  lappend rerouted {*}[eco_unwire $block $start]
-  eco_route $stage_dir repair
-  set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-  if {$antennas > 0} {
-    utl::error FLW 98 "eco: $antennas nets break the antenna rules ($stage_dir/antenna.rpt)"
-  }
+  lappend rerouted {*}[eco_round $block $start $stage_dir repair]
+  eco_antenna_check $stage_dir
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
   if {[eco_misses "after the repair round"] ne {}} {
     report_corners $stage_dir/timing.rpt
