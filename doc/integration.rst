@@ -201,6 +201,28 @@ clk_apb    0.757 ns 0.472 ns 0.309 ns ``release_1.1``, *layout*
 clk_cap    0.760 ns 0.497 ns 0.347 ns ``release_1.1``, *layout*
 ========== ======== ======== ======== =====================================
 
+Software trigger
+----------------
+
+Release 1.2 adds TRIG_SOFT at 0xC01C, a write-only ``clk_main`` register
+behind the bridge. A write with bit n set starts source n as a pulse on
+``trig_start[n]`` would in the cycle in which the bridge's main half
+performs the write, and a read returns 0. With the bridge idle, the
+trigger input register takes the write at the third ``clk_main`` edge after
+the ``clk_apb`` edge that ends the write's setup cycle in simulation, and at
+the third or fourth in hardware, where the request tag's synchronizer can
+take one cycle more. ``dac_frame`` follows 11 edges later. A write that
+names several sources starts them at one edge, which a tester without a
+timing block can use to align sources exactly. The interface note gives the
+cases in which a soft trigger meets a ``trig_start`` pulse, a busy source or
+a reset.
+
+The software trigger changes no port, pin, outline, placement or clock
+tree of the block, which sign-off compares with release 1.1. The hand-off
+views of the top are written from the ECO's database
+(``build/kohala_tsg-eco1/final``); the partition's views are those of
+release 1.1.
+
 Resets
 ------
 

@@ -127,7 +127,7 @@ The slave follows APB3 (AMBA 3 APB): a setup cycle with ``apb_psel`` high and
 is 32 bits, the byte address is 16 bits and bits 1:0 of the address are
 ignored. An access to a top APB register ends in its first access cycle.
 A bridged access ends when the main domain has answered; with the main
-domain running this takes 6 to 16 ``clk_apb`` cycles. One access is in
+domain running this takes 4 to 16 ``clk_apb`` cycles. One access is in
 flight at a time, as APB itself allows.
 
 PSLVERR is 1, and a write has no effect, for:
@@ -195,15 +195,20 @@ TRIG_SOFT ends normally and returns 0. TRIG_SOFT is present from release 1.2
 on; in release 1.1 its address is unmapped.
 
 Edge 0 of a soft trigger is not seen at any port, so it is stated from the
-write. Let A be the ``clk_apb`` edge that ends the write's setup cycle, with
-the bridge idle (no access in flight and BRIDGE_STATUS[0] at 0). The input
-register loads the trigger at the third ``clk_main`` edge after A in
-simulation, where the request tag crosses with no delay, so ``dac_frame`` is
-1 in the cycle after the 14th ``clk_main`` edge after A. In hardware a
-request tag that changes close to a ``clk_main`` edge can take one cycle
-more to resolve, so edge 0 is the third or fourth ``clk_main`` edge after A.
-The write itself ends with PREADY 6 to 16 ``clk_apb`` cycles after A, as any
-bridged access does.
+write. Let A be the ``clk_apb`` edge that ends the write's setup cycle. The
+bridge is idle at A when no access is in flight, BRIDGE_STATUS[0] was
+already 0 in the cycle before the setup cycle, and A is at least the sixth
+``clk_apb`` edge after ``rst_apb_n`` rose, because the APB half sends no
+request before it has seen the main half's cleared tag. With the bridge
+idle, the input register loads the trigger at the third ``clk_main`` edge
+after A in simulation, where a ``clk_main`` edge at the same instant as A
+does not count and the request tag crosses with no delay. ``dac_frame`` is
+then 1 in the cycle after the 14th ``clk_main`` edge after A. In hardware
+the clock trees and the synchronizer move that edge: edge 0 comes more than
+16.4 ns (two periods less 1 ns) and at most 34.7 ns (four periods) after A.
+The write ends with PREADY 4 or 5 ``clk_apb`` cycles after A in simulation,
+and within the 16 cycles of any bridged access in hardware. A write set up
+earlier than the bridge is idle is served later, but still lands once.
 
 Source registers
 ----------------
@@ -344,6 +349,8 @@ Where requests meet
      - every READY source named starts at the same edge, and their first samples leave together
    * - TRIG_SOFT write to a source that is IDLE, ARMING, PLAYING or DRAINING
      - ignored, TRIG_IGNORED counts it once; an IDLE source counts it too
+   * - TRIG_SOFT write as the next access after an accepted ARM of the same source
+     - the source starts: it is READY at most 12 ``clk_main`` cycles after the ARM write's acknowledge, and the soft trigger reaches it later than that, so a soft trigger that software sends after an ARM never finds the source ARMING
    * - TRIG_SOFT read while sources play
      - returns 0 without PSLVERR, and triggers nothing
    * - TRIG_SOFT write while the main domain is in reset, or before BRIDGE_STATUS[0] returns to 0
@@ -351,4 +358,4 @@ Where requests meet
    * - APB reset during a TRIG_SOFT write
      - the trigger happens once if the main half had started the write, and not at all otherwise; never twice
    * - TRIG_SOFT write in the first cycle after an APB reset or a main reset ends
-     - after an APB reset the write is accepted and triggers once; after a main reset it ends with PSLVERR until BRIDGE_STATUS[0] is 0
+     - after an APB reset the write is accepted and triggers once, up to seven ``clk_main`` edges later than from an idle bridge; after a main reset it ends with PSLVERR until BRIDGE_STATUS[0] is 0, and a write set up in the first cycle in which it reads 0 lands two or three edges late

@@ -696,9 +696,11 @@ the patched top is synthesized from the copy with the top's own script.
   register and brings in only the gates of the cones whose function
   changed. Start cells that still serve keep their places and wires, and
   gates that the new logic leaves unused are removed.
-* Port buffers: where a new gate is tied to an input port itself, the port
-  gets a buffer again, a delay cell as the start's hold repair had made the
-  buffers of the same ports.
+* Port buffers: the update ties a new gate to an input port itself where
+  the port's buffer gives the same signal, and removes the buffer once it
+  has no load left. The stage puts each such buffer back with its name,
+  cell and place, and moves the port's new loads behind it, so that the
+  hold repair of release 1.1 on that port stands.
 * Legalization and routing: every start cell is locked while the new cells
   are legalized. Only nets that lost their wires, or that touch a new cell,
   are routed again, by an incremental global route and the detailed router.
@@ -724,16 +726,19 @@ The ECO's own targets follow from the logic above.
 =================== ===== ============================================================
 Figure              Bound Derivation
 =================== ===== ============================================================
-cells added         30    about 15 gates for the two decodes, the read multiplexer's
-                          low bits and the four OR terms at ``trig_q``; 4 port
-                          buffers; up to 5 antenna diodes, one for each rerouted net
-                          from a partition pin; up to 6 repair buffers
-cells removed       15    up to 10 gates of the old decodes and read multiplexer, and
-                          the 4 buffers of ``trig_start`` whose loads move
-cells moved         0     every start cell is locked
+cells added         30    up to 20 gates for the two decodes, the read multiplexer's
+                          low bits and the four OR terms at ``trig_q``; up to 5
+                          antenna diodes, one for each net from a partition pin that
+                          feeds the new logic (``smp_valid`` and the low bits of
+                          ``host_rdata``); up to 5 repair buffers
+cells removed       15    up to 15 gates of the old decodes and read multiplexer,
+                          which the new ones replace
+cells moved         0     every start cell is locked, and a removed port buffer is put
+                          back in its place
 cells resized       0     every start cell is held in the repair round
-nets rerouted       100   about 45 nets on new cells (15 gates with up to four pins
-                          each), and as many again for the neighbours and clock
+nets rerouted       160   every net on an added cell: up to 80 (20 gates with up to
+                          four pins, 5 buffers with two, the diodes' nets among
+                          them), and as many again for the neighbours and clock
                           trunks that the detailed router moves with them
 =================== ===== ============================================================
 

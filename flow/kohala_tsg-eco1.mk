@@ -91,10 +91,8 @@ kohala_tsg-eco1-check: $(ECO1)/final/final.odb
 
 # ECO SETTINGS
 # A repair round runs only for a miss of these bars, so that the start's own paths keep their cells.
-# The repairs aim a little beyond the bars, because they judge new wires by global routes. The new
-# port buffers are delay cells, as the hold repair had made the start's buffers on the same inputs.
+# The repairs aim a little beyond the bars, because they judge new wires by global routes.
 ECO1_SETUP_MARGIN = 0.05
 ECO1_HOLD_MARGIN = 0.02
 ECO1_REPAIR_EXTRA = 0.02
-ECO1_PORT_BUFFER = sg13g2_dlygate4sd3_1
-ECO1_SETTINGS = ECO1_SETUP_MARGIN ECO1_HOLD_MARGIN ECO1_REPAIR_EXTRA ECO1_PORT_BUFFER
+ECO1_SETTINGS = ECO1_SETUP_MARGIN ECO1_HOLD_MARGIN ECO1_REPAIR_EXTRA

@@ -44,14 +44,21 @@ the stage's own extraction)::
   0.75   data required time
   0.00   slack (VIOLATED)
 
-The stage now gives every load that a port gains a buffer of its own. A
-first version used ``sg13g2_buf_1`` and a repair round at a hold bar of
-0.05 ns; that round reached hold on the new paths but also padded the
-start's own paths under its 0.08 ns aim with 71 buffers, and rerouted 187
-nets. The new port buffers are now delay cells, as the start's were,
-the hold bar is 0.02 ns, and the round repairs only what misses its bar,
-with every start cell held. Hold on the new paths is then 0.082 ns before
-any repair.
+Two fixes were tried before the one that stands:
+
+* New ``sg13g2_buf_1`` port buffers and a repair round at a hold bar of
+  0.05 ns. The round mended the new paths, but it also padded the start's
+  own paths under its 0.08 ns aim with 71 buffers and rerouted 187 nets.
+* New port buffers that were delay cells, with a repair round only for a
+  miss of a 0.02 ns bar: 21 cells added, 10 removed (the four old buffers
+  among them), 55 nets rerouted, hold on the new paths 0.082 ns.
+
+The independent review of the ECO's specification (design review V6)
+pointed out that the old buffers still served. The stage now records each
+input port's buffer before the update and puts a removed one back with its
+name, cell and place, and moves the port's new loads behind it. Release
+1.1's hold repair on those ports stands, and the four buffers are no longer
+removed cells.
 
 Route, antennas and repair
 --------------------------
@@ -77,11 +84,10 @@ It added one buffer, and its route left no violation::
 
   [INFO FLW-0099] eco: new logic routed: setup 1.060 ns, hold 0.082 ns, 1 slew, capacitance or fanout violators
   [INFO FLW-0099] eco: after the repair round: setup 1.060 ns, hold 0.082 ns, 0 slew, capacitance or fanout violators
-  [INFO FLW-0100] eco: 21 cells added, 10 removed, 0 resized, 0 moved, 45 nets routed again
+  [INFO FLW-0100] eco: 17 cells added, 6 removed, 0 resized, 0 moved, 45 nets routed again
 
-The stage's 21 added cells include the diode, which sign-off does not count
-among the cells added. The stage gives the same DEF bit for bit when it is
-run again from the same start.
+The stage gives the same DEF bit for bit when it is run again from the same
+start.
 
 Cells
 -----
@@ -92,12 +98,11 @@ Change                      Cells Cells
 logic added                 15    4 ``sg13g2_a21o_1`` at ``trig_q``, and the decodes and
                                   read multiplexer (``a21oi``, ``nor3``, ``and3``,
                                   ``and2``, ``nand2``, 3 inverters, one more ``a21o``)
-port buffers added          4     ``eco_input_trig_start_*``, ``sg13g2_dlygate4sd3_1``
 repair added                1     fanout buffer on ``u_bridge_apb.bridge_addr[0]``
 antenna diode added         1     ``ANTENNA_24``
 logic removed               6     ``_09349_``, ``_09352_``, ``_09353_`` (APB half's decode),
                                   ``_09477_``, ``_09478_``, ``_09489_`` (main half's decode)
-port buffers removed        4     ``input3340`` to ``input3343``
+port buffers put back       4     ``input3340`` to ``input3343``, as in release 1.1
 =========================== ===== ==================================================
 
 Sign-off

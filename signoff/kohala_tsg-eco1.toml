@@ -18,9 +18,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "_09349_", "_09352_", "_09353_",  # APB half: decode of the top main registers, replaced by the new decode
   "_09477_", "_09478_", "_09489_",  # main half: offset decode of the read data and register enables, replaced
-  "input3340", "input3341", "input3342", "input3343",  # trig_start buffers, whose loads moved to the new OR gates
 ]
-reason = "release 1.2 is a functional ECO on release 1.1's signed-off top; each removed cell is logic that the new netlist leaves unused, and each trig_start port gets a new buffer in place of its old one"
+reason = "release 1.2 is a functional ECO on release 1.1's signed-off top; each removed cell is logic that the new netlist leaves unused"
 
 # ECO TARGETS
 # Derived in the specification's ECO section from the change in both bridge halves and at trig_q.
@@ -42,4 +41,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 160

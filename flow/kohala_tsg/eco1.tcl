@@ -108,38 +108,60 @@ proc eco_route {stage_dir round} {
   }
 }
 
-# Loads of each input port, by instance and pin
-proc eco_port_loads {block} {
-  set loads [dict create]
+# The buffer of each input port that has exactly one load: name, master, place, pins and output net
+proc eco_port_buffers {block} {
+  set buffers [dict create]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isSpecial]} {
-      dict set loads [$bterm getName] [lmap iterm [$net getITerms] {
-        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-    }
-  }
-  return $loads
-}
-
-# The update ties a new gate to a port itself where the port's buffer gives the same signal, so
-# every load that a port gains gets a buffer of its own.
-proc eco_port_buffers {block before} {
-  set inserted 0
-  dict for {port loads} [eco_port_loads $block] {
-    set gained [lmap pin $loads { if {$pin in [dict get $before $port]} continue; set pin }]
-    if {[llength $gained] == 0} {
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} {
       continue
     }
-    set pins [get_pins -quiet $gained]
-    if {[llength $pins] != [llength $gained]} {
-      utl::error FLW 101 "eco: loads of $port not found: $gained"
+    set input [lindex [$net getITerms] 0]
+    set inst [$input getInst]
+    set outputs [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+      continue
     }
-    set tag [regsub -all {[^A-Za-z0-9]} $port _]
-    insert_buffer -buffer_cell $::env(ECO1_PORT_BUFFER) -load_pins $pins -buffer_name eco_input_$tag \
-      -net_name eco_input_$tag
-    incr inserted
+    set output [lindex $outputs 0]
+    dict set buffers [$bterm getName] [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [[$input getMTerm] getName] [[$output getMTerm] getName] [[$output getNet] getName]]
   }
-  utl::info FLW 102 "eco: $inserted input ports gave their new loads a buffer"
+  return $buffers
+}
+
+# The update ties a new gate to a port itself where the port's buffer gives the same signal, and
+# removes the buffer once it has no load left. Such a buffer is put back as it was, with its name,
+# cell and place, so that release 1.1's hold repair on the port stands, and every load that the
+# port gained moves behind it.
+proc eco_restore_port_buffers {block buffers} {
+  set db [ord::get_db]
+  set restored 0
+  dict for {port buffer} $buffers {
+    lassign $buffer name master location orient input output output_net
+    set net [[$block findBTerm $port] getNet]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      [$inst findITerm $input] connect $net
+      set out [$block findNet $output_net]
+      if {$out eq "NULL"} {
+        set out [odb::dbNet_create $block $output_net]
+      }
+      [$inst findITerm $output] connect $out
+      incr restored
+    }
+    set out [[$inst findITerm $output] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $out
+      }
+    }
+  }
+  utl::info FLW 102 "eco: $restored input port buffers put back in their places"
 }
 
 # Legalize, unwire and route the cells that a round changed, and return the nets routed again
@@ -158,7 +180,7 @@ proc eco_antenna_check {stage_dir} {
 }
 
 set start [eco_snapshot $block]
-set port_loads [eco_port_loads $block]
+set port_buffers [eco_port_buffers $block]
 set rerouted {}
 
 # NEW LOGIC
@@ -167,7 +189,7 @@ remove_fillers
 global_route -start_incremental
 take_new_netlist $::env(ECO_SCAN_NETLIST)
 estimate_parasitics -placement
-eco_port_buffers $block $port_loads
+eco_restore_port_buffers $block $port_buffers
 eco_legalize $block $start
 lappend rerouted {*}[eco_unwired $block] {*}[eco_unwire $block $start]
 eco_route $stage_dir logic
