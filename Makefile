@@ -16,7 +16,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
 
-.PHONY: all kit synth ci signoff bench check-1024 check-1024-bad drc-extra-kohala_tsg FORCE \
+.PHONY: all kit synth ci signoff bench check-1024 check-1024-bad drc-extra-kohala_tsg drc-extra-kohala_tsg-eco1 FORCE \
         $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level)) \
         bench-kohala_tsg-eco1 early-kohala_tsg-eco1 signoff-kohala_tsg-eco1
 
@@ -128,6 +128,9 @@ signoff-kohala_tsg-eco1: all kohala_tsg-eco1
 # The top's DRC with every rule of the kit's deck, which takes far longer than the main rules
 drc-extra-kohala_tsg: all
 	signoff run signoff/kohala_tsg-drc_extra.toml --only drc --out $(BUILD)/signoff_drc_extra/kohala_tsg
+
+drc-extra-kohala_tsg-eco1: all kohala_tsg-eco1
+	signoff run signoff/kohala_tsg-eco1-drc_extra.toml --only drc --out $(BUILD)/signoff_drc_extra/kohala_tsg-eco1
 
 # Whole runs of both levels and of release 1.2's ECO first, then the project's own checks; each part runs
 # even if an earlier one fails.
