@@ -354,7 +354,7 @@ guard bits and IR split were recomputed in that review and held.
      - serious
      - Both halves change. The APB half sends 0xC01C to the main half for
        reads and writes, and the main half returns 0 on a read there.
-     - ``+test=trig_soft_regmap``; the ECO level's ``equiv`` and ``rtl``
+     - ``+test=soft_trigger`` and ``+test=regmap`` on the patched copy; the ECO level's ``equiv`` and ``rtl``
    * - R17
      - The cone copy leaves the old decode and read-multiplexer gates
        unused, and removing them fails sign-off's frozen placement; dropping
@@ -392,19 +392,19 @@ guard bits and IR split were recomputed in that review and held.
        the write's setup cycle. The testbench checks ``dac_frame`` against it
        on every source, and the merge with ``trig_start`` in and beside that
        cycle through TRIG_IGNORED.
-     - ``+test=trig_soft_edge``, ``+test=trig_soft_merge``; mutants of the
-       new logic at the ECO level
+     - ``+test=soft_trigger``, ``+test=soft_merge``; mutants of the new
+       logic at the ECO level
    * - V1
      - The soft trigger's edge from A held only for a bridge with its link
        up: a write set up in the first cycle after ``rst_apb_n`` rises lands
-       at the 10th ``clk_main`` edge, and one in the first cycle in which
+       at the 10th to 12th ``clk_main`` edge, and one in the first cycle in which
        BRIDGE_STATUS[0] reads 0 at the 5th or 6th, not the 3rd.
      - moderate
      - The interface note defines the idle bridge with both conditions
        (sixth ``clk_apb`` edge after the APB reset, BRIDGE_STATUS[0] at 0
        one cycle before the setup cycle) and gives the later edges for the
        first cycle after each reset.
-     - ``+test=trig_soft_reset``
+     - ``+test=soft_reset``
    * - V2
      - A ``clk_main`` edge at the same instant as A, which the testbench's
        clocks give every 4,340 ns, was not counted either way, and in
@@ -412,7 +412,7 @@ guard bits and IR split were recomputed in that review and held.
      - minor
      - An edge at A does not count in simulation. In hardware edge 0 is
        stated as a time after A, more than 16.4 ns and at most 34.7 ns.
-     - ``+test=trig_soft_edge``
+     - ``+test=soft_trigger``
    * - V3
      - Software that arms a source and then writes TRIG_SOFT had no stated
        outcome: READY was bounded only by 24 cycles after the ARM's
@@ -420,14 +420,14 @@ guard bits and IR split were recomputed in that review and held.
      - moderate
      - A row states that the source is READY by then and starts. ARMING
        lasts 12 cycles, and the soft trigger lands later.
-     - ``+test=trig_soft_busy``
+     - ``+test=soft_states``
    * - V4
      - A TRIG_SOFT write ends 4 or 5 ``clk_apb`` cycles after A, below the
        stated 6 to 16 cycles of a bridged access.
      - minor
      - The note gives 4 or 5 cycles in simulation, and a bridged access 4
        to 16 cycles.
-     - ``+test=trig_soft_edge``
+     - ``+test=soft_trigger``
    * - V5
      - The bound of 100 rerouted nets did not follow from its own inputs:
        15 gates with four pins give up to 60 nets, and the buffers add more,

@@ -358,4 +358,4 @@ Where requests meet
    * - APB reset during a TRIG_SOFT write
      - the trigger happens once if the main half had started the write, and not at all otherwise; never twice
    * - TRIG_SOFT write in the first cycle after an APB reset or a main reset ends
-     - after an APB reset the write is accepted and triggers once, up to seven ``clk_main`` edges later than from an idle bridge; after a main reset it ends with PSLVERR until BRIDGE_STATUS[0] is 0, and a write set up in the first cycle in which it reads 0 lands two or three edges late
+     - after an APB reset the write is accepted and triggers once, up to 11 ``clk_main`` edges later than from an idle bridge (A at the first ``clk_apb`` edge after ``rst_apb_n`` rises); after a main reset it ends with PSLVERR until BRIDGE_STATUS[0] is 0, and a write set up in the first cycle in which it reads 0 lands two or three edges late

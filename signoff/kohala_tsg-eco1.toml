@@ -42,3 +42,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 160
+
+# The sign-off draw of mutants may miss the few gates of the new logic, so the case that the
+# design review names (R20) is planted by hand: a register on the soft trigger's path.
+[[fault]]
+patch = "tests/faults/soft_trigger_register.patch"
+build = "make kohala_tsg-eco1-src"
+fails = "bench"
