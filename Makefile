@@ -5,8 +5,9 @@ LEVELS = tsg_source kohala_tsg
 
 # The top that the hand-off views, flat timing and the clock-tree check read. Release 1.2 hands off the
 # functional ECO's top; release 1.1's top stays in build/kohala_tsg/final and keeps its own sign-off.
+# Its sign-off folder follows from the level's folder name.
 TOP_FINAL = $(BUILD)/kohala_tsg-eco1/final
-TOP_SIGNOFF = $(BUILD)/signoff/kohala_tsg-eco1
+TOP_SIGNOFF = $(BUILD)/signoff/$(notdir $(patsubst %/final,%,$(TOP_FINAL)))
 comma = ,
 space = $(empty) $(empty)
 

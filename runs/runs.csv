@@ -46,3 +46,7 @@ tsg_source_1.1,2026-12-23,ea7c64b,tsg_source,signoff,1.165,0,0.114,,0,23601,3877
 kohala_tsg_1.1,2026-12-23,7ff057f,kohala_tsg,signoff,0.956,0,0.098,,0,12271,219571,"SIGNOFF PASS, --record; die 4727064 um2"
 release_1.1,2026-12-23,d34fc55,tsg_source,signoff,1.165,0,0.114,,0,23601,387764,"make signoff in a fresh clone, 1997 s, SIGNOFF PASS; --release SIGNOFF PASS in 451 s"
 release_1.1,2026-12-23,d34fc55,kohala_tsg,signoff,0.956,0,0.098,0,0,12271,219571,"make signoff in a fresh clone, SIGNOFF PASS with the die area goal (4727064 um2); --release SIGNOFF PASS in 576 s"
+kohala_tsg_eco1_plain,2026-12-23,ddadd83,kohala_tsg-eco1,eco,,,,,,,,"scratch run of the netlist update from the plain synthesized netlist on release 1.1's final top: every scan flop made plain, 2000 cells removed, 3839 nets unwired; led to the scan view"
+kohala_tsg_eco1_buf1,2026-12-23,ddadd83,kohala_tsg-eco1,eco,1.060,0,0.099,,0,,,"uncommitted stage: new buf_1 port buffers and a 0.05 ns hold bar padded the start's own paths with 71 buffers, 187 nets rerouted; not kept"
+kohala_tsg_eco1_dlygate,2026-12-23,d17c83d,kohala_tsg-eco1,signoff,0.956,0,0.098,,0,12282,219678,"new delay-cell port buffers: 20 cells added, 10 removed, 55 nets rerouted; sign-off without the function group passed every layout check"
+kohala_tsg_eco1,2026-12-23,2e376e0,kohala_tsg-eco1,signoff,0.956,0,0.098,,0,12282,219678,"port buffers put back: 16 cells added, 6 removed, 0 moved, 46 nets rerouted; frozen PASS; sign-off without the function group passed every layout check"

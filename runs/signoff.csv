@@ -17,6 +17,25 @@ kohala_tsg,setup_slack_ns,0.95638
 kohala_tsg,synth_cells,10366
 kohala_tsg,timed_endpoints,10781
 kohala_tsg,wire_length_um,1.67191e+06
+kohala_tsg-eco1,bench_cycles,5509
+kohala_tsg-eco1,bench_max_start_latency,11
+kohala_tsg-eco1,bench_samples_per_kcycle,6000
+kohala_tsg-eco1,bench_soft_start_edges,14
+kohala_tsg-eco1,bench_window_end_ns,46907
+kohala_tsg-eco1,bench_window_start_ns,18974
+kohala_tsg-eco1,cell_area_um2,219678
+kohala_tsg-eco1,core_area_um2,4.6984e+06
+kohala_tsg-eco1,die_area_um2,4.72706e+06
+kohala_tsg-eco1,excepted_endpoints,3236
+kohala_tsg-eco1,exceptions,8
+kohala_tsg-eco1,hold_slack_ns,0.097624
+kohala_tsg-eco1,max_delays_ns,8.68
+kohala_tsg-eco1,period_ns,8.68
+kohala_tsg-eco1,power_mw,117.889
+kohala_tsg-eco1,setup_slack_ns,0.956403
+kohala_tsg-eco1,synth_cells,10591
+kohala_tsg-eco1,timed_endpoints,10781
+kohala_tsg-eco1,wire_length_um,1.6731e+06
 tsg_source,bench_cycles,5509
 tsg_source,bench_max_start_latency,11
 tsg_source,bench_samples_per_kcycle,6000
