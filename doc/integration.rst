@@ -299,6 +299,27 @@ The top is timed by the partition's timing views in sign-off. The flat run
 links both final netlists with the partition's parasitics on all four
 instances and covers the paths that cross the partition's pins.
 
+The two runs count the ``dac_*`` output budgets from different clock
+references, which is the whole difference in hold at those ports. Both take
+the register whose ``clk_main`` arrival is nearest the mean arrival of the
+clock's registers. In the top's sign-off the partitions are timing views,
+so the mean is over the top's own registers, 0.714 ns at the fast corner.
+In the flat run it is over all 13,202 ``clk_main`` registers, of which the
+partitions hold about 12,000, and the reference is a partition register at
+0.84 ns (mean 0.789 ns). The output registers are clocked at about 0.66 ns,
+so ``dac_data`` changes 0.87 ns after the ``clk_main`` pin's edge at the
+fast corner. That is 0.16 ns after the top's reference, but at the flat
+reference with its 0.05 ns hold uncertainty and 0.02 ns of common path it
+leaves 0.004 ns.
+
+A chip-level flow that uses the hand-off SDC or timing views sees the top's
+reference, because the hand-off SDC writes each corner's clock arrival as
+numbers (``clk_main`` early 0.692 ns and late 0.790 ns at the fast corner)
+and the output budgets from them. A flow that times the block flat, or with
+its own clock latency, should expect the earliest ``dac_data`` change
+0.87 ns after the ``clk_main`` pin at the fast corner and place its capture
+registers' hold against that time.
+
 Scan and test controls
 ----------------------
 

@@ -108,46 +108,55 @@ port buffers put back       4     ``input3340`` to ``input3343``, as in release 
 Sign-off
 --------
 
-``signoff run signoff/kohala_tsg-eco1.toml`` without the function group, on
-the layout above, passed every check but the bench figures' goals, which
-need the bench, and the record, which had no row yet. Its frozen check
-against release 1.1's final DEF::
+``signoff run signoff/kohala_tsg-eco1.toml --record`` on the layout of
+2e376e0, with the testbench patch of a3aba11 and the fault of f3af35c, gave
+SIGNOFF PASS with 32 checks passed (record not applicable, since it wrote
+the rows). It took about 31 minutes on a loaded machine, 12 of them for the
+planted fault's bench. The frozen check against release 1.1's final DEF::
 
   PASS  frozen       7 of 7 items passed
-        note: placement: frozen.except allows 10 changes
-  ports, pins, pin_order, outline, clock_tree: 0 changes
-  placement: 10 changes, each a removed cell named under except
+        note: placement: frozen.except allows 6 changes
+  ports, pins, pin_order, outline, placement, clock_tree: 0 changes
+  listed: 0 frozen.except names that match no change
+
+The planted fault, a register on the soft trigger's path, failed the bench
+as it must (``faults`` 1 of 1). The bench's own soft-trigger figure reads
+``bench_soft_start_edges=14``.
 
 =========================== ============= ============= =======
 Figure                      Release 1.1   ECO           Target
 =========================== ============= ============= =======
-cells added                 --            20            30
-cells removed               --            10            15
+cells added                 --            16            30
+cells removed               --            6             15
 cells moved                 --            0             0
 cells resized               --            0             0
-nets rerouted               --            55            100
+nets rerouted               --            46            160
 setup, slow corner          +0.956 ns     +0.956 ns
 setup, fast corner          +2.253 ns     +2.253 ns
 hold, fast corner           +0.098 ns     +0.098 ns
 hold, slow corner           +0.369 ns     +0.369 ns
 placed cells                12,271        12,282
+cell area                   219,571 um²   219,678 um²
 power                       117.89 mW     117.89 mW
 static IR drop, VSS         0.157%        0.157%
+flat setup / hold           +0.909 /      +0.909 /
+                            +0.004 ns     +0.004 ns
 =========================== ============= ============= =======
 
-Sign-off counts 55 rerouted nets where the stage routed 45 again: the
-detailed router moved 10 neighbouring nets with them. The worst paths at
-both corners are those of release 1.1, so the slack is unchanged to the
-picosecond.
+Sign-off counts 16 added cells where the stage counts 17, because it leaves
+the antenna diode out, and 46 rerouted nets where the stage routed 45
+again: the detailed router moved one neighbouring net with them. The worst
+paths at both corners are those of release 1.1, so the worst slack is
+unchanged to the picosecond.
 
-The changed endpoints, from sign-off's own timing of the ``func`` mode
-(worst over each group of endpoints, in ns):
+The changed endpoints, from the same sign-off run's timing of the ``func``
+mode (worst over each group of endpoints, in ns):
 
 ================================================ ========== ==========
 Endpoints                                        Setup slow Hold fast
 ================================================ ========== ==========
-``trig_q[3:0]`` D, from ``trig_start``           +3.496     +0.268
-``u_bridge_main.bridge_rdata[3:0]`` D            +3.540     +0.274
+``trig_q[3:0]`` D, from ``trig_start``           +3.410     +0.282
+``u_bridge_main.bridge_rdata[3:0]`` D            +3.540     +0.275
 APB half: ``pready_q``, ``pslverr_q``,           +7.125     +0.235
 ``req_tag_q``, ``busy_q``, ``sent_q`` D
 APB half: request hold clock gate enable         +7.096     +0.408
@@ -155,4 +164,4 @@ APB half: request hold clock gate enable         +7.096     +0.408
 
 The soft trigger's own path into ``trig_q``, from the bridge's hold
 registers, is bounded by the 8.68 ns maximum delay between the clocks and
-has 5.865 ns to spare at the slow corner.
+has 5.872 ns to spare at the slow corner.
