@@ -14,11 +14,15 @@ sign-off with their outline goals. The partitions stand in two columns
 around a horizontal arm of top logic, and each faces all its signal pins to
 the arm.
 
-These notes describe release 1.1. Unless a row names another run, figures
-come from its release run, ``make signoff`` in a fresh clone of commit
-d34fc55 (run record "Release 1.1", ``release_1.1`` in the run table).
-Figures marked *layout* depend on the top's floorplan. Release 1.0 is
-commit 629fb20.
+These notes describe release 1.2, which adds the software trigger TRIG_SOFT
+to release 1.1's top as a functional ECO and hands off the ECO's top. The
+ECO keeps release 1.1's ports, pins, outline, placement and clock tree, and
+changes 22 cells of the top. Figures marked ``release_1.1`` come from that
+release's run, ``make signoff`` in a fresh clone of commit d34fc55 (run
+record "Release 1.1"). Release 1.2's run, ``make signoff`` in a fresh clone
+of commit 1deaa2f (run record "Release 1.2"), gave the same figures for the
+ECO's top to the stated digits. Figures marked *layout* depend on the top's
+floorplan. Release 1.0 is commit 629fb20.
 
 Hand-off views
 --------------

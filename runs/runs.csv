@@ -50,3 +50,6 @@ kohala_tsg_eco1_plain,2026-12-23,ddadd83,kohala_tsg-eco1,eco,,,,,,,,"scratch run
 kohala_tsg_eco1_buf1,2026-12-23,ddadd83,kohala_tsg-eco1,eco,1.060,0,0.099,,0,,,"uncommitted stage: new buf_1 port buffers and a 0.05 ns hold bar padded the start's own paths with 71 buffers, 187 nets rerouted; not kept"
 kohala_tsg_eco1_dlygate,2026-12-23,d17c83d,kohala_tsg-eco1,signoff,0.956,0,0.098,,0,12282,219678,"new delay-cell port buffers: 20 cells added, 10 removed, 55 nets rerouted; sign-off without the function group passed every layout check"
 kohala_tsg_eco1,2026-12-23,2e376e0,kohala_tsg-eco1,signoff,0.956,0,0.098,,0,12282,219678,"port buffers put back: 16 cells added, 6 removed, 0 moved, 46 nets rerouted; frozen PASS; sign-off without the function group passed every layout check"
+release_1.2,2026-12-23,1deaa2f,tsg_source,signoff,1.165,0,0.114,,0,23601,387764,"make signoff in a fresh clone beside the lock, 3440 s, SIGNOFF PASS; --release SIGNOFF PASS in 686 s"
+release_1.2,2026-12-23,1deaa2f,kohala_tsg,signoff,0.956,0,0.098,,0,12271,219571,"release 1.1's top rebuilt in the same run, SIGNOFF PASS; --release SIGNOFF PASS in 936 s"
+release_1.2,2026-12-23,1deaa2f,kohala_tsg-eco1,signoff,0.956,0,0.098,,0,12282,219678,"the ECO's top, SIGNOFF PASS with lock and record compared; 16 cells added, 6 removed, 46 nets rerouted; --release SIGNOFF PASS in 1926 s"
