@@ -111,6 +111,8 @@ checked in any run.
 CI
 --
 
-``.ci/run`` in a clean clone of f3af35c with an empty home passed 16 steps,
-0 failed, in 1,731 s, on a machine that ran the ECO level's sign-off beside
-it. The ECO level's bench, coverage and mutants run in CI.
+``.ci/run`` in a clean clone of 1deaa2f with an empty home passed 16 steps,
+0 failed, in 1,476 s, its first minutes beside the ECO level's release run.
+An earlier run at f3af35c, beside a whole sign-off run, took 1,731 s. The
+ECO level's bench, coverage and mutants run in CI, which brings it to about
+25 minutes.
