@@ -3,10 +3,9 @@ BUILD = build
 STAMPS = $(BUILD)/stamps
 LEVELS = tsg_source kohala_tsg
 
-# The top that the hand-off views, flat timing and the clock-tree check read. Release 1.2 hands off the
-# functional ECO's top; release 1.1's top stays in build/kohala_tsg/final and keeps its own sign-off.
-# Its sign-off folder follows from the level's folder name.
-TOP_FINAL = $(BUILD)/kohala_tsg-eco1/final
+# The top that the hand-off views, flat timing and the clock-tree check read, and its sign-off folder,
+# which follows from the level's folder name.
+TOP_FINAL = $(BUILD)/kohala_tsg/final
 TOP_SIGNOFF = $(BUILD)/signoff/$(notdir $(patsubst %/final,%,$(TOP_FINAL)))
 comma = ,
 space = $(empty) $(empty)
@@ -17,9 +16,8 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
 
-.PHONY: all kit synth ci signoff bench check-1024 check-1024-bad drc-extra-kohala_tsg drc-extra-kohala_tsg-eco1 FORCE \
-        $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level)) \
-        bench-kohala_tsg-eco1 early-kohala_tsg-eco1 signoff-kohala_tsg-eco1
+.PHONY: all kit synth ci signoff bench check-1024 check-1024-bad drc-extra-kohala_tsg FORCE \
+        $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level))
 
 # Every level through the last layout stage that the flow provides.
 all: synth $(if $(STAGES),$(foreach level,$(LEVELS),$(level)-$(lastword $(STAGES))))
@@ -108,45 +106,31 @@ early_input = $(firstword $(wildcard $(BUILD)/$1/early/$1.def $(BUILD)/$1/place/
 $(addprefix early-,$(LEVELS)): early-%: synth-%
 	signoff run signoff/$*.toml --early $(call early_input,$*)
 
-early-kohala_tsg-eco1: synth-kohala_tsg-eco1
-	signoff run signoff/kohala_tsg-eco1.toml --early $(ECO1)/synth/kohala_tsg.v
-
-bench: $(addprefix bench-,$(LEVELS) kohala_tsg-eco1)
+bench: $(addprefix bench-,$(LEVELS))
 
 # The bench runs with its coverage and mutants, in a folder of its own so that a whole run keeps its results.
-# The ECO level's bench is the patched copy's.
-bench-kohala_tsg-eco1: kohala_tsg-eco1-src
-
-$(addprefix bench-,$(LEVELS) kohala_tsg-eco1): bench-%:
+$(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench/$*
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: all
 	signoff run signoff/$*.toml
 
-signoff-kohala_tsg-eco1: all kohala_tsg-eco1
-	signoff run signoff/kohala_tsg-eco1.toml
-
 # The top's DRC with every rule of the kit's deck, which takes far longer than the main rules
 drc-extra-kohala_tsg: all
 	signoff run signoff/kohala_tsg-drc_extra.toml --only drc --out $(BUILD)/signoff_drc_extra/kohala_tsg
 
-drc-extra-kohala_tsg-eco1: all kohala_tsg-eco1
-	signoff run signoff/kohala_tsg-eco1-drc_extra.toml --only drc --out $(BUILD)/signoff_drc_extra/kohala_tsg-eco1
-
-# Whole runs of both levels and of release 1.2's ECO first, then the project's own checks; each part runs
-# even if an earlier one fails.
-signoff: all kohala_tsg-eco1 handoff
+# Whole runs of both levels first, then the project's own checks; each part runs even if an earlier one fails.
+signoff: all handoff
 	status=0; \
 	signoff run signoff/tsg_source.toml || status=1; \
 	signoff run signoff/kohala_tsg.toml || status=1; \
-	signoff run signoff/kohala_tsg-eco1.toml || status=1; \
 	$(MAKE) -k check-1024 check-1024-bad handoff-checks own-checks || status=1; \
 	exit $$status
 
 # CI
-CI_STEPS = kit check-1024-bad bench-tsg_source bench-kohala_tsg bench-kohala_tsg-eco1 synth-tsg_source synth-kohala_tsg \
+CI_STEPS = kit check-1024-bad bench-tsg_source bench-kohala_tsg synth-tsg_source synth-kohala_tsg \
            tsg_source-place-global equiv-tsg_source \
-           tsg_source-place tsg_source-early-def early-tsg_source early-kohala_tsg early-kohala_tsg-eco1 tsg_source-check check-1024
+           tsg_source-place tsg_source-early-def early-tsg_source early-kohala_tsg tsg_source-check check-1024
 
 # A check that makes nothing must still run, so a step that make finds nothing to do for fails here.
 CI_MUST_RUN = tsg_source-early-def tsg_source-check

@@ -57,11 +57,11 @@
       "+test=echo_sat",
       "+test=noise",
       "+test=reset_main",
-      "+test=reset_apb",
+      "+test=reset_apb+soft_reset",
       "+test=reset_cap",
-      "+test=regmap",
-      "+test=arm_trigger",
-      "+test=bridge_r6"
+      "+test=regmap+soft_trigger",
+      "+test=arm_trigger+soft_merge",
+      "+test=bridge_r6+soft_states"
     ]
   },
   "spec": "doc/specification.rst",

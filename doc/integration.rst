@@ -14,10 +14,11 @@ sign-off with their outline goals. The partitions stand in two columns
 around a horizontal arm of top logic, and each faces all its signal pins to
 the arm.
 
-These notes describe release 1.2, which adds the software trigger TRIG_SOFT
-to release 1.1's top as a functional ECO and hands off the ECO's top. The
-ECO keeps release 1.1's ports, pins, outline, placement and clock tree, and
-changes 22 cells of the top. Figures marked ``release_1.1`` come from that
+Release 1.2 (commit 161fc59) added the software trigger TRIG_SOFT to
+release 1.1's top as a functional ECO and handed off the ECO's top. From
+release 1.3 the trigger is part of the RTL, and both levels are built from
+it. Until release 1.3's run replaces them, the figures here are those of
+the earlier releases. Figures marked ``release_1.1`` come from that
 release's run, ``make signoff`` in a fresh clone of commit d34fc55 (run
 record "Release 1.1"). Release 1.2's run, ``make signoff`` in a fresh clone
 of commit 1deaa2f (run record "Release 1.2"), gave the same figures for the
@@ -208,7 +209,7 @@ clk_cap    0.760 ns 0.497 ns 0.347 ns ``release_1.1``, *layout*
 Software trigger
 ----------------
 
-Release 1.2 adds TRIG_SOFT at 0xC01C, a write-only ``clk_main`` register
+TRIG_SOFT at 0xC01C is a write-only ``clk_main`` register
 behind the bridge. A write with bit n set starts source n as a pulse on
 ``trig_start[n]`` would in the cycle in which the bridge's main half
 performs the write, and a read returns 0. With the bridge idle, the
@@ -221,11 +222,10 @@ timing block can use to align sources exactly. The interface note gives the
 cases in which a soft trigger meets a ``trig_start`` pulse, a busy source or
 a reset.
 
-The software trigger changes no port, pin, outline, placement or clock
-tree of the block, which sign-off compares with release 1.1. The hand-off
-views of the top are written from the ECO's database
-(``build/kohala_tsg-eco1/final``); the partition's views are those of
-release 1.1.
+Release 1.2 brought the software trigger as a functional ECO that changed
+no port, pin, outline, placement or clock tree of release 1.1's top. From
+release 1.3 the hand-off views of the top are written from the top's own
+final database (``build/kohala_tsg/final``) again.
 
 Resets
 ------

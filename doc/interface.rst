@@ -191,8 +191,9 @@ it, and ``dac_frame`` follows edge L = 11. A write with several bits set
 starts those sources at the same edge, and a soft and a hardware trigger to
 one source in the same cycle are one trigger. A soft trigger to a source that
 is not READY is ignored and counted once in its TRIG_IGNORED. A read of
-TRIG_SOFT ends normally and returns 0. TRIG_SOFT is present from release 1.2
-on; in release 1.1 its address is unmapped.
+TRIG_SOFT ends normally and returns 0. Release 1.2 brought TRIG_SOFT as a
+functional ECO of the top, and from release 1.3 it is part of the RTL. In
+release 1.1 its address is unmapped.
 
 Edge 0 of a soft trigger is not seen at any port, so it is stated from the
 write. Let A be the ``clk_apb`` edge that ends the write's setup cycle. The

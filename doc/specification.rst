@@ -645,18 +645,16 @@ pin on the south edge on Metal4, the samples in bit order from west to
 east, and the width a whole number of TopMetal1 pitches. At the top it
 holds each partition's origin on the TopMetal1 pitch.
 
-Functional ECO of release 1.2
------------------------------
+Software trigger
+----------------
 
-Release 1.2 adds the software start trigger TRIG_SOFT (0xC01C, see the
-interface note) to release 1.1's signed-off top. The partition does not
-change, and the change is made as a functional ECO on the final top
-database, so that release 1.1 stays buildable and signed off as it was.
-
-Logic
-~~~~~
-
-Both halves of the bridge change, and so does the trigger input register.
+The software start trigger TRIG_SOFT (0xC01C, see the interface note) is a
+write-only register of the bridge's main half. Release 1.2 brought it as a
+functional ECO on release 1.1's final top, with the RTL change as a patch
+applied to a copy, and that release stays buildable and signed off at
+commit 161fc59. From release 1.3 the change is part of the RTL, and both
+levels are built from it. The trigger lies in both halves of the bridge
+and at the trigger input register, and not in the partition.
 
 * APB half: the decode of the top main registers admits offset 0xC with
   reads and writes, so a TRIG_SOFT access is sent to the main half like
@@ -665,8 +663,7 @@ Both halves of the bridge change, and so does the trigger input register.
   change with that decode.
 * Main half: in the cycle in which it performs a write at offset 0xC, the
   main half drives the written bits 3:0 on a four-bit pulse; a read at that
-  offset returns 0, where the read multiplexer returned ``smp_valid``
-  before. The pulse is combinational from the half's registers, so no
+  offset returns 0. The pulse is combinational from the half's registers, so no
   cycle is added.
 * Trigger input register: ``trig_q`` loads ``trig_start | soft_trig``.
   From ``trig_q`` on a soft trigger is an ordinary one, so L = 11 holds,
@@ -680,69 +677,3 @@ already has, and the same bounded delay applies to the new path into
 ``trig_q``. No register is added, so the scan chains keep their 20 chains
 and their lengths.
 
-How the ECO is applied
-~~~~~~~~~~~~~~~~~~~~~~
-
-The RTL, testbench and model changes are patches in ``eco/``, and make
-applies them to a copy in ``build/kohala_tsg-eco1/src``. The design file
-``designs/kohala_tsg-eco1.json`` names the patched RTL and testbench, and
-the patched top is synthesized from the copy with the top's own script.
-
-* Scan view: the start database's chains are read out in shift order, and
-  the new netlist's flops are swapped for scan flops and stitched in the
-  same order, with the same port buffers. The new netlist then differs from
-  the start only where the logic changed.
-* Netlist update: the layout tool compares the two netlists register by
-  register and brings in only the gates of the cones whose function
-  changed. Start cells that still serve keep their places and wires, and
-  gates that the new logic leaves unused are removed.
-* Port buffers: the update ties a new gate to an input port itself where
-  the port's buffer gives the same signal, and removes the buffer once it
-  has no load left. The stage puts each such buffer back with its name,
-  cell and place, and moves the port's new loads behind it, so that the
-  hold repair of release 1.1 on that port stands.
-* Legalization and routing: every start cell is locked while the new cells
-  are legalized. Only nets that lost their wires, or that touch a new cell,
-  are routed again, by an incremental global route and the detailed router.
-* Antennas: the routed result is checked with the antenna values of the
-  partition's abstract, as at the base route stage, and each rerouted net
-  that reaches a partition pin is checked on its own.
-* Repair: after extraction, a miss of the round's bars (setup 0.05 ns,
-  hold 0.02 ns, no slew, capacitance or fanout violator) gets one repair
-  round in which every start cell is held as it is. A miss after that round
-  stops the stage.
-* Fill goes in again, and the stage writes its own database, DEF, netlist,
-  SPEF and GDS to ``build/kohala_tsg-eco1/final``. Nothing is written to
-  the top's final folder.
-
-The hand-off views, flat timing and the clock-tree check read the top from
-``TOP_FINAL``, which release 1.2 sets to the ECO's folder.
-
-Targets
-~~~~~~~
-
-The ECO's own targets follow from the logic above.
-
-=================== ===== ============================================================
-Figure              Bound Derivation
-=================== ===== ============================================================
-cells added         30    up to 20 gates for the two decodes, the read multiplexer's
-                          low bits and the four OR terms at ``trig_q``; up to 5
-                          antenna diodes, one for each net from a partition pin that
-                          feeds the new logic (``smp_valid`` and the low bits of
-                          ``host_rdata``); up to 5 repair buffers
-cells removed       15    up to 15 gates of the old decodes and read multiplexer,
-                          which the new ones replace
-cells moved         0     every start cell is locked, and a removed port buffer is put
-                          back in its place
-cells resized       0     every start cell is held in the repair round
-nets rerouted       160   every net on an added cell: up to 80 (20 gates with up to
-                          four pins, 5 buffers with two, the diodes' nets among
-                          them), and as many again for the neighbours and clock
-                          trunks that the detailed router moves with them
-=================== ===== ============================================================
-
-The ECO keeps release 1.1's ports, pin shapes and order, outline, placement
-and clock tree, which sign-off compares against release 1.1's final DEF.
-Each removed start cell is named in the sign-off configuration with its
-reason. The ECO's figures are in the run record of release 1.2.

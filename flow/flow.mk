@@ -246,4 +246,3 @@ $(1)-check: $(BUILD)/$(1)/place/place.odb
 	env $$(call level_env,$(1)) $(PNR) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 endef
 $(foreach level,tsg_source kohala_tsg,$(eval $(call view_rules,$(level))))
-include $(FLOW_DIR)/kohala_tsg-eco1.mk

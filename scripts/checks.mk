@@ -1,9 +1,8 @@
 CHECKS = $(BUILD)/checks
-OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-kohala_tsg-eco1 scan-sim-bad \
-             xprop-tsg_source xprop-kohala_tsg xprop-kohala_tsg-eco1 xprop-bad flat-timing \
-             tsg_source-check kohala_tsg-check kohala_tsg-eco1-check floorplan-check-bad floorplan-gap-bad floorplan-partition-bad \
+OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad \
+             xprop-tsg_source xprop-kohala_tsg xprop-bad flat-timing \
+             tsg_source-check kohala_tsg-check floorplan-check-bad floorplan-gap-bad floorplan-partition-bad \
              clock-tree-check clock-tree-check-bad
-CHECKED_LEVELS = $(LEVELS) kohala_tsg-eco1
 .PHONY: own-checks $(OWN_CHECKS)
 
 # MODELS
@@ -17,16 +16,13 @@ MODEL_DEFINES = FUNCTIONAL
 # stale final netlist is passed over while a new layout is under way, because its chains need not
 # match the new stitching log. Dates alone can't tell, since a stage that gives the same database
 # again leaves the stages after it as they are.
-# The ECO level kohala_tsg-eco1 is read from its own final folder, and it keeps the top's chains.
-level_name = $(firstword $(subst -, ,$1))
 final_current = $(shell $(MAKE) -q --no-print-directory $(BUILD)/$1/final/$1.def > /dev/null 2>&1 && echo yes)
-layout_netlist = $(if $(filter kohala_tsg-eco1,$1),$(ECO1)/final/kohala_tsg.v, \
-                   $(if $(call final_current,$1),$(BUILD)/$1/final/$1.v, \
+layout_netlist = $(if $(call final_current,$1),$(BUILD)/$1/final/$1.v, \
                    $(or $(shell ls -t $(wildcard $(BUILD)/$1/final/$1.v $(BUILD)/$1/place/$1.v \
-                   $(BUILD)/$1/place_global/$1.v) 2>/dev/null | head -1),$(BUILD)/$1/final/$1.v)))
-with_partition = $(if $(filter kohala_tsg%,$1),$(call $2,tsg_source)) $(call $2,$1)
-synth_netlist = $(BUILD)/$1/synth/$(call level_name,$1).v
-stitch_log = $(BUILD)/$(call level_name,$1)/place_global/place_global.log
+                   $(BUILD)/$1/place_global/$1.v) 2>/dev/null | head -1),$(BUILD)/$1/final/$1.v))
+with_partition = $(if $(filter kohala_tsg,$1),$(call $2,tsg_source)) $(call $2,$1)
+synth_netlist = $(BUILD)/$1/synth/$1.v
+stitch_log = $(BUILD)/$1/place_global/place_global.log
 
 # $(call file_list,LIST,FILES) fails on a file that is missing
 define file_list
@@ -42,11 +38,11 @@ endef
 # SCAN SHIFT
 # Every chain of the stitched netlist shifts a pattern from scan_in to scan_out, with the top's
 # partitions simulated from their own netlist.
-$(addprefix scan-sim-,$(CHECKED_LEVELS)): scan-sim-%:
+$(addprefix scan-sim-,$(LEVELS)): scan-sim-%:
 	@echo "scan-sim-$*: $(call with_partition,$*,layout_netlist) at $$(git rev-parse --short HEAD)"
 	@mkdir -p $(CHECKS)/scan-$*
-	python3 scripts/scan_sim.py $(call level_name,$*) $(CHECKS)/scan-$*/scan_tb.sv --log $(call stitch_log,$*) \
-	  $(if $(filter kohala_tsg%,$*),--partition-log $(call stitch_log,tsg_source))
+	python3 scripts/scan_sim.py $* $(CHECKS)/scan-$*/scan_tb.sv --log $(call stitch_log,$*) \
+	  $(if $(filter kohala_tsg,$*),--partition-log $(call stitch_log,tsg_source))
 	@$(call file_list,$(CHECKS)/scan-$*/files.f,$(CELL_MODELS) $(SRAM_MODELS) \
 	  $(call with_partition,$*,layout_netlist) $(CHECKS)/scan-$*/scan_tb.sv)
 	$(call simulate,$(CHECKS)/scan-$*/files.f,scan_tb,$(CHECKS)/scan-$*/sim.log,$(MODEL_DEFINES)); \
@@ -66,15 +62,15 @@ scan-sim-bad:
 
 # RESET IN FOUR STATES
 # The RTL, then the synthesized netlist with the PDK's cell models.
-$(addprefix xprop-,$(CHECKED_LEVELS)): xprop-%:
+$(addprefix xprop-,$(LEVELS)): xprop-%:
 	@echo "xprop-$*: RTL and $(call with_partition,$*,synth_netlist) at $$(git rev-parse --short HEAD)"
 	@$(call file_list,$(CHECKS)/xprop-$*/rtl.f,$(CELL_MODELS) $$(tclsh scripts/design_files.tcl $*) $(SRAM_MODELS) \
-	  tests/cases/xprop_$(call level_name,$*)_tb.sv)
-	$(call simulate,$(CHECKS)/xprop-$*/rtl.f,xprop_$(call level_name,$*)_tb,$(CHECKS)/xprop-$*/rtl.log,$(MODEL_DEFINES))
+	  tests/cases/xprop_$*_tb.sv)
+	$(call simulate,$(CHECKS)/xprop-$*/rtl.f,xprop_$*_tb,$(CHECKS)/xprop-$*/rtl.log,$(MODEL_DEFINES))
 	@$(call expect_pass,$(CHECKS)/xprop-$*/rtl.log,XPROP)
 	@$(call file_list,$(CHECKS)/xprop-$*/netlist.f,$(CELL_MODELS) $(SRAM_MODELS) \
-	  $(call with_partition,$*,synth_netlist) tests/cases/xprop_$(call level_name,$*)_tb.sv)
-	$(call simulate,$(CHECKS)/xprop-$*/netlist.f,xprop_$(call level_name,$*)_tb,$(CHECKS)/xprop-$*/netlist.log,$(MODEL_DEFINES))
+	  $(call with_partition,$*,synth_netlist) tests/cases/xprop_$*_tb.sv)
+	$(call simulate,$(CHECKS)/xprop-$*/netlist.f,xprop_$*_tb,$(CHECKS)/xprop-$*/netlist.log,$(MODEL_DEFINES))
 	@$(call expect_pass,$(CHECKS)/xprop-$*/netlist.log,XPROP)
 
 # A copy of the RTL in which one control register of the partition has no reset must fail.

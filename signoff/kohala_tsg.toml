@@ -10,3 +10,9 @@ gds = "build/kohala_tsg/final/kohala_tsg.gds"
 # on a die of this size.
 [decks]
 extra_rules = false
+
+# The mutant draw may miss the few gates of the software trigger, so the case that the design review
+# names (R20) is planted by hand: a register on the soft trigger's path, which the bench must catch.
+[[fault]]
+patch = "tests/faults/soft_trigger_register.patch"
+fails = "bench"

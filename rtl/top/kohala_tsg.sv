@@ -62,13 +62,15 @@ module kohala_tsg (
   );
 
   // TRIGGER INPUT REGISTER
+  // A software trigger from TRIG_SOFT joins the pins here, so both have the same latency
   logic [3:0] trig_q;
+  logic [3:0] soft_trig;
 
   always_ff @(posedge clk_main or negedge rst_main_sync_n) begin
     if (!rst_main_sync_n) begin
       trig_q <= '0;
     end else begin
-      trig_q <= trig_start;
+      trig_q <= trig_start | soft_trig;
     end
   end
 
@@ -141,7 +143,8 @@ module kohala_tsg (
     .smp_valid      (smp_valid),
     .out_en         (out_en),
     .noise_level    (noise_level),
-    .noise_seed     (noise_seed)
+    .noise_seed     (noise_seed),
+    .soft_trig      (soft_trig)
   );
 
   // SOURCES

@@ -80,7 +80,7 @@ module tsg_bridge_apb (
   assign top_offset      = apb_paddr[3:2];
   assign apb_register    = top_window && !apb_paddr[4] && (top_offset != 2'd3);
   assign apb_register_ro = (top_offset == 2'd0) || (top_offset == 2'd2);
-  assign main_register   = top_window && apb_paddr[4] && ((top_offset < 2'd2) || ((top_offset == 2'd2) && !apb_pwrite));
+  assign main_register   = top_window && apb_paddr[4] && !((top_offset == 2'd2) && apb_pwrite);
   assign bridged         = source_memory || source_register || main_register;
 
   // TRANSFER CONTROL

@@ -26,7 +26,8 @@ module tsg_bridge_main (
   input  logic [3:0]  smp_valid,
   output logic        out_en,
   output logic [3:0]  noise_level,
-  output logic [31:0] noise_seed
+  output logic [31:0] noise_seed,
+  output logic [3:0]  soft_trig              // TRIG_SOFT bits in the cycle of the write
 );
 
   // APB RESET AND REQUEST SYNCHRONIZERS
@@ -189,6 +190,13 @@ module tsg_bridge_main (
     end
   end
 
+  // SOFTWARE TRIGGER
+  // A write pulse, not a register, so that trig_q takes it at the edge that ends the write cycle
+  logic soft_write;
+
+  assign soft_write = local_write && (local_offset == 2'd3);
+  assign soft_trig  = soft_write ? bridge_wdata[3:0] : 4'd0;
+
   // RESPONSE
   // Left without reset, so a main reset never changes data that the APB half may be sampling
   logic [31:0] local_rdata;
@@ -197,7 +205,8 @@ module tsg_bridge_main (
     case (local_offset)
       2'd0:    local_rdata = {24'd0, noise_level, 3'd0, out_en};
       2'd1:    local_rdata = noise_seed;
-      default: local_rdata = {28'd0, smp_valid};
+      2'd2:    local_rdata = {28'd0, smp_valid};
+      default: local_rdata = 32'd0;
     endcase
   end
 
