@@ -42,10 +42,6 @@ endef
 # Settings of the layout tool's own, sourced by each stage of a level after its design is read.
 kohala_tsg_TOOL_SETTINGS = tools/settings_kohala_tsg.tcl
 
-# FUNCTIONAL ECO
-# The ECO stage takes the new netlist's logic into the routed top through the layout tool's own update.
-ECO_NETLIST_TOOL = tools/eco_netlist.tcl
-
 # PROJECT CHECKS
 # $(call simulate,FILE_LIST,TOP,LOG,DEFINES)
 # Four-state run with the cell models' timing blocks off. It exits 1 on $error or $fatal.
