@@ -95,3 +95,9 @@ reason = "the APB slave takes a transfer on PSEL and answers from registers in t
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the APB slave takes 32-bit word accesses only and ignores bits 1:0 of the byte address, as the interface note states"
+
+# POWER
+# Over the workload run's stream window, which the run prints (design review R23)
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

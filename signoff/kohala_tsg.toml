@@ -16,3 +16,21 @@ extra_rules = false
 [[fault]]
 patch = "tests/faults/soft_trigger_register.patch"
 fails = "bench"
+
+# DIRECTED BENCH
+# Cases of the configuration registers against ARM and the main reset, each from a main reset
+# (design review R21, R22). It counts for coverage and mutants while working, not at a release.
+[[extra_bench]]
+top = "directed_tb"
+files = ["tb/directed_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=arm_defaults", "+test=write_then_arm", "+test=refused_arm", "+test=offset_last_idle",
+            "+test=reset_in_arming", "+test=long_packet"]
+
+# POWER TARGET
+# Release 1.2 gave 143.065 mW over the stream window: its top's own cells 28.845 mW (sign-off's power
+# check alone on release 1.2's handed-off top at 161fc59, with this window) and four partitions at
+# 28.555 mW. Release 1.3 must be at least 9% below.
+[[goal]]
+figure = "power_mw"
+max = 130.189

@@ -65,3 +65,26 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the registers for scan flops, stitches the chains and connects the clock gates' test enables"
+
+# DIRECTED BENCH
+# Cases of the configuration registers against ARM and the main reset, each from a main reset
+# (design review R21, R22). It counts for coverage and mutants while working, not at a release.
+[[extra_bench]]
+top = "directed_tb"
+files = ["tb/directed_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=arm_defaults", "+test=write_then_arm", "+test=refused_arm", "+test=offset_last_idle",
+            "+test=reset_in_arming", "+test=long_packet"]
+
+# POWER
+# Over the workload run's stream window, which the run prints (design review R23)
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# POWER TARGET
+# Release 1.2 gave 28.555 mW over the stream window (sign-off's power check alone on release 1.2's
+# signed-off partition at 161fc59, with this window); release 1.3 must be at least 12% below.
+[[goal]]
+figure = "power_mw"
+max = 25.128
