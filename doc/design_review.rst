@@ -10,7 +10,15 @@ review of the new floorplan gave R12 to R15, and a reviewer given only the
 requirements and the specification's new Floorplan section gave U1 onward.
 For release 1.2 the review of the planned functional ECO gave R16 to R20,
 and a reviewer given the requirements, the plan and what the specification
-adds for the ECO gave V1 onward.
+adds for the ECO gave V1 onward. For release 1.3 the plan's review of the
+power recovery gave R21 to R26, and a reviewer given the requirements, the
+plan, the specification's Power section and the RTL change gave P1 onward.
+That reviewer also ran release 1.2's and release 1.3's partitions side by
+side for 399,737 cycles with random host traffic (113 main resets, 9,011
+ARM writes, 2,747 STOPs, configuration writes two cycles before ARM) and
+compared every port in every cycle: no cycle differed, and with the step
+group's enable changed from ``preset`` to ``idle`` 59,852 cycles did. That
+bench is not part of the repository.
 Each row gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Test
 names are runs of the top-level testbench (``+test=NAME``). The others are
@@ -444,3 +452,117 @@ guard bits and IR split were recomputed in that review and held.
      - The ECO stage puts each removed port buffer back with its name, cell
        and place, and moves the new loads behind it.
      - ECO level ``frozen`` (6 removed cells, none a buffer)
+   * - R21
+     - After a main reset the host writes PKT_LEN = 16 and LOOP_REPEAT = 1
+       and arms. Release 1.2 refuses the ARM, since the loop ends at chip
+       32. A write-enabled ``loop_end`` holding its reset 0 accepts it, and
+       a ``reload`` enabled by the PKT_LEN write loads the old 10 at that
+       edge, so a 4,096-chip packet ends after one chip.
+     - serious
+     - ``loop_end`` and ``loop_fits`` keep loading every cycle.
+       ``reload``, read by the count on every IDLE edge, loads on every
+       IDLE edge and resets to 10, the value from the reset PKT_LEN. The
+       specification's Power section gives each enabled register's reads,
+       loads and reset.
+     - directed bench: ``arm_defaults``, ``write_then_arm``,
+       ``refused_arm``
+   * - R22
+     - The step pipeline needs seven enabled edges. A load of one cycle at
+       the OFFSET write or at ARM freezes the slice carries, so 6r to 11r
+       are wrong for the whole packet; after a main reset in ARMING the
+       multiples reset to 0 while ``step`` resets to R0.
+     - serious
+     - The group is clocked on every IDLE and ARMING edge (enable
+       ``preset``), so it is rebuilt in IDLE and settles within ARMING's 12
+       edges.
+     - ``+test=drift`` at +200 and -200 ppm; directed bench:
+       ``offset_last_idle``, ``reset_in_arming``
+   * - R23
+     - With no power window, release 1.2's figure averages all 5,509
+       cycles, 2,291 of them set-up with every source idle, arming or
+       ready.
+     - serious
+     - Both levels take power over the workload's stream window, release
+       1.2 is measured again on that basis (partition 28.56 mW, top
+       143.07 mW), and the targets are relative to it.
+     - sign-off ``power`` on both bases, in the run record of the power
+       work
+   * - R24
+     - Removing the ECO files leaves TRIG_SOFT with no run and no fault,
+       or breaks every target that names the ECO level.
+     - serious
+     - The joined run names are in both design files, the soft-path
+       register is a fault of the top against the bridge RTL, and the ECO
+       level left in one commit with its targets.
+     - both levels' benches with the soft-trigger tests in their logs; the
+       top's sign-off ``faults``; CI on that commit
+   * - R25
+     - An enable stuck at 1 behaves as release 1.2 does, and a proof from
+       the partition's ports may not show it equal, so the mutant survives.
+     - moderate
+     - Enables are ``preset``, ``idle`` and the read-ahead's segment valid
+       bits, whose faults show at the ports. Survivors are read before a
+       change lands and get directed tests, and the design is not changed
+       to remove one.
+     - sign-off ``mutants`` at both levels
+   * - R26
+     - A narrower pipeline cut shortens the partition's chains, so
+       ``scan_out`` shows the first ``scan_in`` bit earlier than in release
+       1.2.
+     - minor
+     - The identical-ports rule is for ``func``. ``shift`` keeps 4 chains
+       a partition and 20 at the top, and the integration notes give the
+       new lengths.
+     - ``scan-sim-tsg_source`` and ``scan-sim-kohala_tsg``
+   * - P1
+     - The Power section pointed to the integration notes for the new chain
+       lengths, and the scan table still gave release 1.2's 746 and 747
+       flops a chain, so a shift check built from the table would expect
+       ``scan_out`` 63 edges late on every chain.
+     - moderate
+     - The scan table gives the new lengths from the routed partition's
+       stitching.
+     - ``scan-sim-tsg_source``
+   * - P2
+     - The Multipath paragraph, the latency table and the clock-gate bullet
+       still described release 1.2: a carry-save pair at edge 7 and gates
+       put in by synthesis alone.
+     - minor
+     - Edge 7 loads the echo samples, edge 8 takes the gain rows, sum and
+       output register, and the bullet names the RTL gates.
+     - none needed
+   * - P3
+     - The step group's read column said "at each advance in PLAYING",
+       while the first advance reads every multiple in the trigger cycle in
+       READY.
+     - minor
+     - The column names the trigger cycle in READY and every PLAYING cycle.
+       The gate closes at the last ARMING edge, so the design holds.
+     - ``+test=drift``; directed bench
+   * - P4
+     - The rule that a register read in IDLE loads on every IDLE edge and
+       resets to the derived value was broken by the step group (reset R0
+       and 0) and by the FIFO range registers, which a STOP can leave in use
+       in the first IDLE cycle.
+     - minor
+     - The rule covers values read in IDLE or at the ARM write that last
+       into READY (the count reload); the step group is rebuilt by its 13 or
+       more enabled edges before READY.
+     - directed bench ``reset_in_arming``
+   * - P5
+     - The claim that every multipath sample is 0 two cycles before IDLE is
+       false for the held echo samples, which are 0 from one cycle before.
+     - minor
+     - The section gives the history at c + 11, the held echo samples at
+       c + 12 and IDLE at c + 13, with a new gain read from one cycle after
+       IDLE at the earliest.
+     - ``+test=echo_sat``; lockstep run of the review
+   * - P6
+     - An enable held open (``preset || !rst_n`` stuck at 1, or the reset
+       term inverted) behaves as release 1.2 at every port, so no test can
+       catch it.
+     - minor
+     - The rule says so, and such a mutant counts only if sign-off's proof
+       removes it; ``make enable-faults`` shows each gate held at 1 passing
+       every run and held at 0 failing.
+     - sign-off ``mutants``; ``make enable-faults``

@@ -148,7 +148,8 @@ start register                                          partition 1
 time base and lane phases                               partition 2
 chip window select                                      partition 3
 pulse lookup and adder tree                             partition 4, 5, 6
-echo select and gain, sum and partition output register partition 7, 8
+echo select                                             partition 7
+gain rows, sum and partition output register            partition 8
 pair sum register                                       top arm   9
 final sum, noise, round and saturate                    top arm   10
 output register                                         top east  11
@@ -233,10 +234,10 @@ Interpolator
   stages forms x.
 
 Multipath
-  A history of 38 samples and a selected sample for each echo. The direct
-  sample, two radix-4 rows of each gain product and the rounding constant
-  are reduced to a carry-save pair that loads at edge 7, and the output
-  register adds the pair, rounds and saturates. The pulse table bounds
+  A history of 38 samples and a selected sample for each echo, which loads
+  at edge 7. The output register takes the direct sample, two radix-4 rows
+  of each gain product and the rounding constant, reduced to a carry-save
+  pair, and adds the pair, rounds and saturates. The pulse table bounds
   every sample to +-745, so the history holds 11 bits. Each echo's delay is copied once
   for every two entries of a shifter level, because one delay bit would
   drive up to 231 multiplexers.
@@ -304,7 +305,8 @@ Clocks, resets and scan
 * Clock gates, reset synchronizers and SRAMs sit behind wrapper modules.
 * Every register bank with an enable is clock-gated with
   ``sg13g2_slgcp_1``, whose test enable is ``scan_en``. In the partition
-  synthesis puts the gates in. At the top, where synthesis gates no enable,
+  synthesis puts the gates in, and the RTL instantiates the wrapper for
+  the five power enables of the section "Power". At the top, where synthesis gates no enable,
   the RTL instantiates the wrapper ``tsg_clock_gate`` for each bank: the
   twelve noise generators' states, the noise level in use, the bridge's
   request hold registers, SCRATCH, the host-bus request, the output control,
@@ -605,9 +607,9 @@ chain ends on a first stage. Every clock gate's test enable is tied to
 ===== ======== ================== ========================
 Chain Clock    Flops              Level
 ===== ======== ================== ========================
-0-3   clk      746, 747, 746, 747 each partition
-16    clk_main 625                top
-17    clk_main 625                top
+0-3   clk      683, 684, 683, 684 each partition
+16    clk_main 623                top
+17    clk_main 627                top
 18    clk_apb  126                top
 19    clk_cap  386                top
 ===== ======== ================== ========================
@@ -677,3 +679,124 @@ already has, and the same bounded delay applies to the new path into
 ``trig_q``. No register is added, so the scan chains keep their 20 chains
 and their lengths.
 
+
+Power
+-----
+
+Release 1.3 lowers the sustained power of both levels with the function,
+pins, outlines and every other target of release 1.2 unchanged.
+
+Basis and targets
+~~~~~~~~~~~~~~~~~
+
+The power figure of both levels is sign-off's, at the typical corner, over
+the workload run's stream window: from ``window_start_ns`` to
+``window_end_ns`` as the run prints them (18,974 to 46,907 ns, 3,218
+``clk_main`` cycles), in which the sources play for most of the time. The
+5,509 cycles of the whole run include the testbench's set-up, with every
+source idle, arming or ready, which does not size the supply. The
+whole-run figure is recorded beside the window figure.
+
+=========== ================= ================= ==============================
+Level       Release 1.2,      Release 1.2,      Release 1.3 target (window)
+            whole run         window
+=========== ================= ================= ==============================
+tsg_source  23.61 mW          28.56 mW          at least 12% below: 25.12 mW
+kohala_tsg  117.89 mW         143.07 mW         at least 9% below: 130.19 mW
+=========== ================= ================= ==============================
+
+The top's figure counts each partition at its own run's figure. Release
+1.2's window figure of the top is the top's own cells in the window
+(28.84 mW) and four times the partition's window figure, because a
+sign-off run of the top's power check alone read no partition figure. The
+measurements are in the run record of the power work.
+
+Rules
+~~~~~
+
+* In ``func`` every port of both levels shows exactly what release 1.2
+  shows, cycle for cycle. The locked testbench and the reference model
+  judge that with L = 11 and 6,000 samples per 1,000 cycles.
+* A register that gets an enable is clocked through the wrapper
+  ``tsg_clock_gate``, whose test enable is ``scan_en``, so ``shift``
+  clocks it every cycle. As at the top, each gate is held open while the
+  partition's reset is asserted.
+* The enable is formed from a net whose own faults show at the ports: the
+  state decodes ``idle`` and ``preset`` (IDLE or ARMING), or the
+  read-ahead's segment valid bits. A gate held open behaves as release 1.2
+  does, so no test can catch that fault, and only sign-off's proof of
+  equal outputs removes such a mutant.
+* A value that is read in IDLE or in the ARM write's own cycle and lasts
+  into READY (the count reload) loads on every IDLE edge, and its reset
+  value is the value derived from its sources' reset values. The step
+  group, which the fraction preset reads in IDLE and ARMING, is rebuilt
+  instead by the 13 or more enabled edges before READY.
+
+Enabled registers
+~~~~~~~~~~~~~~~~~
+
+Configuration writes are accepted only in IDLE, so OFFSET, PKT_LEN and the
+echo registers hold from the ARM write until the source is IDLE again. The
+ARM write is the last IDLE edge, and ARMING lasts 12 edges.
+
+================================ ===== ============================= =========================== ==========================
+Registers                        Flops Read                          Loads                       Reset
+================================ ===== ============================= =========================== ==========================
+drift accumulator: ``step``, the 339   ``start``, ``start_carry``    every IDLE and ARMING edge  ``step`` R0, the rest 0,
+multiples and their slice              and ``multiple[0]`` by the    (enable ``preset``)         as in release 1.2; IDLE
+carries, ``start`` and its             fraction preset in IDLE and                               rebuilds them
+carries                                ARMING; every multiple at
+                                       each advance (the trigger
+                                       cycle in READY and every
+                                       PLAYING cycle)
+drift accumulator: ``reload``    23    by the chip count on every    every IDLE edge (enable     10, from the reset PKT_LEN
+                                       IDLE edge, the last at the    ``idle``)                   of 1
+                                       ARM write
+multipath: the echo delay        66    by the echo selects in every  every IDLE and ARMING edge  0, from the reset delay 0
+copies                                 cycle; they matter only while (enable ``preset``)
+                                       samples are not 0 (PLAYING
+                                       and DRAINING)
+read-ahead: rotation copies,     52    in the cycle after, when the  when a segment enters the   0
+write start and stop                   segment writes the FIFO       last memory stage
+read-ahead: chip FIFO            128   by the window at each advance when a segment writes       0
+                                                                     (per-entry enables kept)
+================================ ===== ============================= =========================== ==========================
+
+The step pipeline needs seven enabled edges in a row: ``step`` loads at
+edge 1, the six-bit slices pass their carries at edges 2 to 6, and the
+start value and its carry settle at edge 7. OFFSET changes only at an
+accepted write in IDLE, and the ARM write that may follow it at the next
+cycle is followed by the 12 edges of ARMING, so the group has settled
+before the gate closes at READY, with five edges to spare. After a main
+reset alone the source is IDLE, where the group loads on every edge, so it
+is rebuilt from the reset OFFSET before any ARM leaves ARMING. This holds
+for a main reset during ARMING followed by a re-ARM with the defaults. A
+reset of the APB or capture domain does not reach the partition.
+
+The chip count copies ``reload`` on every IDLE edge, including the ARM
+write's. ``reload`` loads on the same edges from PKT_LEN + 9. A PKT_LEN
+write lands at an IDLE edge, ``reload`` follows at the next edge, and the
+ARM write comes one cycle later at the earliest, as in release 1.2, since
+the count read the same register then.
+
+Pipeline cut of the multipath
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 registered the carry-save pair after the gains (384 flops).
+Release 1.3 registers the echo samples after the echo select instead (132
+flops), and the output register takes the gain rows, the carry-save sum,
+rounding and saturation. The direct sample of that cycle is the newest
+history entry, so no register is added for it, and the latency is the
+same, L = 11. The gains are now read one cycle later. They change only at
+an IDLE edge, so the output register reads a new gain one cycle after IDLE
+begins at the earliest. Let c be the last cycle of play: the history is 0
+from c + 11 and the held echo samples from c + 12, and IDLE begins at
+c + 13 (DRAINING lasts 11 cycles, or 12 after STOP). Every row is then 0
+whatever the gain, and the output is 0 as before.
+
+Scan chains
+~~~~~~~~~~~
+
+``shift`` keeps 4 chains a partition and 20 at the top. The partition's
+chains become shorter by the 252 flops that the cut removes, from 746 and
+747 to the lengths in the scan table of the section "Scan".
