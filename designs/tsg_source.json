@@ -2,6 +2,7 @@
   "top": "tsg_source",
   "files": [
     "rtl/common/tsg_bit_sync.sv",
+    "rtl/common/tsg_clock_gate.sv",
     "rtl/common/tsg_reset_sync.sv",
     "rtl/common/tsg_sram_bank.sv",
     "rtl/source/tsg_pulse_pkg.sv",

@@ -3,6 +3,7 @@ module tsg_drift_accumulator (
   input  logic              clk,
   input  logic              rst_n,
 
+  input  logic              test_enable,    // scan_en, opens the clock gates in shift
   input  logic              idle,
   input  logic              preset,         // IDLE or ARMING
   input  logic              advance,
@@ -21,15 +22,24 @@ module tsg_drift_accumulator (
 
   // (6 + k) times the step r = R0 + OFFSET, for lanes k = 0 to 5 of the next cycle,
   // and the start fraction -6r. Each is formed in slices of 6 or 7 bits that pass
-  // their carry on a cycle later. OFFSET changes only in IDLE, so every slice has settled
-  // long before ARMING ends.
+  // their carry on a cycle later, seven edges from step to start carry.
+  // The group is clocked only in IDLE and ARMING. OFFSET changes only in IDLE, and
+  // ARMING gives 12 edges, so every slice has settled before the gate closes.
   localparam logic [26:0] R0 = 27'd96935026;
 
+  logic                  constant_clk;
   logic [26:0]           step;
   logic [5:0][29:0]      multiple;
   logic [5:0][3:0][3:0]  multiple_carry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tsg_clock_gate u_constant_gate (
+    .clk         (clk),
+    .enable      (preset || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (constant_clk)
+  );
+
+  always_ff @(posedge constant_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= R0;
     end else begin
@@ -49,7 +59,7 @@ module tsg_drift_accumulator (
     end
     assign top = 6'(step[26:24]) * 6'(FACTOR) + 6'(multiple_carry[lane][3]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge constant_clk or negedge rst_n) begin
       if (!rst_n) begin
         multiple[lane] <= '0;
         multiple_carry[lane] <= '0;
@@ -74,7 +84,7 @@ module tsg_drift_accumulator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge constant_clk or negedge rst_n) begin
     if (!rst_n) begin
       start <= '0;
       negated_carry <= '0;
@@ -115,7 +125,7 @@ module tsg_drift_accumulator (
   end
 
   // The carries of the start value are held apart, to keep the preset off the adders.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge constant_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_carry <= '0;
     end else begin
@@ -202,6 +212,7 @@ module tsg_drift_accumulator (
   logic [2:0]         pending;
   logic signed [10:0] delta;
   logic signed [11:0] count_sum;
+  logic               reload_clk;
   logic [22:0]        reload;           // PKT_LEN + 9, the count at T = -6r
   logic [9:0]         remaining_low;
   logic signed [1:0]  remaining_carry;  // -1, 0 or +1
@@ -211,9 +222,18 @@ module tsg_drift_accumulator (
   assign delta = (jump_taken ? 11'(loop_length) : 11'd0) - 11'(pending);
   assign count_sum = $signed({2'b00, remaining_low}) + 12'(delta);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The count copies the reload on every IDLE edge, so the reload is clocked on those
+  // edges alone. PKT_LEN changes only in IDLE.
+  tsg_clock_gate u_reload_gate (
+    .clk         (clk),
+    .enable      (idle || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (reload_clk)
+  );
+
+  always_ff @(posedge reload_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reload <= '0;
+      reload <= 23'd10;                 // from the reset PKT_LEN of 1
     end else begin
       reload <= 23'(packet_length) + 23'd9;
     end

@@ -4,6 +4,8 @@ module tsg_multipath #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,   // scan_en, opens the clock gate in shift
+  input  logic                          preset,        // IDLE or ARMING
 
   input  logic [5:0][12:0]              lane_sample,
   input  logic                          sample_send,
@@ -61,7 +63,9 @@ module tsg_multipath #(
   // Lane k of echo e takes recent[5 - k + D]. The shifter is cut to the six outputs,
   // and its first level also takes the delay of 32, because D is at most 32. Every
   // delay bit is copied once for each two entries of its level, because one bit would
-  // drive up to 231 multiplexers. The delay changes only in IDLE.
+  // drive up to 231 multiplexers. The delay changes only in IDLE, so the copies are
+  // clocked in IDLE and ARMING alone.
+  logic        select_clk;
   logic [10:0] echo_sample [ECHO_TAPS][6];
   logic [10:0] select16 [ECHO_TAPS];
   logic [6:0]  select8 [ECHO_TAPS];
@@ -70,7 +74,14 @@ module tsg_multipath #(
   logic [2:0]  select1 [ECHO_TAPS];
   logic [2:0]  select32 [ECHO_TAPS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tsg_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (preset || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int echo = 0; echo < ECHO_TAPS; echo++) begin
         select16[echo] <= '0;
@@ -122,11 +133,32 @@ module tsg_multipath #(
     end
   end
 
+  // The echo samples are registered here rather than the wide carry-save words after the
+  // gains, which takes 132 registers for 384. The direct sample of the same cycle is
+  // history[5 - k].
+  logic [10:0] echo_held [ECHO_TAPS][6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int echo = 0; echo < ECHO_TAPS; echo++) begin
+        for (int lane = 0; lane < 6; lane++) begin
+          echo_held[echo][lane] <= '0;
+        end
+      end
+    end else begin
+      for (int echo = 0; echo < ECHO_TAPS; echo++) begin
+        for (int lane = 0; lane < 6; lane++) begin
+          echo_held[echo][lane] <= echo_sample[echo][lane];
+        end
+      end
+    end
+  end
+
   // GAIN AND CARRY-SAVE SUM
 
   // 8 s[t] + 4 and two radix-4 rows of every gain product are reduced to two words
-  // before the output stage, so that stage holds a single 16-bit adder. A negative
-  // row is stored inverted, and its +1 joins the constant.
+  // ahead of a single 16-bit adder. A negative row is inverted, and its +1 joins the
+  // constant. The gains change only in IDLE, where every sample is 0.
   localparam int ROWS = 2 * ECHO_TAPS + 2;
   localparam int STEPS = ROWS - 2;
 
@@ -181,14 +213,14 @@ module tsg_multipath #(
 
   always_comb begin
     for (int lane = 0; lane < 6; lane++) begin
-      queue_i[0] = {{2{recent[5 - lane][10]}}, recent[5 - lane], 3'd0};
+      queue_i[0] = {{2{history[5 - lane][10]}}, history[5 - lane], 3'd0};
       queue_i[1] = constant_i;
       queue_q[0] = 16'd0;            // no direct path
       queue_q[1] = constant_q;
       for (int echo = 0; echo < ECHO_TAPS; echo++) begin
         for (int index = 0; index < 2; index++) begin
-          queue_i[2 + 2*echo + index] = row(echo_sample[echo][lane], digit(echo_gain_i[echo], index), index);
-          queue_q[2 + 2*echo + index] = row(echo_sample[echo][lane], digit(echo_gain_q[echo], index), index);
+          queue_i[2 + 2*echo + index] = row(echo_held[echo][lane], digit(echo_gain_i[echo], index), index);
+          queue_q[2 + 2*echo + index] = row(echo_held[echo][lane], digit(echo_gain_q[echo], index), index);
         end
       end
       for (int step = 0; step < STEPS; step++) begin
@@ -201,19 +233,6 @@ module tsg_multipath #(
       partial_i[lane][1] = queue_i[ROWS + 2*STEPS - 1];
       partial_q[lane][0] = queue_q[ROWS + 2*STEPS - 2];
       partial_q[lane][1] = queue_q[ROWS + 2*STEPS - 1];
-    end
-  end
-
-  logic [5:0][1:0][15:0] carry_save_i;
-  logic [5:0][1:0][15:0] carry_save_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      carry_save_i <= '0;
-      carry_save_q <= '0;
-    end else begin
-      carry_save_i <= partial_i;
-      carry_save_q <= partial_q;
     end
   end
 
@@ -235,8 +254,8 @@ module tsg_multipath #(
       smp_q <= '0;
     end else begin
       for (int lane = 0; lane < 6; lane++) begin
-        smp_i[12*lane +: 12] <= saturate(carry_save_i[lane][0], carry_save_i[lane][1]);
-        smp_q[12*lane +: 12] <= saturate(carry_save_q[lane][0], carry_save_q[lane][1]);
+        smp_i[12*lane +: 12] <= saturate(partial_i[lane][0], partial_i[lane][1]);
+        smp_q[12*lane +: 12] <= saturate(partial_q[lane][0], partial_q[lane][1]);
       end
     end
   end

@@ -2,6 +2,7 @@
 module tsg_read_ahead (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,    // scan_en, opens the clock gates in shift
 
   input  logic        idle,           // hold at the packet start
   input  logic        fetching,
@@ -213,7 +214,18 @@ module tsg_read_ahead (
   // The rotation and the write range of a segment are registered as it enters the
   // last memory stage, from the write pointer that it will meet there. The rotation
   // is held in eight copies, because one bit would drive all 64 bits of a level.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // They are read only in the segment's write cycle, so they are clocked only when
+  // a segment enters the last stage.
+  logic range_clk;
+
+  tsg_clock_gate u_range_gate (
+    .clk         (clk),
+    .enable      (segment_valid[STAGES-2] || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (range_clk)
+  );
+
+  always_ff @(posedge range_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int copy = 0; copy < 8; copy++) begin
         rotation[copy] <= '0;
@@ -267,10 +279,19 @@ module tsg_read_ahead (
 
   // CHIP FIFO
 
+  // Entries are written about one cycle in seven, when a segment leaves the last stage.
+  logic       fifo_clk;
   logic [1:0] fifo [DEPTH];
 
+  tsg_clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (write_segment || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (fifo_clk)
+  );
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_fifo
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge fifo_clk or negedge rst_n) begin
       if (!rst_n) begin
         fifo[entry] <= '0;
       end else if (write_enable[entry]) begin

@@ -130,6 +130,7 @@ module tsg_source #(
   tsg_read_ahead u_read_ahead (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .idle          (idle),
     .fetching      (fetching),
     .packet_length (packet_length),
@@ -151,6 +152,7 @@ module tsg_source #(
   tsg_drift_accumulator u_drift (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .idle          (idle),
     .preset        (preset),
     .advance       (advance),
@@ -203,6 +205,8 @@ module tsg_source #(
   ) u_multipath (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .preset       (preset),
     .lane_sample  (lane_sample),
     .sample_send  (sample_send),
     .sample_first (sample_first),
