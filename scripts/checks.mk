@@ -183,3 +183,34 @@ own-checks:
 	  echo "== $$check: $$result"; \
 	done; \
 	test $$failed -eq 0
+
+# ENABLES HELD AT 0 AND 1
+# Each clock gate of the power enables gets its enable held at 0 and at 1 in a copy of the RTL, and the
+# locked and the directed benches run on the copy. Held at 1 is release 1.2's behaviour, which no run
+# may tell apart; held at 0 must fail some run.
+ENABLE = $(CHECKS)/enable
+ENABLE_GATES = u_constant_gate u_reload_gate u_select_gate u_range_gate u_fifo_gate
+DIRECTED_RUNS = arm_defaults write_then_arm refused_arm offset_last_idle reset_in_arming long_packet
+LOCKED_RUNS = $(shell python3 -c "import json; print(' '.join(p.split('=', 1)[1] for p in \
+                json.load(open('designs/kohala_tsg.json'))['bench']['plusargs']))")
+bench_list = for file in $(CELL_MODELS) $$(tclsh scripts/design_files.tcl kohala_tsg | sed "s|^|$1/|") $(SRAM_MODELS) $2; \
+             do echo $$file; done
+
+.PHONY: enable-faults
+enable-faults: kit
+	@rm -rf $(ENABLE); mkdir -p $(ENABLE)
+	@for gate in $(ENABLE_GATES); do for value in 0 1; do ( \
+	  dir=$(ENABLE)/$$gate-$$value; \
+	  python3 tests/cases/stick_enable.py $$gate $$value $$dir > $$dir.log || exit 1; \
+	  for run in $(DIRECTED_RUNS) $(LOCKED_RUNS); do \
+	    case " $(DIRECTED_RUNS) " in *" $$run "*) top=directed_tb; bench=tb/directed_tb.sv;; *) top=tb; bench=tb/tb.sv;; esac; \
+	    { $(call bench_list,$$dir,$$bench); echo +test=$$run; echo +period_ns=8.68; } > $$dir/$$run.f; \
+	    $(call simulate,$$dir/$$run.f,$$top,$$dir/$$run.log,$(MODEL_DEFINES)); \
+	    if grep -q 'BENCH PASS' $$dir/$$run.log; then echo "$$run pass"; else echo "$$run FAIL"; fi >> $$dir.log; \
+	  done ) & done; done; wait
+	@status=0; for gate in $(ENABLE_GATES); do for value in 0 1; do \
+	  failed=$$(grep -c ' FAIL$$' $(ENABLE)/$$gate-$$value.log); \
+	  echo "$$gate held at $$value: $$failed runs fail: $$(grep ' FAIL$$' $(ENABLE)/$$gate-$$value.log | cut -d' ' -f1 | tr '\n' ' ')"; \
+	  if [ $$value = 0 ] && [ $$failed -eq 0 ]; then status=1; fi; \
+	  if [ $$value = 1 ] && [ $$failed -ne 0 ]; then status=1; fi; \
+	done; done; exit $$status
