@@ -2,7 +2,7 @@ CHECKS = $(BUILD)/checks
 OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad \
              xprop-tsg_source xprop-kohala_tsg xprop-bad flat-timing \
              tsg_source-check kohala_tsg-check floorplan-check-bad floorplan-gap-bad floorplan-partition-bad \
-             clock-tree-check clock-tree-check-bad
+             clock-tree-check clock-tree-check-bad enable-faults
 .PHONY: own-checks $(OWN_CHECKS)
 
 # MODELS
