@@ -13,6 +13,8 @@ kohala_tsg_CORE_MARGIN = 2.88 3.78
 kohala_tsg_UTILIZATION = 50
 kohala_tsg_ARM_GROWTH = 1.05
 kohala_tsg_UTILIZATION_RANGE = 45 55
+# Release 1.1's outline stays: the software trigger's gates fit in the same arm.
+kohala_tsg_ARM_ROWS = 60
 kohala_tsg_SIGNAL_LAYERS = Metal2-TopMetal1
 kohala_tsg_WEST_PINS = clk_* rst_* trig_start* apb_* scan_*
 kohala_tsg_EAST_PINS = dac_*

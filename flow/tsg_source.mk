@@ -9,6 +9,8 @@ tsg_source_LIBS = $(SLOW_LIBS)
 tsg_source_TOPMETAL1_PITCHES = 274
 tsg_source_UTILIZATION = 52.3
 tsg_source_UTILIZATION_RANGE = 47 57
+# Release 1.1's outline stays, although release 1.3 has fewer flops.
+tsg_source_ROWS = 302
 tsg_source_SRAM_MASTER = $(SRAM)
 tsg_source_BANK_GAP = 20
 tsg_source_HALO_LOGIC_SIDE = 20

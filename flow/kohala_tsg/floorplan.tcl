@@ -61,6 +61,9 @@ lassign $::env(CORE_MARGIN) core_x core_y
 set die_width [expr {2 * $margin_x + 2 * $partition_width + $gap}]
 set row_width [expr {$die_width - 2 * $core_x}]
 set arm_rows [expr {int(ceil($cell_area * $::env(ARM_GROWTH) * 100.0 / $::env(UTILIZATION) / $row_width / $row_height - 1e-9))}]
+if {[info exists ::env(ARM_ROWS)]} {
+  set arm_rows $::env(ARM_ROWS)
+}
 set arm [expr {$arm_rows * $row_height}]
 set margin_y [expr {$core_y + ceil(($::env(MARGIN) - $core_y) / $row_height) * $row_height}]
 set margin_y [expr {$margin_y - ($partition_height - floor($partition_height / $row_height + 1e-9) * $row_height)}]

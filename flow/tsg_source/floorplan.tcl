@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 # TopMetal1 straps alone. It starts one row up from the south edge, since the layout tool puts the
 # core's corner on the cell grid, which leaves the pins a free row, and it ends half a rail short of
 # the north edge, so that the rails stay inside the outline. The height is the least number of rows that gives the
-# target utilization over the core outside the keep-out.
+# target utilization over the core outside the keep-out, or a row count that the settings hold.
 #
 # KEEP-OUT
 # Both banks stand on the north edge, bank 0 flush with the core's top, then one gap that the two
@@ -52,6 +52,9 @@ set keepout_width [expr {$sram_width + 2 * $halo_strip}]
 set keepout_height [expr {2 * $sram_height + $gap + $halo_logic}]
 set keepout_area [expr {$keepout_width * $keepout_height}]
 set rows [expr {int(ceil(($cell_area * 100.0 / $::env(UTILIZATION) + $keepout_area) / $core_width / $row_height - 1e-9))}]
+if {[info exists ::env(ROWS)]} {
+  set rows $::env(ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$row_height + $core_height + $margin_top}]
 initialize_floorplan -site [$site getName] -die_area [list 0 0 $die_width $die_height] \
