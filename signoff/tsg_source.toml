@@ -71,7 +71,9 @@ reason = "the layout flow swaps the registers for scan flops, stitches the chain
 # (design review R21, R22). It counts for coverage and mutants while working, not at a release.
 [[extra_bench]]
 top = "directed_tb"
-files = ["tb/directed_tb.sv"]
+files = ["rtl/common/tsg_clock_gate.sv", "rtl/top/kohala_tsg.sv", "rtl/top/tsg_bridge_apb.sv", "rtl/top/tsg_bridge_main.sv",
+         "rtl/top/tsg_cap_stage.sv", "rtl/top/tsg_final_sum.sv", "rtl/top/tsg_noise.sv", "rtl/top/tsg_noise_gen.sv",
+         "rtl/top/tsg_output_reg.sv", "rtl/top/tsg_pair_sum.sv", "tb/directed_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=arm_defaults", "+test=write_then_arm", "+test=refused_arm", "+test=offset_last_idle",
             "+test=reset_in_arming", "+test=long_packet"]
