@@ -79,7 +79,7 @@ xprop-bad:
 	mkdir -p $(CHECKS)/xprop-bad
 	cp -r rtl $(CHECKS)/xprop-bad/rtl
 	patch -d $(CHECKS)/xprop-bad -p1 < tests/cases/xprop_no_reset.patch
-	@$(call file_list,$(CHECKS)/xprop-bad/rtl.f,$$(tclsh scripts/design_files.tcl tsg_source | \
+	@$(call file_list,$(CHECKS)/xprop-bad/rtl.f,$(CELL_MODELS) $$(tclsh scripts/design_files.tcl tsg_source | \
 	  sed 's|^|$(CHECKS)/xprop-bad/|') $(SRAM_MODELS) tests/cases/xprop_tsg_source_tb.sv)
 	! $(call simulate,$(CHECKS)/xprop-bad/rtl.f,xprop_tsg_source_tb,$(CHECKS)/xprop-bad/rtl.log,$(MODEL_DEFINES))
 	grep -m 3 'XPROP FAIL' $(CHECKS)/xprop-bad/rtl.log
