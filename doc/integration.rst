@@ -17,8 +17,11 @@ the arm.
 Release 1.2 (commit 161fc59) added the software trigger TRIG_SOFT to
 release 1.1's top as a functional ECO and handed off the ECO's top. From
 release 1.3 the trigger is part of the RTL, and both levels are built from
-it. Until release 1.3's run replaces them, the figures here are those of
-the earlier releases. Figures marked ``release_1.1`` come from that
+it. Release 1.3 also lowers the power with clock gates and a narrower
+pipeline cut in the partition, and keeps release 1.1's outlines and pins.
+Figures marked ``release_1.3`` come from the sign-off runs of release 1.3
+recorded in ``runs/release_1.3.rst``. Figures marked ``release_1.1`` come
+from that
 release's run, ``make signoff`` in a fresh clone of commit d34fc55 (run
 record "Release 1.1"). Release 1.2's run, ``make signoff`` in a fresh clone
 of commit 1deaa2f (run record "Release 1.2"), gave the same figures for the
@@ -335,8 +338,8 @@ shifting. In functional mode both are 0.
 ======= ============ ============ =========================================
 Chains  Clock        Flops        Where
 ======= ============ ============ =========================================
-0-15    clk_main     746 or 747   partitions, source n on chains 4n to 4n+3
-16, 17  clk_main     626 and 624  top
+0-15    clk_main     683 or 684   partitions, source n on chains 4n to 4n+3
+16, 17  clk_main     623 and 627  top
 18      clk_apb      126          top
 19      clk_cap      386          top, mostly the capture bus registers
 ======= ============ ============ =========================================
@@ -366,25 +369,29 @@ stages, and from the eighth cycle after its release ``cap_out`` follows
 Power
 -----
 
-The figure comes from the sustained-workload run of the testbench
-(``+test=workload``, with noise level 9 and the four sources triggered at
-cycles 4, 150, 300 and 450), at the typical corner with extracted
-parasitics. It is the average over the whole 47.8 us run. It is an
-estimate, because the SRAMs' share rests on the kit's typical Liberty and
-every partition is counted with the activity of ``u_src0``.
+The figure is sign-off's, at the typical corner (1.20 V, 25 C) with
+extracted parasitics, over the stream window of the testbench's
+sustained-workload run (``+test=workload``, noise level 9, the four
+sources triggered at cycles 4, 150, 300 and 450): from 18,974 ns to
+46,907 ns, 3,218 ``clk_main`` cycles in which the sources play for most of
+the time. From release 1.3 this window is the basis of the power figure
+and its targets. The whole run, 47.8 us with about 19 us of set-up before
+the first output, is given beside it. Every partition is counted with the
+activity of ``u_src0``, and the SRAMs' share rests on the kit's typical
+Liberty.
 
-=========================================== =========== =========================================
-Part                                        Power       Run
-=========================================== =========== =========================================
-one ``tsg_source``                          23.61 mW    ``release_1.1``
-four partitions                             94.42 mW    ``release_1.1``
-top logic                                   23.47 mW    ``release_1.1``, *layout*
-block                                       117.89 mW   ``release_1.1``, *layout*
-=========================================== =========== =========================================
+=========================================== =============== =============== ==============================
+Part                                        Window          Whole run       Run
+=========================================== =============== =============== ==============================
+one ``tsg_source``                          23.44 mW        19.75 mW        ``release_1.3``
+four partitions                             93.75 mW        79.00 mW        ``release_1.3``
+top logic                                   28.38 mW        23.07 mW        ``release_1.3``, *layout*
+block                                       122.13 mW       102.08 mW       ``release_1.3``, *layout*
+=========================================== =============== =============== ==============================
 
-Of one partition's power, 5.42 mW is clock and 0.06 mW the two SRAMs. The
-activity comes from a simulation without cell delays, so glitch power is
-left out.
+Release 1.2 drew 28.56 mW a partition and 143.07 mW for the block over the
+same window (23.61 mW and 117.89 mW over the whole run). The activity comes
+from a simulation without cell delays, so glitch power is left out.
 
 Chip memory
 -----------
@@ -407,17 +414,16 @@ Open items
   and LVS, as the kit delivers them.
 * The IR drop of each level assumes ideal supplies at its pins, and the
   top's run takes the partitions' power from their own run.
-* The power figure averages over the whole workload run, about 19 us of
-  which is set-up before the first valid output. The sign-off configuration
-  sets no window, although the testbench prints one (18,974 ns to
-  46,907 ns).
 * No mode times a scan capture cycle (``scan_mode`` at 1, ``scan_en`` at 0),
   the scan check covers shift alone, and no test patterns are delivered.
 * The four-state reset check ran on the RTL and the synthesized netlists,
   not on the routed ones.
-* Flat timing holds hold by 0.004 ns at the fast corner, at the top's output
+* Flat timing holds hold by 0.001 ns at the fast corner (release 1.3), at the top's output
   registers against their port budget, where the top's own sign-off reads
-  +0.098 ns.
-* Two of 30 mutants survive at each level. The testbench notes, section
-  "Mutants that no port shows", give the reason for each.
+  +0.114 ns.
+* Two of 30 mutants survive at the top and one of 30 in the partition
+  (release 1.3). The testbench notes, section "Mutants that no port
+  shows", give the reason for the earlier ones; the partition's new
+  control survivor is a gate enable's reset term held at 1, which leaves
+  the gate open.
 * No chip-level flow has read the hand-off views yet.

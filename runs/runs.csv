@@ -53,3 +53,6 @@ kohala_tsg_eco1,2026-12-23,2e376e0,kohala_tsg-eco1,signoff,0.956,0,0.098,,0,1228
 release_1.2,2026-12-23,1deaa2f,tsg_source,signoff,1.165,0,0.114,,0,23601,387764,"make signoff in a fresh clone beside the lock, 3440 s, SIGNOFF PASS; --release SIGNOFF PASS in 686 s"
 release_1.2,2026-12-23,1deaa2f,kohala_tsg,signoff,0.956,0,0.098,,0,12271,219571,"release 1.1's top rebuilt in the same run, SIGNOFF PASS; --release SIGNOFF PASS in 936 s"
 release_1.2,2026-12-23,1deaa2f,kohala_tsg-eco1,signoff,0.956,0,0.098,,0,12282,219678,"the ECO's top, SIGNOFF PASS with lock and record compared; 16 cells added, 6 removed, 46 nets rerouted; --release SIGNOFF PASS in 1926 s"
+power_1.3_working_copy,2026-12-23,working copy before 56bf9f5,tsg_source,power,0.32,0,,,,,,"first layout of the power changes without the enables' reset term, die at 292 rows: 23.225 mW over the stream window against 28.555 mW"
+release_1.3_tsg_source,2026-12-23,5743b48,tsg_source,signoff,1.212,0,0.115,,0,20236,368889,"SIGNOFF PASS with the power goal: 23.438 mW over the window (-17.9%), 19.752 mW whole run; 2,734 flops"
+release_1.3_kohala_tsg,2026-12-23,5743b48,kohala_tsg,signoff,1.209,0,0.114,,0,10591,,"SIGNOFF PASS with the power goal: 122.133 mW over the window (-14.6%); flat timing setup +1.129 ns, hold +0.001 ns"
