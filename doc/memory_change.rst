@@ -7,9 +7,10 @@ a chip, that is 1,024 words of 64 bits. The architecture held them in one
 withdraws that shape, so each source now holds its chips in two
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks, eight macros in the die. The
 address map at the APB port, the registers and the latency are unchanged.
-These notes describe release 1.1. Release 1.2 adds the software trigger
-TRIG_SOFT at the top and changes neither the partition nor its memory, so
-the figures below stand for it as measured in release 1.1.
+These notes describe release 1.1. Release 1.2 added the software trigger
+TRIG_SOFT at the top, and release 1.3 gates clocks in the partition's
+read-ahead and other units. Neither changes the memory, its read path or
+the latency, so the figures below stand as measured in release 1.1.
 
 Banks and bank select
 ---------------------
