@@ -56,3 +56,5 @@ release_1.2,2026-12-23,1deaa2f,kohala_tsg-eco1,signoff,0.956,0,0.098,,0,12282,21
 power_1.3_working_copy,2026-12-23,working copy before 56bf9f5,tsg_source,power,0.32,0,,,,,,"first layout of the power changes without the enables' reset term, die at 292 rows: 23.225 mW over the stream window against 28.555 mW"
 release_1.3_tsg_source,2026-12-23,5743b48,tsg_source,signoff,1.212,0,0.115,,0,20236,368889,"SIGNOFF PASS with the power goal: 23.438 mW over the window (-17.9%), 19.752 mW whole run; 2,734 flops"
 release_1.3_kohala_tsg,2026-12-23,5743b48,kohala_tsg,signoff,1.209,0,0.114,,0,10591,,"SIGNOFF PASS with the power goal: 122.133 mW over the window (-14.6%); flat timing setup +1.129 ns, hold +0.001 ns"
+release_1.3,2026-12-23,09e5879,tsg_source,signoff,1.212,0,0.115,,0,20236,368889,"make signoff in a fresh clone beside the lock, 2882 s, SIGNOFF PASS 30 with the power goal (23.438 mW); --release SIGNOFF PASS in 907 s, run alone after a side-by-side attempt ran out of memory"
+release_1.3,2026-12-23,09e5879,kohala_tsg,signoff,1.209,0,0.114,,0,10591,,"same run, SIGNOFF PASS 32 with the power goal (122.13 mW); databases and GDS equal to the main build's; --release SIGNOFF PASS in 1438 s"
