@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
+-include eco/eco2.mk
 
 .PHONY: all kit synth ci signoff bench check-1024 check-1024-bad drc-extra-kohala_tsg FORCE \
         $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level))

@@ -1,9 +1,10 @@
 #!/usr/bin/env tclsh
 package require json
 
-# The design's own file list where it exists, else every RTL file of the level, packages first.
+# The design's own file list where it exists, else every RTL file of the level, packages first. A
+# design file may be named in place of the level.
 set level [lindex $argv 0]
-set design designs/$level.json
+set design [expr {[string match *.json $level] ? $level : "designs/$level.json"}]
 if {[file exists $design]} {
     set handle [open $design r]
     set patterns [dict get [json::json2dict [read $handle]] files]

@@ -1,0 +1,74 @@
+include = "signoff/kohala_tsg.common.toml"
+design = "eco/kohala_tsg-eco2.json"
+
+# Release 1.5's metal fix on release 1.4's final top, with the patched RTL as the equivalence reference
+[files]
+synth = "build/kohala_tsg-eco2/synth/kohala_tsg.v"
+def = "build/kohala_tsg-eco2/final/kohala_tsg.def"
+gds = "build/kohala_tsg-eco2/final/kohala_tsg.gds"
+
+[decks]
+extra_rules = false
+
+# FROZEN BASE
+# Everything below Metal1, the ports, pins, outline and clock tree stay as release 1.4 made them, and
+# so do TopMetal1, TopMetal2 and the vias to them.
+[frozen]
+start = "build/kohala_tsg/final/kohala_tsg.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_c13_sg13g2_sdfrbpq_1_0", "spare_c14_sg13g2_sdfrbpq_1_0", "spare_c00_sg13g2_sdfrbpq_1_0",
+          "spare_c01_sg13g2_sdfrbpq_1_0", "spare_c15_sg13g2_sdfrbpq_1_0", "spare_c16_sg13g2_sdfrbpq_1_0",
+          "spare_c02_sg13g2_sdfrbpq_1_0", "spare_c03_sg13g2_sdfrbpq_1_0"]
+reason = "the eight spare flops taken as the trigger phase registers of sources 0 to 3 (two each: c14 and c13 for source 0, c01 and c00 for source 1, c16 and c15 for source 2, c03 and c02 for source 3) join clk_main leaves that had room, as new sinks of the unchanged tree"
+
+# ECO GOALS
+# No cell changes in a metal-only fix. The reroute bound is derived in the specification's metal fix section.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
+# POWER TARGET
+# Release 1.3's bar, held since: at least 9% below release 1.2's 143.065 mW over the stream window.
+[[goal]]
+figure = "power_mw"
+max = 130.189
+
+# PLANTED FAULTS
+# Each patches the ECO's copy of the RTL, which make builds from rtl/ and the ECO's patch.
+[[fault]]
+patch = "tests/faults/eco2_phase_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_id_revision_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_soft_trigger_register.patch"
+fails = "bench"
+
+# DIRECTED BENCH
+# The configuration cases against ARM and the main reset, as at release 1.4 (design review R21, R22)
+[[extra_bench]]
+top = "directed_tb"
+files = ["tb/directed_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=arm_defaults", "+test=write_then_arm", "+test=refused_arm", "+test=offset_last_idle",
+            "+test=reset_in_arming", "+test=long_packet"]
