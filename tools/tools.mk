@@ -19,21 +19,25 @@ grep -E 'FLOW-040|SEQ-011' $2/synth.log
 endef
 
 # EQUIVALENCE
-# $(call prove_equal,LEVEL,NETLIST,FOLDER,CLOCKS,BLACKBOXES)
+# $(call prove_equal,LEVEL,NETLIST,FOLDER,CLOCKS,BLACKBOXES[,SYNTHESIS[,RESETS]])
 # eqcheck refuses links and inputs beside its job, so it runs in the real folder with its inputs in in/.
+# The reference is the RTL of the level's synthesis folder, or of SYNTHESIS, whose file list it reads.
+# With RESETS the run starts from those inputs held at 0 for a few ticks, which pairs registers that
+# have other names in the two designs.
 EQCHECK_BUDGET_S = 1200
 define prove_equal
 rm -rf $3
 mkdir -p $3/in
 $(GATESYN) ref --top $1 --lib $(STDCELL_LIB) --lib $(SRAM_SLOW_LIB) $(foreach box,$5,--blackbox $(box)) \
-  --remove-port scan_out -o $3/in/reference.v --findings $3/in/findings.txt $$(cat $(BUILD)/$1/synth/files.f) > $3/ref.log 2>&1 \
+  --remove-port scan_out -o $3/in/reference.v --findings $3/in/findings.txt $$(cat $(or $6,$(BUILD)/$1/synth)/files.f) > $3/ref.log 2>&1 \
   || { cat $3/ref.log; exit 1; }
 tclsh scripts/remove_port.tcl $2 $3/in/netlist.v $1 scan_out
-cp -r $(BUILD)/$1/synth/hints $3/in/hints
+cp -r $(or $6,$(BUILD)/$1/synth)/hints $3/in/hints
 cp $(STDCELL_LIB) $(SRAM_SLOW_LIB) $3/in/
 sed -e "s|@TOP@|$1|" -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$4)|" \
     -e "s|@CONTROL_RULE@|$(if $(word 2,$4),off,on)|" -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" \
     -e "s|@LIBS@|'in/$(notdir $(STDCELL_LIB))', 'in/$(notdir $(SRAM_SLOW_LIB))'|" tools/eqcheck.yaml.in > $3/job.yaml
+$(if $7,printf 'reset: {%s}\nreset_cycles: 4\n' "$$(for reset in $7; do printf '%s: 0, ' $$reset; done | sed 's/, $$//')" >> $3/job.yaml)
 cd $$(realpath $3) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
   echo "eqcheck $1: exit $$status"; test $$status -eq 0
 endef
