@@ -16,7 +16,7 @@ ECO2_FANOUT_LIMIT = 8
 ECO2_CLOCK_WINDOW = 0.15
 ECO2_MAX_REROUTED = 150
 
-.PHONY: eco2-src eco2-synth eco2-start-check eco2-layout eco2-masks eco2-base-bad
+.PHONY: eco2-src eco2-synth eco2-start-check eco2-layout eco2-masks eco2-base-bad equiv-eco2
 
 # PATCHED SOURCES
 $(STAMPS)/eco2-src: $(ECO2_SOURCES) $(ECO2_PATCHES) FORCE
@@ -97,3 +97,9 @@ $(ECO2)/final/masks.csv: $(ECO2)/final/kohala_tsg.gds $(ECO2_RECORD) scripts/gds
 
 eco2-layout: $(ECO2)/final/kohala_tsg.gds
 eco2-masks: $(ECO2)/final/masks.csv
+
+# EQUIVALENCE
+# The fixed top's netlist against the patched RTL, with the partition at its pins. The phase registers
+# are spares, whose names the RTL lacks, so the run starts from the resets.
+equiv-eco2: $(ECO2)/final/kohala_tsg.v $(ECO2)/synth/kohala_tsg.v
+	$(call prove_equal,kohala_tsg,$<,$(ECO2)/equiv,$(kohala_tsg_CLOCKS),$(kohala_tsg_BOXES),$(ECO2)/synth,rst_main_n rst_apb_n rst_cap_n)

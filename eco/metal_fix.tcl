@@ -67,8 +67,13 @@ proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
-# A spare by cluster, cell and index; it must still be unused, with its output on no net.
+# A spare by cluster, cell and index; it must still be unused, with its output on no net, and be
+# the first of its kind taken from its cluster.
 proc spare {cluster cell index} {
+  if {[dict exists $::kinds_taken $cluster $cell]} {
+    utl::error FLW 186 "eco: a second $cell taken from cluster $cluster"
+  }
+  dict set ::kinds_taken $cluster $cell 1
   set inst [$::block findInst spare_${cluster}_sg13g2_${cell}_$index]
   if {$inst eq "NULL"} {
     utl::error FLW 162 "eco: no spare $cell $index in cluster $cluster"
@@ -108,10 +113,7 @@ proc tree_net_with_room {nets place} {
   set best NULL
   foreach net $nets {
     set driver [driver_of $net]
-    if {![dict exists $::added $net]} {
-      dict set ::added $net 0
-    }
-    if {$driver eq "NULL" || [load_count $net] + [dict get $::added $net] >= $::fanout_limit} {
+    if {$driver eq "NULL" || [load_count $net] >= $::fanout_limit} {
       continue
     }
     set length [distance [inst_center $driver] $place]
@@ -123,7 +125,6 @@ proc tree_net_with_room {nets place} {
   if {$best eq "NULL"} {
     utl::error FLW 164 "eco: no tree net with room near $place"
   }
-  dict incr ::added $best
   return $best
 }
 
@@ -169,6 +170,7 @@ proc new_net {name} {
 
 set fanout_limit $::env(ECO_FANOUT_LIMIT)
 set taken {}
+set kinds_taken [dict create]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -181,30 +183,33 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 global_route -start_incremental
 
 # SPARES BY FUNCTION
-# Chosen by hand at the arm's west end. Each source takes two clusters, and no cluster gives more
-# than one cell of a kind. The north sources take the north row, the south sources the south row,
-# and the cluster nearer each source's partition pin drives it.
-#   source  phase 0, trigger mux, NOR   phase 1, phase mux
+# Chosen by hand at the arm's west end. Only the kinds that each cluster holds twice are taken (flops,
+# NAND2, NOR2 and inverters), and no cluster gives more than one cell of a kind, so every cluster
+# keeps one of each kind. A NOR2 serves as an inverter with its B input left on the cluster's tie.
+#   source  phase 0, trigger   phase 1, idle NOR
 set source_clusters {
-  0 c14 c13
-  1 c01 c00
-  2 c16 c15
-  3 c03 c02
+  0 c14 c15
+  1 c01 c02
+  2 c17 c16
+  3 c04 c03
 }
-# The reset and scan enable leaves: a buffer each for the west and the east four phase registers.
-#   group   reset buffer  scan enable buffer  phase registers' clusters
-set leaf_groups {
-  west c01 c14 {c00 c13 c01 c14}
-  east c02 c15 {c02 c15 c03 c16}
+set id_cells {
+  offset nor2_2 c14
+  id_read_n nand2_2 c13
+  id_read nor2_2 c00
+  id_read_inverse inv_2 c13
+  bit0 nor2_2 c13
+  bit1 nand2_2 c00
 }
-# ID bits 1:0: the address decode and the NAND in one cluster, the read term's NOR in the other, and
-# each bit's XOR in the cluster nearer its read data register.
-set id_clusters {decode c13 read c00 bit0 c13 bit1 c00}
+# The south phase registers' scan enable passes two NOR2 inverters. The east phase registers' reset
+# pins are held by a NOR2 whose inputs stay on its tie, the west ones by a tie-high net with room.
+set scan_enable_stages {c04 c01}
+set scan_enable_buffered {c01 c02 c03 c04}
+set tie_high_nor c17
+set tie_high_spare {c16 c17 c03 c04}
 
 # PHASE REGISTERS AND TRIGGERS
-# trig = trig_q & NOR(phase0, phase1) loads phase 0, and phase 1 loads trig_q & phase0. Each mux
-# keeps its A0 on the cluster's tie, so it passes 0 while trig_q is low.
-set added [dict create]
+# trig = trig_q & NOR(phase0, phase1) loads phase 0, and phase 1 loads trig_q & phase0.
 set phase_registers [dict create]
 foreach {source near far} $source_clusters {
   set request_register [register "trig_q\[$source\]"]
@@ -212,27 +217,35 @@ foreach {source near far} $source_clusters {
   set partition [$block findInst u_src$source]
   set phase0 [spare $near sdfrbpq_1 0]
   set phase1 [spare $far sdfrbpq_1 0]
-  set nor [spare $near nor2_2 0]
-  set trig_mux [spare $near mux2_2 0]
-  set phase_mux [spare $far mux2_2 0]
+  set idle [spare $far nor2_2 0]
+  set trig_nand [spare $near nand2_2 0]
+  set trig_inverter [spare $near inv_2 0]
+  set phase_nand [spare $far nand2_2 0]
+  set phase_inverter [spare $far inv_2 0]
 
   set phase0_net [new_net "eco_trig_phase0_q\[$source\]"]
   set phase1_net [new_net "eco_trig_phase1_q\[$source\]"]
   set idle_net [new_net "eco_trig_idle\[$source\]"]
+  set trig_n [new_net "eco_trig_n\[$source\]"]
   set trig_net [new_net "eco_trig\[$source\]"]
+  set phase1_n [new_net "eco_trig_phase1_d_n\[$source\]"]
   set phase1_next [new_net "eco_trig_phase1_d\[$source\]"]
 
   connect $phase0 Q $phase0_net
   connect $phase1 Q $phase1_net
-  connect $nor A $phase0_net
-  connect $nor B $phase1_net
-  connect $nor Y $idle_net
-  connect $trig_mux S $request
-  connect $trig_mux A1 $idle_net
-  connect $trig_mux X $trig_net
-  connect $phase_mux S $request
-  connect $phase_mux A1 $phase0_net
-  connect $phase_mux X $phase1_next
+  connect $idle A $phase0_net
+  connect $idle B $phase1_net
+  connect $idle Y $idle_net
+  connect $trig_nand A $request
+  connect $trig_nand B $idle_net
+  connect $trig_nand Y $trig_n
+  connect $trig_inverter A $trig_n
+  connect $trig_inverter Y $trig_net
+  connect $phase_nand A $request
+  connect $phase_nand B $phase0_net
+  connect $phase_nand Y $phase1_n
+  connect $phase_inverter A $phase1_n
+  connect $phase_inverter Y $phase1_next
   connect $phase0 D $trig_net
   connect $phase1 D $phase1_next
   connect $partition trig $trig_net
@@ -262,29 +275,61 @@ foreach {source near far} $source_clusters {
   dict set phase_registers $far $phase1
 }
 
-# RESET AND SCAN ENABLE LEAVES
-# The leaves beside the trigger registers are full, so a spare buffer on the nearest tree net with
-# room starts a new leaf for four phase registers.
-set reset_tree [tree_nets [net_of [register "trig_q\[0\]"] RESET_B]]
+# SCAN ENABLE
+# The scan enable leaves beside the trigger registers are full. The north phase registers take the
+# nearest tree nets with room, and the south ones a leaf of their own behind two NOR2 inverters.
 set scan_enable_tree [tree_nets [net_of [register "trig_q\[0\]"] SCE]]
-foreach {group reset_cluster scan_cluster clusters} $leaf_groups {
-  foreach {kind cluster tree pin} [list reset $reset_cluster $reset_tree RESET_B scan_enable $scan_cluster $scan_enable_tree SCE] {
-    set buffer [spare $cluster buf_4 0]
-    set trunk [tree_net_with_room $tree [inst_center $buffer]]
-    set leaf [new_net "eco_${kind}_$group"]
-    connect $buffer A $trunk
-    connect $buffer X $leaf
-    foreach flop_cluster $clusters {
-      connect [dict get $phase_registers $flop_cluster] $pin $leaf
-    }
-    utl::info FLW 167 "eco: $kind leaf $group from [$buffer getName] on [$trunk getName]"
+set previous ""
+set stage 0
+foreach cluster $scan_enable_stages {
+  set inverter [spare $cluster nor2_2 0]
+  if {$previous eq ""} {
+    set previous [tree_net_with_room $scan_enable_tree [inst_center $inverter]]
+    utl::info FLW 167 "eco: south scan enable leaf from [$previous getName]"
+  }
+  set stage_net [new_net "eco_scan_en_south_$stage"]
+  connect $inverter A $previous
+  connect $inverter Y $stage_net
+  set previous $stage_net
+  incr stage
+}
+dict for {cluster flop} $phase_registers {
+  if {$cluster in $scan_enable_buffered} {
+    connect $flop SCE $previous
+  } else {
+    set trunk [tree_net_with_room $scan_enable_tree [inst_center $flop]]
+    connect $flop SCE $trunk
+    utl::info FLW 167 "eco: [$flop getName] scan enable on [$trunk getName]"
+  }
+}
+
+# PHASE REGISTER RESETS
+# trig_q is cleared by the main reset and the phase registers load 0 at every edge while it is held,
+# so they go without a reset (design review R35): the reset tree has no room beside them.
+set tie_high [spare $tie_high_nor nor2_2 0]
+set tie_high_net [new_net eco_tie_high]
+connect $tie_high Y $tie_high_net
+set tie_high_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_tiehi"} {
+    lappend tie_high_nets [net_of $inst L_HI]
+  }
+}
+dict for {cluster flop} $phase_registers {
+  if {$cluster in $tie_high_spare} {
+    connect $flop RESET_B $tie_high_net
+  } else {
+    set net [tree_net_with_room $tie_high_nets [inst_center $flop]]
+    connect $flop RESET_B $net
+    utl::info FLW 167 "eco: [$flop getName] reset pin held by [$net getName]"
   }
 }
 
 # ID REVISION
-# Bits 1:0 of the ID read are swapped in the read data registers' inputs. The ID is the only local
-# read at offset 0, so with no transfer open a 1 on bit 0 there is an ID read. Bit 1 of the ID is 0,
-# so each bit is inverted by an XOR during an ID read.
+# Bits 1:0 of the ID read are swapped at the read data registers' inputs. The ID is the only local
+# read at offset 0, so with no transfer open a 1 on bit 0 at offset 0 is an ID read. Bit 1 of the ID
+# is 0, so the read sets bit 1 and clears bit 0. Each register's input comes from an inverter, whose
+# input gives the complement.
 proc input_net {port} {
   set net [[$::block findBTerm $port] getNet]
   set loads {}
@@ -299,43 +344,50 @@ proc input_net {port} {
   return [net_of [lindex $loads 0] X]
 }
 
+proc complement {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+    utl::error FLW 185 "eco: [$net getName] comes from no inverter"
+  }
+  return [net_of $driver A]
+}
+
 set read_data0 [register "u_bridge_apb.prdata_q\[0\]"]
 set read_data1 [register "u_bridge_apb.prdata_q\[1\]"]
 set next0 [net_of $read_data0 D]
 set next1 [net_of $read_data1 D]
-set busy [net_of [register u_bridge_apb.busy_q] Q]
-set offset0 [new_net eco_id_offset]
-set id_read_n [new_net eco_id_read_n]
-set id_read [new_net eco_id_read]
+foreach {role cell cluster} $id_cells {
+  dict set id_spares $role [spare $cluster $cell 0]
+}
+foreach role {offset id_read_n id_read id_read_inverse} {
+  set id_net($role) [new_net eco_id_$role]
+}
 set revised0 [new_net "eco_prdata_d\[0\]"]
 set revised1 [new_net "eco_prdata_d\[1\]"]
 
-set decode [spare [dict get $id_clusters decode] nor2_2 0]
-connect $decode A [input_net "apb_paddr\[2\]"]
-connect $decode B [input_net "apb_paddr\[3\]"]
-connect $decode Y $offset0
-set nand [spare [dict get $id_clusters decode] nand2_2 0]
-connect $nand A $next0
-connect $nand B $offset0
-connect $nand Y $id_read_n
-set read [spare [dict get $id_clusters read] nor2_2 0]
-connect $read A $id_read_n
-connect $read B $busy
-connect $read Y $id_read
-set bit0 [spare [dict get $id_clusters bit0] xor2_1 0]
-connect $bit0 A $next0
-connect $bit0 B $id_read
-connect $bit0 X $revised0
+connect [dict get $id_spares offset] A [input_net "apb_paddr\[2\]"]
+connect [dict get $id_spares offset] B [input_net "apb_paddr\[3\]"]
+connect [dict get $id_spares offset] Y $id_net(offset)
+connect [dict get $id_spares id_read_n] A $next0
+connect [dict get $id_spares id_read_n] B $id_net(offset)
+connect [dict get $id_spares id_read_n] Y $id_net(id_read_n)
+connect [dict get $id_spares id_read] A $id_net(id_read_n)
+connect [dict get $id_spares id_read] B [net_of [register u_bridge_apb.busy_q] Q]
+connect [dict get $id_spares id_read] Y $id_net(id_read)
+connect [dict get $id_spares id_read_inverse] A $id_net(id_read)
+connect [dict get $id_spares id_read_inverse] Y $id_net(id_read_inverse)
+connect [dict get $id_spares bit0] A [complement $next0]
+connect [dict get $id_spares bit0] B $id_net(id_read)
+connect [dict get $id_spares bit0] Y $revised0
+connect [dict get $id_spares bit1] A [complement $next1]
+connect [dict get $id_spares bit1] B $id_net(id_read_inverse)
+connect [dict get $id_spares bit1] Y $revised1
 connect $read_data0 D $revised0
-set bit1 [spare [dict get $id_clusters bit1] xor2_1 0]
-connect $bit1 A $next1
-connect $bit1 B $id_read
-connect $bit1 X $revised1
 connect $read_data1 D $revised1
 
 # SCAN CHAIN
-# The phase registers join trig_q[0]'s chain after it, west row first, in the order below.
-set scan_order {c13 c14 c15 c16 c03 c02 c01 c00}
+# The phase registers join trig_q[0]'s chain after it, north row first, in the order below.
+set scan_order {c14 c15 c16 c17 c04 c03 c02 c01}
 set head [register "trig_q\[0\]"]
 set head_net [net_of $head Q]
 set successors {}

@@ -1,8 +1,7 @@
 diff --git a/rtl/top/kohala_tsg.sv b/rtl/top/kohala_tsg.sv
-index a0daf91..cc45c1d 100644
 --- a/rtl/top/kohala_tsg.sv
 +++ b/rtl/top/kohala_tsg.sv
-@@ -74,6 +74,26 @@ module kohala_tsg (
+@@ -74,6 +74,22 @@ module kohala_tsg (
      end
    end
  
@@ -16,20 +15,16 @@ index a0daf91..cc45c1d 100644
 +
 +  assign trig = trig_q & ~trig_phase0_q & ~trig_phase1_q;
 +
-+  always_ff @(posedge clk_main or negedge rst_main_sync_n) begin
-+    if (!rst_main_sync_n) begin
-+      trig_phase0_q <= '0;
-+      trig_phase1_q <= '0;
-+    end else begin
-+      trig_phase0_q <= trig;
-+      trig_phase1_q <= trig_q & trig_phase0_q;
-+    end
++  // No reset: trig_q is cleared by the main reset, and the phase loads 0 at every edge while it is held
++  always_ff @(posedge clk_main) begin
++    trig_phase0_q <= trig;
++    trig_phase1_q <= trig_q & trig_phase0_q;
 +  end
 +
    // APB BRIDGE
    logic        bridge_req_tag;
    logic [13:0] bridge_addr;
-@@ -162,7 +182,7 @@ module kohala_tsg (
+@@ -162,7 +178,7 @@ module kohala_tsg (
      .host_rdata (host_rdata[0]),
      .host_ack   (host_ack[0]),
      .host_err   (host_err[0]),
@@ -38,7 +33,7 @@ index a0daf91..cc45c1d 100644
      .smp_i      (smp_i[0]),
      .smp_q      (smp_q[0]),
      .smp_valid  (smp_valid[0]),
-@@ -183,7 +203,7 @@ module kohala_tsg (
+@@ -183,7 +199,7 @@ module kohala_tsg (
      .host_rdata (host_rdata[1]),
      .host_ack   (host_ack[1]),
      .host_err   (host_err[1]),
@@ -47,7 +42,7 @@ index a0daf91..cc45c1d 100644
      .smp_i      (smp_i[1]),
      .smp_q      (smp_q[1]),
      .smp_valid  (smp_valid[1]),
-@@ -204,7 +224,7 @@ module kohala_tsg (
+@@ -204,7 +220,7 @@ module kohala_tsg (
      .host_rdata (host_rdata[2]),
      .host_ack   (host_ack[2]),
      .host_err   (host_err[2]),
@@ -56,7 +51,7 @@ index a0daf91..cc45c1d 100644
      .smp_i      (smp_i[2]),
      .smp_q      (smp_q[2]),
      .smp_valid  (smp_valid[2]),
-@@ -225,7 +245,7 @@ module kohala_tsg (
+@@ -225,7 +241,7 @@ module kohala_tsg (
      .host_rdata (host_rdata[3]),
      .host_ack   (host_ack[3]),
      .host_err   (host_err[3]),
@@ -66,7 +61,6 @@ index a0daf91..cc45c1d 100644
      .smp_q      (smp_q[3]),
      .smp_valid  (smp_valid[3]),
 diff --git a/rtl/top/tsg_bridge_apb.sv b/rtl/top/tsg_bridge_apb.sv
-index c7ed01f..b4feacd 100644
 --- a/rtl/top/tsg_bridge_apb.sv
 +++ b/rtl/top/tsg_bridge_apb.sv
 @@ -26,7 +26,7 @@ module tsg_bridge_apb (
