@@ -51,17 +51,20 @@ figure = "power_mw"
 max = 130.189
 
 # PLANTED FAULTS
-# Each patches the ECO's copy of the RTL, which make builds from rtl/ and the ECO's patch.
+# Each patches the ECO's RTL patch, or the RTL under it, and make applies both to the ECO's copy again.
 [[fault]]
 patch = "tests/faults/eco2_phase_held.patch"
+build = "make eco2-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/eco2_id_revision_1.patch"
+build = "make eco2-src"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/eco2_soft_trigger_register.patch"
+patch = "tests/faults/soft_trigger_register.patch"
+build = "make eco2-src"
 fails = "bench"
 
 # DIRECTED BENCH
