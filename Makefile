@@ -3,10 +3,16 @@ BUILD = build
 STAMPS = $(BUILD)/stamps
 LEVELS = tsg_source kohala_tsg
 
-# The top that the hand-off views, flat timing and the clock-tree check read, and its sign-off folder,
-# which follows from the level's folder name.
-TOP_FINAL = $(BUILD)/kohala_tsg/final
-TOP_SIGNOFF = $(BUILD)/signoff/$(notdir $(patsubst %/final,%,$(TOP_FINAL)))
+# The top that the hand-off views, flat timing, the clock-tree check, scan shift, the four-state reset
+# check and the spare checks read. Release 1.5 is the metal fix on release 1.4's top, whose own folder
+# is $(BUILD)/kohala_tsg/final. The sign-off folder, design file, synthesized netlist and fix log follow
+# from the folder's name.
+TOP_FINAL = $(BUILD)/kohala_tsg-eco2/final
+TOP_LAYOUT = $(patsubst %/final,%,$(TOP_FINAL))
+TOP_SIGNOFF = $(BUILD)/signoff/$(notdir $(TOP_LAYOUT))
+TOP_FIX = $(filter-out $(BUILD)/kohala_tsg/final,$(TOP_FINAL))
+TOP_DESIGN = $(if $(TOP_FIX),eco/$(notdir $(TOP_LAYOUT)).json,kohala_tsg)
+TOP_SYNTH = $(TOP_LAYOUT)/synth/kohala_tsg.v
 comma = ,
 space = $(empty) $(empty)
 
@@ -21,7 +27,7 @@ include tools/tools.mk
         $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level))
 
 # Every level through the last layout stage that the flow provides.
-all: synth $(if $(STAGES),$(foreach level,$(LEVELS),$(level)-$(lastword $(STAGES))))
+all: synth $(if $(STAGES),$(foreach level,$(LEVELS),$(level)-$(lastword $(STAGES))) $(if $(TOP_FIX),eco2-src eco2-synth eco2-layout eco2-masks))
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage that depends on it is redone
@@ -123,11 +129,13 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: all
 drc-extra-kohala_tsg: all
 	signoff run signoff/kohala_tsg-drc_extra.toml --only drc --out $(BUILD)/signoff_drc_extra/kohala_tsg
 
-# Whole runs of both levels first, then the project's own checks; each part runs even if an earlier one fails.
+# Whole runs of both levels and of the metal fix first, then the project's own checks; each part runs
+# even if an earlier one fails.
 signoff: all handoff
 	status=0; \
 	signoff run signoff/tsg_source.toml || status=1; \
 	signoff run signoff/kohala_tsg.toml || status=1; \
+	$(if $(TOP_FIX),signoff run signoff/$(notdir $(TOP_LAYOUT)).toml || status=1;) \
 	$(MAKE) -k check-1024 check-1024-bad handoff-checks own-checks || status=1; \
 	exit $$status
 

@@ -67,23 +67,23 @@ proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
-# A spare by cluster, cell and index; it must still be unused, with its output on no net, and be
-# the first of its kind taken from its cluster.
-proc spare {cluster cell index} {
+# The first spare of a kind in a cluster, for a function; it must still be unused, with its output on
+# no net, and no other of its kind may have been taken from the cluster.
+proc spare {cluster cell function} {
   if {[dict exists $::kinds_taken $cluster $cell]} {
     utl::error FLW 186 "eco: a second $cell taken from cluster $cluster"
   }
   dict set ::kinds_taken $cluster $cell 1
-  set inst [$::block findInst spare_${cluster}_sg13g2_${cell}_$index]
+  set inst [$::block findInst spare_${cluster}_sg13g2_${cell}_0]
   if {$inst eq "NULL"} {
-    utl::error FLW 162 "eco: no spare $cell $index in cluster $cluster"
+    utl::error FLW 162 "eco: no spare $cell in cluster $cluster"
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       utl::error FLW 163 "eco: spare [$inst getName] is already in use"
     }
   }
-  lappend ::taken $inst
+  lappend ::taken [list $inst $function]
   return $inst
 }
 
@@ -215,13 +215,13 @@ foreach {source near far} $source_clusters {
   set request_register [register "trig_q\[$source\]"]
   set request [net_of $request_register Q]
   set partition [$block findInst u_src$source]
-  set phase0 [spare $near sdfrbpq_1 0]
-  set phase1 [spare $far sdfrbpq_1 0]
-  set idle [spare $far nor2_2 0]
-  set trig_nand [spare $near nand2_2 0]
-  set trig_inverter [spare $near inv_2 0]
-  set phase_nand [spare $far nand2_2 0]
-  set phase_inverter [spare $far inv_2 0]
+  set phase0 [spare $near sdfrbpq_1 "source $source phase bit 0"]
+  set phase1 [spare $far sdfrbpq_1 "source $source phase bit 1"]
+  set idle [spare $far nor2_2 "source $source phase 0 decode"]
+  set trig_nand [spare $near nand2_2 "source $source trigger, inverted"]
+  set trig_inverter [spare $near inv_2 "source $source trigger"]
+  set phase_nand [spare $far nand2_2 "source $source phase bit 1 next, inverted"]
+  set phase_inverter [spare $far inv_2 "source $source phase bit 1 next"]
 
   set phase0_net [new_net "eco_trig_phase0_q\[$source\]"]
   set phase1_net [new_net "eco_trig_phase1_q\[$source\]"]
@@ -282,7 +282,7 @@ set scan_enable_tree [tree_nets [net_of [register "trig_q\[0\]"] SCE]]
 set previous ""
 set stage 0
 foreach cluster $scan_enable_stages {
-  set inverter [spare $cluster nor2_2 0]
+  set inverter [spare $cluster nor2_2 "south scan enable, inverter $stage"]
   if {$previous eq ""} {
     set previous [tree_net_with_room $scan_enable_tree [inst_center $inverter]]
     utl::info FLW 167 "eco: south scan enable leaf from [$previous getName]"
@@ -306,7 +306,7 @@ dict for {cluster flop} $phase_registers {
 # PHASE REGISTER RESETS
 # trig_q is cleared by the main reset and the phase registers load 0 at every edge while it is held,
 # so they go without a reset (design review R35): the reset tree has no room beside them.
-set tie_high [spare $tie_high_nor nor2_2 0]
+set tie_high [spare $tie_high_nor nor2_2 "tie-high of the east phase registers' resets"]
 set tie_high_net [new_net eco_tie_high]
 connect $tie_high Y $tie_high_net
 set tie_high_nets {}
@@ -357,7 +357,7 @@ set read_data1 [register "u_bridge_apb.prdata_q\[1\]"]
 set next0 [net_of $read_data0 D]
 set next1 [net_of $read_data1 D]
 foreach {role cell cluster} $id_cells {
-  dict set id_spares $role [spare $cluster $cell 0]
+  dict set id_spares $role [spare $cluster $cell "ID read, $role"]
 }
 foreach role {offset id_read_n id_read id_read_inverse} {
   set id_net($role) [new_net eco_id_$role]
@@ -450,9 +450,13 @@ foreach name [lsort [dict keys $touched]] {
   }
 }
 utl::info FLW 174 "eco: [llength $taken] spares taken, [dict size $touched] nets touched"
-foreach inst $taken {
-  utl::info FLW 175 "eco: taken [$inst getName]"
+set handle [open $out/taken_spares.txt w]
+foreach entry $taken {
+  lassign $entry inst function
+  utl::info FLW 175 "eco: taken [$inst getName] as $function"
+  puts $handle "[$inst getName] {$function}"
 }
+close $handle
 
 # ROUTING
 # Touched nets lose their wires and are routed again below TopMetal1. None of them may have had wire

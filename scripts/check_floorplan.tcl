@@ -36,11 +36,20 @@ proc matches {name patterns} {
 }
 
 # UTILIZATION
+# The range is held at placement. A database of a metal-only fix names its placed database in
+# UTILIZATION_HELD_AT, whose own check holds it, and its figures are only reported here.
+proc utilization_fail {message} {
+  if {[info exists ::env(UTILIZATION_HELD_AT)]} {
+    utl::info FLW 189 "$message, not judged here: the range is held on $::env(UTILIZATION_HELD_AT)"
+  } else {
+    fail $message
+  }
+}
 lassign [plan_utilization] cell_area free_area percent
 lassign $::env(UTILIZATION_RANGE) least most
 utl::info FLW 91 [format "utilization %.1f%%, held to %s%% to %s%%" $percent $least $most]
 if {$percent < $least || $percent > $most} {
-  fail [format "utilization %.1f%% is outside %s%% to %s%%" $percent $least $most]
+  utilization_fail [format "utilization %.1f%% is outside %s%% to %s%%" $percent $least $most]
 }
 
 # GAPS BETWEEN PARTITIONS
@@ -205,7 +214,7 @@ if {[info exists ::env(PARTITION_MASTER)] && [llength $partitions] != 4} {
     utl::info FLW 96 [format "%s %s um wide: utilization %.1f%% (cells %.0f um2 over %.0f um2 of rows), held to %s%% to %s%%" \
       $name [um $width] $percent $cell_area $row_area $least $most]
     if {$percent < $least || $percent > $most} {
-      fail [format "%s utilization %.1f%% is outside %s%% to %s%%" $name $percent $least $most]
+      utilization_fail [format "%s utilization %.1f%% is outside %s%% to %s%%" $name $percent $least $most]
     }
   }
 
@@ -548,26 +557,53 @@ proc chain_driver {net} {
   return ""
 }
 
-# sinks of scan_en, through its buffer tree
+# sinks of scan_en, through its buffer tree and through pairs of inverting stages, such as a metal
+# fix's NOR2 whose other input stays on its tie-low
+proc tied_low {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne "NULL"} {
+      return [string match *tielo* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
+proc inverting_stage {inst input} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_inv_* $master]} {
+    return 1
+  }
+  if {![string match sg13g2_nor2_* $master]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {$iterm ne $input && [$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![tied_low [$iterm getNet]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc scan_enable_sinks {} {
   set block [ord::get_db_block]
   set sinks {}
-  set nets [list [$block findNet scan_en]]
+  set nets [list [list [$block findNet scan_en] 0]]
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
         continue
       }
-      if {[is_buffer $inst]} {
+      if {[is_buffer $inst] || [inverting_stage $inst $iterm]} {
+        set stage_inverted [expr {[is_buffer $inst] ? $inverted : !$inverted}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $stage_inverted]
           }
         }
-      } else {
+      } elseif {!$inverted} {
         lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }

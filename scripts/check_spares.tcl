@@ -4,7 +4,8 @@
 # - the count and the contents of every cluster, and that each unused spare and tie stands placed and
 #   fixed on a row, its inputs on the ties of its own cluster, no tie over the fanout limit;
 # - that no spare is in use unless SPARE_TAKEN lists it, which is empty until a fix takes one; a
-#   listed spare still counts toward its cluster, which keeps its place in the grid;
+#   listed spare counts as logic, its cluster may give at most one cell of a kind and must keep one
+#   of every kind, and then still counts as full, so the distance bound holds for every kind;
 # - the pitch: one full cluster within a quarter pitch of each point of the grid that the spare step
 #   lays over the rows where logic stands, which is at most SPARE_PITCH on a side;
 # - the largest distance from any site of those rows to the farthest cell of its nearest full
@@ -70,9 +71,10 @@ foreach inst [$block getInsts] {
 
 # Contents and places of the clusters
 set full {}
+set taken_listed {}
 dict for {cluster insts} $clusters {
   set unused [dict create]
-  set taken_here 0
+  set taken_kinds [dict create]
   set ties 0
   set xs {}
   set ys {}
@@ -85,8 +87,8 @@ dict for {cluster insts} $clusters {
       unused {dict incr unused [[$inst getMaster] getName]}
       used {
         if {[$inst getName] in $taken_spares} {
-          dict incr unused [[$inst getMaster] getName]
-          incr taken_here
+          dict incr taken_kinds [[$inst getMaster] getName]
+          lappend taken_listed "[$inst getName] ([[$inst getMaster] getName], cluster $cluster)"
         }
       }
     }
@@ -94,8 +96,14 @@ dict for {cluster insts} $clusters {
   set short {}
   dict for {name count} $planned {
     set have [expr {[dict exists $unused $name] ? [dict get $unused $name] : 0}]
-    if {$have < $count} {
+    set given [expr {[dict exists $taken_kinds $name] ? [dict get $taken_kinds $name] : 0}]
+    if {$given > 1} {
+      spare_fail "cluster $cluster gave $given $name to fixes, more than one of a kind"
+    }
+    if {$have + $given < $count} {
       lappend short "$have of $count $name"
+    } elseif {$given > 0 && $have < 1} {
+      lappend short "no $name left after a fix took one"
     }
   }
   if {$ties < $planned_ties} {
@@ -152,6 +160,16 @@ utl::info FLW 138 [format "spares: %d clusters, %d full, %d grid points at a pit
 set largest_radius 0
 foreach cluster $full {
   set largest_radius [expr {max($largest_radius, [lindex $cluster 3])}]
+}
+
+if {[llength $taken_listed]} {
+  foreach entry [lsort $taken_listed] {
+    utl::info FLW 187 "spares: taken by a fix and counted as logic: $entry"
+  }
+  utl::info FLW 188 "spares: [llength $taken_listed] taken; every full cluster keeps one unused cell of each kind, so the distance below holds for every kind"
+}
+if {[llength $taken_listed] != [llength $taken_spares]} {
+  spare_fail "[llength $taken_spares] spares listed in SPARE_TAKEN, [llength $taken_listed] of them found in use"
 }
 
 # Distance from every site of the logic rows to the farthest cell of its nearest full cluster, taken

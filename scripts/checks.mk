@@ -3,8 +3,9 @@ OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad \
              xprop-tsg_source xprop-kohala_tsg xprop-bad flat-timing \
              tsg_source-check kohala_tsg-check floorplan-check-bad floorplan-gap-bad floorplan-partition-bad \
              clock-tree-check clock-tree-check-bad enable-faults \
-             spares-kept-tsg_source spares-kept-kohala_tsg floorplan-spares-bad floorplan-spares-bad-top spare-setup-bad
-.PHONY: own-checks $(OWN_CHECKS) spare-figures spare-table
+             spares-kept-tsg_source spares-kept-kohala_tsg floorplan-spares-bad floorplan-spares-bad-top spare-setup-bad \
+             $(if $(TOP_FIX),top-final-check fix-spares-bad equiv-eco2 eco2-masks eco2-base-bad)
+.PHONY: own-checks $(OWN_CHECKS) top-final-check fix-spares-bad spare-figures spare-table
 
 # MODELS
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -17,12 +18,17 @@ MODEL_DEFINES = FUNCTIONAL
 # stale final netlist is passed over while a new layout is under way, because its chains need not
 # match the new stitching log. Dates alone can't tell, since a stage that gives the same database
 # again leaves the stages after it as they are.
+# A metal fix of the top gives its own netlist.
 final_current = $(shell $(MAKE) -q --no-print-directory $(BUILD)/$1/final/$1.def > /dev/null 2>&1 && echo yes)
-layout_netlist = $(if $(call final_current,$1),$(BUILD)/$1/final/$1.v, \
+layout_netlist = $(if $(and $(filter kohala_tsg,$1),$(TOP_FIX)),$(TOP_FINAL)/kohala_tsg.v, \
+                 $(if $(call final_current,$1),$(BUILD)/$1/final/$1.v, \
                    $(or $(shell ls -t $(wildcard $(BUILD)/$1/final/$1.v $(BUILD)/$1/place/$1.v \
-                   $(BUILD)/$1/place_global/$1.v) 2>/dev/null | head -1),$(BUILD)/$1/final/$1.v))
+                   $(BUILD)/$1/place_global/$1.v) 2>/dev/null | head -1),$(BUILD)/$1/final/$1.v)))
 with_partition = $(if $(filter kohala_tsg,$1),$(call $2,tsg_source)) $(call $2,$1)
-synth_netlist = $(BUILD)/$1/synth/$1.v
+synth_netlist = $(if $(filter kohala_tsg,$1),$(TOP_SYNTH),$(BUILD)/$1/synth/$1.v)
+design_name = $(if $(filter kohala_tsg,$1),$(TOP_DESIGN),$1)
+fix_log = $(if $(and $(filter kohala_tsg,$1),$(TOP_FIX)),$(TOP_FINAL)/metal_fix.log)
+taken_spares = $(if $(and $(filter kohala_tsg,$1),$(TOP_FIX)),SPARE_TAKEN="$$(cut -d' ' -f1 $(TOP_FINAL)/taken_spares.txt | tr '\n' ' ')")
 stitch_log = $(BUILD)/$1/place_global/place_global.log
 
 # $(call file_list,LIST,FILES) fails on a file that is missing
@@ -43,7 +49,7 @@ $(addprefix scan-sim-,$(LEVELS)): scan-sim-%:
 	@echo "scan-sim-$*: $(call with_partition,$*,layout_netlist) at $$(git rev-parse --short HEAD)"
 	@mkdir -p $(CHECKS)/scan-$*
 	python3 scripts/scan_sim.py $* $(CHECKS)/scan-$*/scan_tb.sv --log $(call stitch_log,$*) \
-	  $(if $(filter kohala_tsg,$*),--partition-log $(call stitch_log,tsg_source))
+	  $(if $(filter kohala_tsg,$*),--partition-log $(call stitch_log,tsg_source)) $(addprefix --fix-log ,$(call fix_log,$*))
 	@$(call file_list,$(CHECKS)/scan-$*/files.f,$(CELL_MODELS) $(SRAM_MODELS) \
 	  $(call with_partition,$*,layout_netlist) $(CHECKS)/scan-$*/scan_tb.sv)
 	$(call simulate,$(CHECKS)/scan-$*/files.f,scan_tb,$(CHECKS)/scan-$*/sim.log,$(MODEL_DEFINES)); \
@@ -64,11 +70,11 @@ scan-sim-bad:
 # RESET IN FOUR STATES
 # The RTL, then the synthesized and the routed netlists with the PDK's cell models. The routed
 # netlists hold the tree, the repair buffers and the spare clusters with their ties.
-routed_netlist = $(BUILD)/$1/final/$1.v
+routed_netlist = $(if $(filter kohala_tsg,$1),$(TOP_FINAL)/kohala_tsg.v,$(BUILD)/$1/final/$1.v)
 
 $(addprefix xprop-,$(LEVELS)): xprop-%:
 	@echo "xprop-$*: RTL, $(call with_partition,$*,synth_netlist) and $(call with_partition,$*,routed_netlist) at $$(git rev-parse --short HEAD)"
-	@$(call file_list,$(CHECKS)/xprop-$*/rtl.f,$(CELL_MODELS) $$(tclsh scripts/design_files.tcl $*) $(SRAM_MODELS) \
+	@$(call file_list,$(CHECKS)/xprop-$*/rtl.f,$(CELL_MODELS) $$(tclsh scripts/design_files.tcl $(call design_name,$*)) $(SRAM_MODELS) \
 	  tests/cases/xprop_$*_tb.sv)
 	$(call simulate,$(CHECKS)/xprop-$*/rtl.f,xprop_$*_tb,$(CHECKS)/xprop-$*/rtl.log,$(MODEL_DEFINES))
 	@$(call expect_pass,$(CHECKS)/xprop-$*/rtl.log,XPROP)
@@ -161,7 +167,7 @@ floorplan-partition-bad: $(BUILD)/tsg_source/place/place.odb
 $(addprefix spares-kept-,$(LEVELS)): spares-kept-%:
 	@mkdir -p $(CHECKS)/spares
 	$(call layout_script,scripts/check_spares_kept.tcl,$(CHECKS)/spares/kept-$*.log,$(call level_env,$*) \
-	  CHECK_DB=$(BUILD)/$*/final/final.odb SPARE_LIST=$(BUILD)/$*/place_global/spares.txt); \
+	  CHECK_DB=$(dir $(call routed_netlist,$*))final.odb SPARE_LIST=$(BUILD)/$*/place_global/spares.txt $(call taken_spares,$*)); \
 	  status=$$?; grep -E 'FLW-014|Error' $(CHECKS)/spares/kept-$*.log; test $$status -eq 0
 
 # Bad inputs of the spare checks, each of which must fail the floorplan check: in the placed partition
@@ -200,6 +206,24 @@ floorplan-spares-bad-top: $(BUILD)/kohala_tsg/place/place.odb
 	@$(call spare_bad_case,kohala_tsg,margin)
 	grep -q 'stands in a margin row left out of the spare grid' $(SPARE_BAD)/margin.log
 	@echo "floorplan-spares-bad-top: the register in the margin failed, as it must"
+
+# FIXED TOP
+# The floorplan, scan and spare rules on the metal fix's final database, with the taken spares counted
+# as logic. The fix moves no cell, so utilization stays held on the placed database of kohala_tsg-check.
+top-final-check:
+	@mkdir -p $(CHECKS)/spares
+	$(call layout_script,scripts/check_floorplan.tcl,$(CHECKS)/spares/top-final.log,$(call level_env,kohala_tsg) \
+	  CHECK_DB=$(TOP_FINAL)/final.odb UTILIZATION_HELD_AT=$(BUILD)/kohala_tsg/place/place.odb $(call taken_spares,kohala_tsg)); \
+	  status=$$?; grep -E 'FLW-009|FLW-01[34]|FLW-018|Error' $(CHECKS)/spares/top-final.log; test $$status -eq 0
+
+# With one taken spare left off the list, the fixed top must fail.
+fix-spares-bad:
+	@mkdir -p $(CHECKS)/spares
+	! $(call layout_script,scripts/check_floorplan.tcl,$(CHECKS)/spares/fix-bad.log,$(call level_env,kohala_tsg) \
+	  CHECK_DB=$(TOP_FINAL)/final.odb UTILIZATION_HELD_AT=$(BUILD)/kohala_tsg/place/place.odb \
+	  SPARE_TAKEN="$$(cut -d' ' -f1 $(TOP_FINAL)/taken_spares.txt | tail -n +2 | tr '\n' ' ')")
+	grep -q "$$(head -1 $(TOP_FINAL)/taken_spares.txt | cut -d' ' -f1) is in use by its connections, and no fix lists it" $(CHECKS)/spares/fix-bad.log
+	@echo "fix-spares-bad: the taken spare left off the list failed, as it must"
 
 # The flow's check on unclocked registers and unconstrained endpoints leaves out the tied spares
 # alone: with one functional register's clock pin cut, the placed partition must fail it.
@@ -243,7 +267,7 @@ spare-table:
 	  echo "cells) are in the level's own coordinates. Every cluster holds the cells of the specification's"; \
 	  echo "Spare cells section, 17 with its 4 ties, and Used counts the spares that a fix has taken."; echo; } > doc/spare_clusters.rst
 	@$(foreach level,$(LEVELS),$(call layout_script,scripts/spare_table.tcl,$(CHECKS)/spares/table-$(level).log, \
-	  $(call level_env,$(level)) CHECK_DB=$(BUILD)/$(level)/final/final.odb TABLE=$(CHECKS)/spares/table-$(level).rst) \
+	  $(call level_env,$(level)) CHECK_DB=$(dir $(call routed_netlist,$(level)))final.odb TABLE=$(CHECKS)/spares/table-$(level).rst) \
 	  || { tail -5 $(CHECKS)/spares/table-$(level).log; exit 1; }; cat $(CHECKS)/spares/table-$(level).rst >> doc/spare_clusters.rst;)
 
 # CLOCK TREES

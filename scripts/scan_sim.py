@@ -79,9 +79,9 @@ def chain_lengths(log):
     lengths = {}
     with open(log) as handle:
         for line in handle:
-            found = re.search(r"scan: chain\s+(\d+) on (\S+)\s+(\d+) flops", line)
+            found = re.search(r"scan: chain\s+(\d+)(?: on \S+)?\s+(\d+) flops", line)
             if found:
-                lengths[int(found.group(1))] = int(found.group(3))
+                lengths[int(found.group(1))] = int(found.group(2))
     return lengths
 
 
@@ -91,11 +91,17 @@ def main():
     parser.add_argument("bench")
     parser.add_argument("--log", required=True, help="scan stitching log of the level")
     parser.add_argument("--partition-log", help="scan stitching log of the partition, for the top")
+    parser.add_argument("--fix-log", help="log of a metal fix, whose chain lengths replace the stitched ones")
     args = parser.parse_args()
     level = LEVELS[args.level]
 
     # chain lengths as the flow stitched them
     lengths = chain_lengths(args.log)
+    if args.fix_log:
+        fixed = chain_lengths(args.fix_log)
+        if not fixed:
+            sys.exit(f"scan_sim: no chain length in {args.fix_log}")
+        lengths.update(fixed)
     if args.level == "kohala_tsg":
         if not args.partition_log:
             sys.exit("scan_sim: the top needs the partition's log")
