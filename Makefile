@@ -141,9 +141,10 @@ signoff: all handoff
 
 # CI
 # The kit comes first. Then three lanes run side by side, each with its steps in order: the partition's
-# bench, the top's bench, and the flow from synthesis to the early sign-off runs.
+# bench and the metal fix's bench on the patched RTL, the top's bench, and the flow from synthesis to
+# the early sign-off runs.
 CI_FIRST = kit
-CI_PARTITION_BENCH = bench-tsg_source
+CI_PARTITION_BENCH = bench-tsg_source bench-eco2
 CI_TOP_BENCH = bench-kohala_tsg
 CI_FLOW = check-1024-bad synth-tsg_source synth-kohala_tsg tsg_source-place-global equiv-tsg_source \
           spare-setup-bad tsg_source-place tsg_source-early-def early-tsg_source early-kohala_tsg tsg_source-check \

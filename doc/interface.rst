@@ -94,12 +94,18 @@ scan_mode        1     test      static 1 in test, 0 in function
 ``dac_data`` and ``dac_frame`` are 0. ``dac_frame`` is 1 in a valid cycle
 whose lane 0 carries the first sample of a packet of any source.
 
-A trigger is a ``clk_main`` cycle in which ``trig_start[n]`` is 1; a level
-held for k cycles is k triggers. The trigger is sampled by the top's input
-register at edge 0. For a source that is READY, the output register that
-carries that source's first sample in lane 0 loads at edge L = 11, so
-``dac_frame`` is 1 in the cycle that follows edge 11. A trigger to a source
-that is not READY is ignored and counted in its TRIG_IGNORED register.
+``trig_start[n]`` is a start request of source n, sampled by the top's
+trigger input register. From release 1.5 a request counts once for each
+38.4 MHz reference cycle, which is three ``clk_main`` cycles: a trigger is
+the cycle in which the input register's request rises, and every third
+cycle after it while the request stays 1. A request of one, two or three
+cycles is one trigger, and one of k reference cycles (3k cycles) is k
+triggers. Releases 1.4 and earlier count every cycle of a request. Edge 0
+is the edge at which the input register loads a rising request. For a
+source that is READY, the output register that carries that source's first
+sample in lane 0 loads at edge L = 11, so ``dac_frame`` is 1 in the cycle
+that follows edge 11. A trigger to a source that is not READY is ignored
+and counted in its TRIG_IGNORED register.
 
 The capture bus has no function in Kohala-TSG beyond passing through:
 ``cap_out`` equals ``cap_in`` delayed by exactly two ``clk_cap`` cycles.
@@ -160,7 +166,7 @@ Top registers
 ======= ============== ==== ========= =======================================
 Address Name           Type Domain    Fields
 ======= ============== ==== ========= =======================================
-0xC000  ID             RO   clk_apb   0x4B540001
+0xC000  ID             RO   clk_apb   0x4B540002; [7:0] metal revision
 0xC004  SCRATCH        RW   clk_apb   [31:0] free for software, reset 0
 0xC008  BRIDGE_STATUS  RO   clk_apb   [0] main domain seen in reset
 0xC010  OUT_CTRL       RW   clk_main  [0] OUT_EN, [7:4] NOISE_LEVEL
@@ -169,6 +175,8 @@ Address Name           Type Domain    Fields
 0xC01C  TRIG_SOFT      WO   clk_main  [3:0] start trigger of source n; reads return 0
 ======= ============== ==== ========= =======================================
 
+ID bits 7:0 give the metal revision of the base layers: 1 for the layers as
+made (release 1.4 and earlier read 0x4B540001) and 2 for release 1.5.
 Unlisted offsets in 0xC000 to 0xC01F are unmapped. The main-domain
 registers exist only in the ``clk_main`` domain, so a read always returns
 the value in use, and they are reset by ``rst_main_n`` alone.
@@ -186,10 +194,10 @@ bits 31:4 are ignored. The main half of the bridge performs the write in one
 ``clk_main`` cycle, and in that cycle the written bits are ORed with
 ``trig_start``, so the top's trigger input register loads them at the same
 edge as a ``trig_start`` pulse of that cycle. From there the soft trigger is
-an ordinary trigger: edge 0 is the edge at which the input register loads
-it, and ``dac_frame`` follows edge L = 11. A write with several bits set
-starts those sources at the same edge, and a soft and a hardware trigger to
-one source in the same cycle are one trigger. A soft trigger to a source that
+an ordinary request of one cycle: edge 0 is the edge at which the input
+register loads it, and ``dac_frame`` follows edge L = 11. A write with
+several bits set starts those sources at the same edge, and a soft and a
+hardware request to one source in the same cycle are one trigger. A soft trigger to a source that
 is not READY is ignored and counted once in its TRIG_IGNORED. A read of
 TRIG_SOFT ends normally and returns 0. Release 1.2 brought TRIG_SOFT as a
 functional ECO of the top, and from release 1.3 it is part of the RTL. In
@@ -345,7 +353,19 @@ Where requests meet
    * - TRIG_SOFT write and ``trig_start`` pulse to one source in the same ``clk_main`` cycle
      - one trigger; if the source was READY it starts, and nothing is counted
    * - TRIG_SOFT write and ``trig_start`` pulse to one READY source in adjacent cycles
-     - two triggers: the first starts the source, and the second finds it PLAYING, so it is ignored and counted once in TRIG_IGNORED
+     - one request of two cycles, so one trigger: the source starts at the first, and nothing is counted (release 1.4: two triggers, the second counted)
+   * - Requests to one READY source in adjacent reference cycles (a request of six cycles)
+     - two triggers: the first starts the source, and the second, three cycles later, finds it PLAYING and is counted once in TRIG_IGNORED
+   * - Two one-cycle requests to one READY source with one cycle between them
+     - two triggers, since the request falls in between: the first starts the source and the second is counted once
+   * - TRIG_SOFT write to a source whose ``trig_start`` request is already 1
+     - no trigger of its own: the request stays 1 and counts only at its own third cycles
+   * - TRIG_SOFT write in the cycle after a ``trig_start`` request ends
+     - the two make one longer request, since the register sees no low cycle between them: the write is a trigger only where it falls on a phase-0 cycle, which is after a request of 3k cycles, and it is then counted once if the source is not READY
+   * - Request held from ARMING into READY
+     - counted once in TRIG_IGNORED for each reference cycle that begins before READY; the source starts at the first trigger cycle in READY, up to two cycles after it becomes READY
+   * - Request held across the end of a main reset
+     - the input register is held at 0 in reset, so the request rises at the first edge after the reset ends and is a trigger there and every third cycle after; the sources are IDLE then and count each
    * - TRIG_SOFT write with several bits set
      - every READY source named starts at the same edge, and their first samples leave together
    * - TRIG_SOFT write to a source that is IDLE, ARMING, PLAYING or DRAINING

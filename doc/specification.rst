@@ -609,7 +609,7 @@ Chain Clock    Flops              Level
 ===== ======== ================== ========================
 0-3   clk      683, 684, 683, 684 each partition
 16    clk_main 623                top
-17    clk_main 627                top
+17    clk_main 627                top, 635 from release 1.5
 18    clk_apb  126                top
 19    clk_cap  386                top
 ===== ======== ================== ========================
@@ -874,9 +874,13 @@ drives anything. Every check that counts registers, chains or clock sinks,
 or that fails on an unclocked register or an unconstrained endpoint, leaves
 out the unused spares by that rule alone, so that a spare which a fix has
 taken counts as logic from then on. A spare in use must be listed in the
-level's ``SPARE_TAKEN`` setting: it still counts toward its cluster in the
-grid, and the final database's check then holds its cell and place but
-not its connections. The equivalence proofs, the four-state
+level's ``SPARE_TAKEN`` setting. It then counts as logic, and its cluster
+may give at most one cell of a kind and still counts as full. A kind that
+some full cluster no longer holds (any of the kinds that a cluster holds
+once) is held to the distance bound over the clusters that still hold it,
+so taking the one ``buf_4`` of a cluster stays possible where the
+neighbouring clusters keep theirs. The final database's check holds a
+taken spare's cell and place but not its connections. The equivalence proofs, the four-state
 reset check, the scan shift check, the clock-tree check and flat timing see
 release 1.3's logic, since nothing that a spare drives is read.
 
@@ -885,9 +889,10 @@ table keep their lengths. A fix that takes a spare flop must, in the same
 metal change, clock it from a leaf of its own clock's tree, join it to a
 chain of that clock (at the top ``clk_apb`` and ``clk_cap`` have one
 chain each), take ``RESET_B`` from its domain's reset tree and ``SCE``
-from ``scan_en`` at a leaf with fewer than 8 sinks or through a spare
-``buf_4``, and give the scan check the new chain lengths, which it reads
-from the global placement stage's stitching. The later release's frozen
+from ``scan_en`` on nets with fewer than 8 sinks, and give the scan check
+the new chain lengths, which it reads from the fix's log over the global
+placement stage's stitching. Release 1.5 shows how this is done where the
+trees have no room, without a spare of a kind that a cluster holds once. The later release's frozen
 table lists the added clock sink under its exceptions. The floorplan
 check fails on a scan flop outside every chain, so a taken flop can't
 stay unstitched.
@@ -1017,3 +1022,212 @@ cell and connections from global placement. CI's placement of the
 partition, its floorplan check and its early sign-off therefore see the
 clusters. The top is not
 placed in CI, and its clusters are checked in ``make signoff``.
+
+Metal fix of release 1.5
+------------------------
+
+The analyzer's timing block runs on its 38.4 MHz reference and holds each
+start request for one reference cycle, which is exactly three ``clk_main``
+cycles. Release 1.4 takes every ``clk_main`` cycle of a request as a
+trigger, so each start plays the packet and then adds two counts to the
+source's TRIG_IGNORED, and the tester's software flags every packet.
+Release 1.5 counts one trigger for each reference cycle of request. The
+base layers of release 1.4 are treated as made, so the change is made in
+the metal and via layers of release 1.4's routed top, in its spare cells.
+The partitions, their views and their sign-off are unchanged.
+
+Trigger rule
+~~~~~~~~~~~~
+
+For each source n the request is ``trig_start[n]`` ORed with bit n of a
+TRIG_SOFT write, registered in ``trig_q[n]`` as before. A trigger to source
+n is the cycle in which ``trig_q[n]`` rises and every third cycle after it
+while ``trig_q[n]`` stays 1. A two-bit phase register per source counts
+the cycles of a request, and the partition's ``trig`` is ``trig_q[n]`` in
+phase 0.
+
+=============== ======== ============================================
+``trig_q[n]``   Phase    Next phase, and ``trig`` of the partition
+=============== ======== ============================================
+0               any      0, no trigger
+1               0 (00)   1, trigger
+1               1 (01)   2, no trigger
+1               2 (10)   0, no trigger
+=============== ======== ============================================
+
+A request of k reference cycles is therefore k triggers, and a request of
+one, two or three ``clk_main`` cycles is one. Edge 0 is the edge at which
+``trig_q[n]`` rises, so L = 11 is unchanged. Requests to one source in
+adjacent reference cycles make one six-cycle request and are two
+triggers: the first starts a READY source and the second is ignored and
+counted, so a missed start still shows in TRIG_IGNORED. A TRIG_SOFT write
+in a cycle in which the request is already 1 is no trigger of its own. A
+request held from ARMING into READY is counted once for each reference
+cycle before READY and starts the source at the first phase-0 cycle in
+READY, up to two cycles after it becomes READY. The interface note gives
+these cases among the others where requests meet.
+
+The ID register reads 0x4B540002. Its bits 7:0 are the metal revision of
+the base layers: 1 for the layers as made (release 1.4 and earlier, which
+read 0x4B540001) and 2 for release 1.5.
+
+The phase registers have no reset. ``trig_q`` is cleared by the main
+reset, and while it is 0 both phase bits load 0 at every edge, so the
+phase is 0 from the first ``clk_main`` edge of a main reset on. The reset
+tree's leaves beside the trigger registers are full (8 sinks each), and
+its nets with room lie too far apart for eight registers (design review
+R35). Their ``RESET_B`` pins are held high instead.
+
+Patches and build
+~~~~~~~~~~~~~~~~~
+
+The change stands as patches in ``eco/``, which make applies to a copy of
+``rtl/`` and ``tb/tb.sv`` in ``build/kohala_tsg-eco2/src`` (``make
+eco2-src``). ``rtl/``, ``tb/tb.sv`` and every release 1.4 stage stay as
+they are, and release 1.4 is still built and signed off by its own
+configuration from the same commit.
+
+============================ ===================================================
+File                         Contents
+============================ ===================================================
+``eco/rtl.patch``            phase registers and ``trig`` at the top; ID 0x4B540002
+``eco/tb.patch``             the testbench's cases of the new rule and the ID
+``eco/kohala_tsg-eco2.json`` the ECO's design file, naming the patched copy
+``eco/metal_fix.tcl``        the fix stage on release 1.4's final top
+``eco/eco2.mk``              the copy, its synthesis, the stage and its checks
+``eco/release_1.4_layers.csv`` record by layer of release 1.4's GDS at both levels
+============================ ===================================================
+
+The reference model needs no patch: it takes one trigger cycle per source
+and leaves TRIG_IGNORED and the ID to the testbench. The patched top is
+synthesized from the copy, and that netlist is the reference of the
+equivalence check. ``make equiv-eco2`` also proves the fixed netlist equal
+to the patched RTL, from the three resets, since the phase registers are
+spares whose names the RTL lacks.
+
+Base layers
+~~~~~~~~~~~
+
+A rebuild of release 1.4 is not the base as made, because a new tool or
+thread count could put a cell elsewhere (design review R33). The record
+``eco/release_1.4_layers.csv`` holds, for every GDS layer and datatype of
+release 1.4's signed-off top and partition, the flat shape count and a
+digest over the hierarchy (each cell's own shapes and each placement's
+transformation). ``scripts/gds_layers.py record`` made it from the build of
+eec9e81, and the fix stage first compares the rebuilt GDS of both levels
+with it and stops on any difference. A copy of the top with one Activ
+shape of one fill cell moved by 5 nm must stop it (``make eco2-base-bad``).
+The same comparison of the fixed top's GDS gives the masks that change,
+and fails if any layer other than Metal1 to Metal5 and Via1 to Via4 does.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+The change is mapped by hand in ``eco/metal_fix.tcl`` onto the spares at
+the arm's west end, where the trigger registers and the APB block stand.
+Only the kinds that every cluster holds twice are taken (flops, NAND2,
+NOR2 and inverters), and no cluster gives more than one cell of a kind, so
+every cluster keeps one of each kind and the spare distance of 139.08 um
+at the top, against the bound of 160 um, holds for every kind after the
+fix (design review R36). A NOR2 serves as an inverter with its B input left on its cluster's
+tie. Per source
+
+* ``idle = NOR2(phase0, phase1)``, ``trig = INV(NAND2(trig_q, idle))``,
+  which loads phase 0 and drives the partition's ``trig``;
+* ``phase1_next = INV(NAND2(trig_q, phase0))``.
+
+The north sources (0 and 2) take the north row of clusters and the south
+sources the south row. For sources 2 and 3, whose partitions stand east,
+the cluster nearer the partition pin holds the register of phase 0 and the
+trigger gates. For sources 0 and 1 that is the cluster nearer the trigger
+register, since the nearer one's NOR2 serves the ID, and the trigger net
+runs 259 um east to the pin.
+
+======== ====================== ======================= ===================
+Source   Phase 0, trigger       Phase 1, idle NOR       ``trig`` pin
+======== ====================== ======================= ===================
+0        c14 (213.5, 1333.5)    c15 (355.3, 1333.5)     u_src0, x 472.7
+1        c01 (213.5, 1223.6)    c02 (355.3, 1223.6)     u_src1, x 472.7
+2        c17 (639.0, 1333.5)    c16 (497.1, 1333.5)     u_src2, x 1,377.0
+3        c04 (639.0, 1223.6)    c03 (497.1, 1223.6)     u_src3, x 1,377.0
+======== ====================== ======================= ===================
+
+The ID's bits 1:0 are mended at the APB read data registers' inputs. The
+ID is the only local read at offset 0, and a transfer to the bridge is
+open whenever ``busy_q`` is 1, so with ``busy_q`` at 0 and address bits
+3:2 at 0 a 1 at the input of ``prdata_q[0]`` is an ID read, in which bit 1
+of release 1.4's ID is 0. The read clears bit 0 and sets bit 1. Each of
+the two registers' inputs comes from an inverter, whose input gives the
+complement for free.
+
+* ``offset0 = NOR2(paddr[2], paddr[3])`` (c14), ``read_n =
+  NAND2(prdata_d[0], offset0)`` (c13), ``id_read = NOR2(read_n, busy_q)``
+  (c00);
+* bit 0: ``NOR2(not prdata_d[0], id_read)`` (c13); bit 1: ``NAND2(not
+  prdata_d[1], INV(id_read))`` (c00 and c13).
+
+Every pin is found by query: the registers by their RTL names, the
+partitions' ``trig`` pins, the input buffers of the address bits, and the
+trees from ``trig_q[0]``'s own pins. ``make equiv-eco2`` and sign-off's
+equivalence check prove the result, and ``build/kohala_tsg-eco2/final/
+taken_spares.txt`` lists each taken spare with its function. Of 442
+spares at the top, 37 are taken.
+
+Nets that the taken flops join
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net that a taken flop joins stays within the fanout limit of 8
+(design review R35).
+
+* Clock: each phase register takes the nearest ``clk_main`` leaf with
+  room whose registers' clock arrives within 0.15 ns of ``trig_q[n]``'s.
+  The eight take six leaves, with arrivals from 1.853 to 1.878 ns against
+  ``trig_q``'s 1.875 to 1.887 ns at the slow corner.
+* Scan enable: the leaves beside the trigger registers are full. The four
+  north phase registers take the nearest scan enable nets with room (three
+  leaves and one net two levels up, 7 sinks each before), and the four
+  south ones a leaf of their own behind two NOR2 inverters (c04 and c01),
+  which takes the last room on another net two levels up. The floorplan
+  check follows such inverter pairs when it looks for every scan enable
+  on ``scan_en``.
+* Reset: the west four ``RESET_B`` pins join the one tie-high net near the
+  west end with room (2 of 8 sinks before), and the east four are held by
+  a NOR2 (c17) whose inputs stay on its tie-low.
+* Scan: the phase registers join chain 17 after ``trig_q[0]``, in the
+  order c14, c15, c16, c17, c04, c03, c02, c01, which makes it 635 flops.
+  The chain count stays 20.
+
+The frozen table of the ECO's sign-off lists the eight phase registers as
+the only new sinks of the clock tree.
+
+Routing
+~~~~~~~
+
+The stage reads release 1.4's final top with its flow extraction, makes
+the connections inside an incremental global route, removes the wires of
+every touched net and routes them again, below TopMetal1 (Metal2 to
+Metal5), with antennas mended by metal bridges alone. No touched net had
+wire on TopMetal1 or TopMetal2, which the stage checks before and after,
+and no cell is added, removed, moved, turned or resized: every filler
+stays. It writes its own database, DEF, netlists, parasitics and GDS in
+``build/kohala_tsg-eco2/final``.
+
+The expected count of rerouted nets follows from the touched ones.
+
+========================================== =====
+Touched nets                               Count
+========================================== =====
+new nets of the fix                        37
+spare tie nets that lose inputs            36
+``clk_main`` leaves                        6
+scan enable nets                           5
+``trig_q[0]`` to ``trig_q[3]``             4
+read data inputs and their complements     4
+address bits 2 and 3, ``busy_q``           3
+tie-high net                               1
+in all                                     96
+========================================== =====
+
+The router moves a few neighbours as well. The bound of 150 leaves room
+for 54. The fix's own count of nets whose wire shapes changed is 102: the
+96 touched nets and 6 neighbours.

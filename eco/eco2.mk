@@ -16,7 +16,7 @@ ECO2_FANOUT_LIMIT = 8
 ECO2_CLOCK_WINDOW = 0.15
 ECO2_MAX_REROUTED = 150
 
-.PHONY: eco2-src eco2-synth eco2-start-check eco2-layout eco2-masks eco2-base-bad equiv-eco2
+.PHONY: eco2-src eco2-synth eco2-start-check eco2-layout eco2-masks eco2-base-bad equiv-eco2 bench-eco2 eco2-picture
 
 # PATCHED SOURCES
 $(STAMPS)/eco2-src: $(ECO2_SOURCES) $(ECO2_PATCHES) FORCE
@@ -68,13 +68,13 @@ eco2-base-bad: $(TOP)/final/kohala_tsg.gds
 # FIX
 $(STAMPS)/kohala_tsg-eco2: $(TOP)/final/final.odb $(TOP)/final/kohala_tsg.spef $(ECO2)/start/layers.txt \
                            eco/metal_fix.tcl eco/eco2.mk $(FLOW_DIR)/corners.tcl $(kohala_tsg_TOOL_SETTINGS) \
-                           $(kohala_tsg_SDC) $(kohala_tsg_SLOW_LIBS) $(kohala_tsg_FAST_LIBS) FORCE
+                           $(FIX_ROUTING) $(kohala_tsg_SDC) $(kohala_tsg_SLOW_LIBS) $(kohala_tsg_FAST_LIBS) FORCE
 	$(content_stamp)
 
 $(ECO2)/final/kohala_tsg.def: $(STAMPS)/kohala_tsg-eco2
 	mkdir -p $(@D)
 	env $(call level_env,kohala_tsg) STAGE=eco2 START_DB=$(TOP)/final/final.odb START_SPEF=$(TOP)/final/kohala_tsg.spef \
-	  ECO_DIR=$(@D) ECO_SIGNAL_LAYERS=$(ECO2_SIGNAL_LAYERS) ECO_HELD_LAYERS='$(ECO2_HELD_LAYERS)' \
+	  ECO_DIR=$(@D) $(if $(FIX_ROUTING),FIX_ROUTING=$(FIX_ROUTING)) ECO_SIGNAL_LAYERS=$(ECO2_SIGNAL_LAYERS) ECO_HELD_LAYERS='$(ECO2_HELD_LAYERS)' \
 	  ECO_FANOUT_LIMIT=$(ECO2_FANOUT_LIMIT) ECO_CLOCK_WINDOW=$(ECO2_CLOCK_WINDOW) ECO_MAX_REROUTED=$(ECO2_MAX_REROUTED) \
 	  SLOW_LIBS='$(kohala_tsg_SLOW_LIBS)' FAST_LIBS='$(kohala_tsg_FAST_LIBS)' LIBS= \
 	  $(PNR) -exit -no_init -threads $(ROUTE_THREADS) eco/metal_fix.tcl 2>&1 | tee $(@D)/metal_fix.log; \
@@ -103,3 +103,21 @@ eco2-masks: $(ECO2)/final/masks.csv
 # are spares, whose names the RTL lacks, so the run starts from the resets.
 equiv-eco2: $(ECO2)/final/kohala_tsg.v $(ECO2)/synth/kohala_tsg.v
 	$(call prove_equal,kohala_tsg,$<,$(ECO2)/equiv,$(kohala_tsg_CLOCKS),$(kohala_tsg_BOXES),$(ECO2)/synth,rst_main_n rst_apb_n rst_cap_n)
+
+# BENCH
+# The lock, the ECO's design file and the patched bench on the patched RTL, in a folder of their own.
+bench-eco2: $(ECO2_SRC)/.done
+	signoff run signoff/kohala_tsg-eco2.toml --only lock,design,bench --out $(BUILD)/signoff_bench/kohala_tsg-eco2 $(signoff_cores)
+
+# PICTURE
+# The arm's west end, 720 um by 250 um, with the taken spares and the fix's nets marked
+ECO2_PICTURE_AREA = 0 1150 720 1400
+
+eco2-picture: $(ECO2)/final/kohala_tsg.def
+	mkdir -p $(ECO2)/pictures
+	env QT_QPA_PLATFORM=offscreen LEFS='$(kohala_tsg_LEFS)' FIX_DEF=$< TAKEN_SPARES=$(ECO2)/final/taken_spares.txt \
+	  TOUCHED_NETS=$(ECO2)/final/touched_nets.txt PICTURE_AREA='$(ECO2_PICTURE_AREA)' PICTURE_WIDTH=1600 \
+	  PICTURE=$(ECO2)/pictures/kohala_tsg_fix_west.png \
+	  $(OPENROAD) -gui -exit -no_init -threads $(THREADS) eco/picture_fix.tcl > $(ECO2)/pictures/picture_fix.log 2>&1 \
+	  || { tail -5 $(ECO2)/pictures/picture_fix.log; exit 1; }
+	grep picture_fix: $(ECO2)/pictures/picture_fix.log

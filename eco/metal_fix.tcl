@@ -462,35 +462,69 @@ close $handle
 # Touched nets lose their wires and are routed again below TopMetal1. None of them may have had wire
 # on the top metals, which stay as they are.
 set held_layers $::env(ECO_HELD_LAYERS)
-proc wire_digest {net} {
+# Each shape of a net's wire as its layer or via, the layer that it reaches up to, and its box
+proc wire_shapes {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
   }
-  set box [$wire getBBox]
-  return [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set wires_before [dict create]
-foreach net [$block getNets] {
-  dict set wires_before [$net getName] [wire_digest $net]
-}
-foreach name [dict keys $touched] {
-  set wire [[dict get $touched $name] getWire]
-  if {$wire eq "NULL"} continue
+  set shapes {}
   set iterator [odb::dbWireShapeItr]
   $iterator begin $wire
   set shape [odb::dbShape]
   while {[$iterator next $shape]} {
-    set layer [expr {[$shape isVia] ? [[[$shape getTechVia] getTopLayer] getName] : [[$shape getTechLayer] getName]}]
+    if {[$shape isVia]} {
+      set kind [[$shape getTechVia] getName]
+      set top [[[$shape getTechVia] getTopLayer] getName]
+    } else {
+      set kind [[$shape getTechLayer] getName]
+      set top $kind
+    }
+    lappend shapes [list $kind $top [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return $shapes
+}
+
+proc wire_layers {net} {
+  return [lsort -unique [lmap shape [wire_shapes $net] {lindex $shape 1}]]
+}
+
+set wires_before [dict create]
+foreach net [$block getNets] {
+  dict set wires_before [$net getName] [lsort [wire_shapes $net]]
+}
+
+set handle [open $out/touched_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  set net [dict get $touched $name]
+  puts $handle $name
+  foreach layer [wire_layers $net] {
     if {$layer in $held_layers} {
       utl::error FLW 176 "eco: $name has wire on $layer"
     }
   }
-  odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
-set_net_routing -layers $::env(ECO_SIGNAL_LAYERS) [lmap name [dict keys $touched] {get_nets [string map {\\ {}} $name]}]
-global_route -end_incremental
-detailed_route -bridge_antennas -output_drc $out/route_drc.rpt -verbose 1
+close $handle
+# Without the layout tool's own routing of fix nets, the touched nets are routed on the design's layers
+# and the top metal check below stops the stage if they reach TopMetal1.
+set fix_nets [lmap name [dict keys $touched] {get_nets $name}]
+if {[info exists ::env(FIX_ROUTING)]} {
+  source $::env(FIX_ROUTING)
+  route_fix_nets $fix_nets $::env(ECO_SIGNAL_LAYERS) $out/route_drc.rpt
+} else {
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+}
+foreach name [dict keys $touched] {
+  foreach layer [wire_layers [dict get $touched $name]] {
+    if {$layer in $held_layers} {
+      utl::error FLW 190 "eco: $name was routed on $layer"
+    }
+  }
+}
 
 # CHECKS AFTER ROUTING
 # No cell added, removed, moved, turned or resized
@@ -510,7 +544,7 @@ if {$cells_after != [dict size $cells_before]} {
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_digest $net]} {
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [lsort [wire_shapes $net]]} {
     incr rerouted
   }
 }

@@ -4,8 +4,9 @@
 # - the count and the contents of every cluster, and that each unused spare and tie stands placed and
 #   fixed on a row, its inputs on the ties of its own cluster, no tie over the fanout limit;
 # - that no spare is in use unless SPARE_TAKEN lists it, which is empty until a fix takes one; a
-#   listed spare counts as logic, its cluster may give at most one cell of a kind and must keep one
-#   of every kind, and then still counts as full, so the distance bound holds for every kind;
+#   listed spare counts as logic, and its cluster may give at most one cell of a kind and still
+#   counts as full; a kind that some full cluster no longer holds is held to the distance bound over
+#   the clusters that do;
 # - the pitch: one full cluster within a quarter pitch of each point of the grid that the spare step
 #   lays over the rows where logic stands, which is at most SPARE_PITCH on a side;
 # - the largest distance from any site of those rows to the farthest cell of its nearest full
@@ -102,8 +103,6 @@ dict for {cluster insts} $clusters {
     }
     if {$have + $given < $count} {
       lappend short "$have of $count $name"
-    } elseif {$given > 0 && $have < 1} {
-      lappend short "no $name left after a fix took one"
     }
   }
   if {$ties < $planned_ties} {
@@ -119,7 +118,7 @@ dict for {cluster insts} $clusters {
     spare_fail "cluster $cluster is not full: [join $short {, }]"
     continue
   }
-  lappend full [list $cluster $cx $cy $radius]
+  lappend full [list $cluster $cx $cy $radius [dict keys $unused]]
 }
 
 # The grid
@@ -162,11 +161,8 @@ foreach cluster $full {
   set largest_radius [expr {max($largest_radius, [lindex $cluster 3])}]
 }
 
-if {[llength $taken_listed]} {
-  foreach entry [lsort $taken_listed] {
-    utl::info FLW 187 "spares: taken by a fix and counted as logic: $entry"
-  }
-  utl::info FLW 188 "spares: [llength $taken_listed] taken; every full cluster keeps one unused cell of each kind, so the distance below holds for every kind"
+foreach entry [lsort $taken_listed] {
+  utl::info FLW 187 "spares: taken by a fix and counted as logic: $entry"
 }
 if {[llength $taken_listed] != [llength $taken_spares]} {
   spare_fail "[llength $taken_spares] spares listed in SPARE_TAKEN, [llength $taken_listed] of them found in use"
@@ -267,6 +263,36 @@ foreach rectangle $rectangles {
 }
 utl::info FLW 140 [format "spares: largest distance %s um at (%s, %s) against %s um; largest cluster radius %s um; %d rows left out" \
   [um [lindex $worst_all 0]] [um [lindex $worst_all 1]] [um [lindex $worst_all 2]] $::env(SPARE_REACH) [um $largest_radius] $left_out]
+
+# Kinds that fixes have taken the last of in some cluster, over the clusters that still hold them
+set kinds_short 0
+foreach name [dict keys $planned] {
+  set holding {}
+  foreach cluster $full {
+    if {$name in [lindex $cluster 4]} {
+      lappend holding $cluster
+    }
+  }
+  if {[llength $holding] == [llength $full]} {
+    continue
+  }
+  incr kinds_short
+  set worst {-1 0 0}
+  foreach row $rows {
+    set reach [expr {[llength $holding] ? [row_reach $row $holding [expr {round($dbu)}]] : {1e18 0 0}}]
+    if {[lindex $reach 0] > [lindex $worst 0]} {
+      set worst $reach
+    }
+  }
+  utl::info FLW 191 [format "spares: %s in %d of %d full clusters: largest distance %s um at (%s, %s)" \
+    $name [llength $holding] [llength $full] [um [lindex $worst 0]] [um [lindex $worst 1]] [um [lindex $worst 2]]]
+  if {[lindex $worst 0] > $reach_limit} {
+    spare_fail "a site lies [um [lindex $worst 0]] um from the nearest cluster that still holds $name, over $::env(SPARE_REACH) um"
+  }
+}
+if {[llength $taken_listed]} {
+  utl::info FLW 188 "spares: [llength $taken_listed] taken; [expr {[dict size $planned] - $kinds_short}] kinds stand in every full cluster, so the distance above holds for them"
+}
 
 # Rows left out at the top: only port buffers, antenna and filler cells may stand on them.
 set kept_rows [dict create]

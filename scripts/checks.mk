@@ -216,14 +216,25 @@ top-final-check:
 	  CHECK_DB=$(TOP_FINAL)/final.odb UTILIZATION_HELD_AT=$(BUILD)/kohala_tsg/place/place.odb $(call taken_spares,kohala_tsg)); \
 	  status=$$?; grep -E 'FLW-009|FLW-01[34]|FLW-018|Error' $(CHECKS)/spares/top-final.log; test $$status -eq 0
 
-# With one taken spare left off the list, the fixed top must fail.
+# With one taken spare left off the list, the fixed top must fail. So must it with the one mux2 of
+# the four west clusters taken and listed, on the distance bound of that kind.
+FIX_BAD_CLUSTERS = c00 c13 c01 c14
+
 fix-spares-bad:
 	@mkdir -p $(CHECKS)/spares
 	! $(call layout_script,scripts/check_floorplan.tcl,$(CHECKS)/spares/fix-bad.log,$(call level_env,kohala_tsg) \
 	  CHECK_DB=$(TOP_FINAL)/final.odb UTILIZATION_HELD_AT=$(BUILD)/kohala_tsg/place/place.odb \
 	  SPARE_TAKEN="$$(cut -d' ' -f1 $(TOP_FINAL)/taken_spares.txt | tail -n +2 | tr '\n' ' ')")
 	grep -q "$$(head -1 $(TOP_FINAL)/taken_spares.txt | cut -d' ' -f1) is in use by its connections, and no fix lists it" $(CHECKS)/spares/fix-bad.log
-	@echo "fix-spares-bad: the taken spare left off the list failed, as it must"
+	$(call layout_script,tests/cases/break_spares.tcl,$(CHECKS)/spares/fix-single-make.log, \
+	  INPUT_DB=$(TOP_FINAL)/final.odb OUTPUT_DB=$(CHECKS)/spares/fix-single.odb FAULT=single_taken CLUSTERS='$(FIX_BAD_CLUSTERS)') \
+	  || { tail -5 $(CHECKS)/spares/fix-single-make.log; exit 1; }
+	! $(call layout_script,scripts/check_floorplan.tcl,$(CHECKS)/spares/fix-single.log,$(call level_env,kohala_tsg) \
+	  CHECK_DB=$(CHECKS)/spares/fix-single.odb UTILIZATION_HELD_AT=$(BUILD)/kohala_tsg/place/place.odb \
+	  SPARE_TAKEN="$$(cut -d' ' -f1 $(TOP_FINAL)/taken_spares.txt | tr '\n' ' ') $(foreach c,$(FIX_BAD_CLUSTERS),spare_$(c)_sg13g2_mux2_2_0)")
+	grep -E 'FLW-0191' $(CHECKS)/spares/fix-single.log
+	grep -q 'from the nearest cluster that still holds sg13g2_mux2_2, over' $(CHECKS)/spares/fix-single.log
+	@echo "fix-spares-bad: the taken spare left off the list and the mux2 taken from four clusters failed, as they must"
 
 # The flow's check on unclocked registers and unconstrained endpoints leaves out the tied spares
 # alone: with one functional register's clock pin cut, the placed partition must fail it.

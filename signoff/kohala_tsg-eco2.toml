@@ -17,10 +17,10 @@ extra_rules = false
 start = "build/kohala_tsg/final/kohala_tsg.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_c13_sg13g2_sdfrbpq_1_0", "spare_c14_sg13g2_sdfrbpq_1_0", "spare_c00_sg13g2_sdfrbpq_1_0",
-          "spare_c01_sg13g2_sdfrbpq_1_0", "spare_c15_sg13g2_sdfrbpq_1_0", "spare_c16_sg13g2_sdfrbpq_1_0",
-          "spare_c02_sg13g2_sdfrbpq_1_0", "spare_c03_sg13g2_sdfrbpq_1_0"]
-reason = "the eight spare flops taken as the trigger phase registers of sources 0 to 3 (two each: c14 and c13 for source 0, c01 and c00 for source 1, c16 and c15 for source 2, c03 and c02 for source 3) join clk_main leaves that had room, as new sinks of the unchanged tree"
+except = ["spare_c14_sg13g2_sdfrbpq_1_0", "spare_c15_sg13g2_sdfrbpq_1_0", "spare_c01_sg13g2_sdfrbpq_1_0",
+          "spare_c02_sg13g2_sdfrbpq_1_0", "spare_c17_sg13g2_sdfrbpq_1_0", "spare_c16_sg13g2_sdfrbpq_1_0",
+          "spare_c04_sg13g2_sdfrbpq_1_0", "spare_c03_sg13g2_sdfrbpq_1_0"]
+reason = "the eight spare flops taken as the trigger phase registers (source 0: c14 and c15, source 1: c01 and c02, source 2: c17 and c16, source 3: c04 and c03, phase 0 first) join clk_main leaves that had room, as new sinks of the unchanged tree; each was tied before"
 
 # ECO GOALS
 # No cell changes in a metal-only fix. The reroute bound is derived in the specification's metal fix section.

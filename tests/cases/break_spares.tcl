@@ -1,6 +1,6 @@
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
-set cluster $::env(CLUSTER)
+set cluster [expr {[info exists ::env(CLUSTER)] ? $::env(CLUSTER) : ""}]
 
 # ONE CLUSTER REMOVED
 # The tie nets lose their dont-touch first, since no pin may leave a dont-touch net.
@@ -38,6 +38,26 @@ if {$::env(FAULT) eq "untied"} {
   $iterm connect $net
   puts "break_spares: [$inst getName]/A moved from its tie to [$net getName]"
 }
+# THE ONE MUX2 OF SEVERAL CLUSTERS TAKEN
+# Each select and output goes onto a net of its own, as a fix would join them to logic, and the list
+# of taken spares names them, so only the distance bound of the kind can fail.
+if {$::env(FAULT) eq "single_taken"} {
+  foreach name $::env(CLUSTERS) {
+    set inst [$block findInst spare_${name}_sg13g2_mux2_2_0]
+    if {$inst eq "NULL"} {
+      error "break_spares: no spare mux2 in cluster $name"
+    }
+    $inst setDoNotTouch 0
+    set select [$inst findITerm S]
+    [$select getNet] setDoNotTouch 0
+    $select disconnect
+    $select connect [odb::dbNet_create $block break_mux_select_$name]
+    [$inst findITerm X] connect [odb::dbNet_create $block break_mux_$name]
+    $inst setDoNotTouch 1
+    puts "break_spares: [$inst getName] taken"
+  }
+}
+
 # ONE SPARE LEFT UNFIXED
 if {$::env(FAULT) eq "unfixed"} {
   set inst [$block findInst spare_${cluster}_sg13g2_inv_2_0]
