@@ -17,10 +17,13 @@ set cells 0
 foreach name [names_in $::env(TAKEN_SPARES)] {
   incr cells [select -type Inst -name $name -highlight 0]
 }
+# Bus brackets become wildcards, since the DEF escapes them and the selection takes patterns.
 set nets 0
 foreach name [names_in $::env(TOUCHED_NETS)] {
   if {![string match spare_*_tie_* $name]} {
-    incr nets [select -type Net -name [string map {\\ {}} $name] -highlight 1]
+    if {[select -type Net -name [string map {\\ {} [ * ] *} $name] -highlight 1] > 0} {
+      incr nets
+    }
   }
 }
 if {$cells == 0 || $nets == 0} {
