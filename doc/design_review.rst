@@ -15,8 +15,11 @@ power recovery gave R21 to R26, and a reviewer given the requirements, the
 plan, the specification's Power section and the RTL change gave P1 onward.
 For release 1.4 the plan's review of the spare cells gave R27 to R32, and a
 reviewer given the requirements, the plan and the specification's Spare
-cells section gave W1 onward.
-That reviewer also ran release 1.2's and release 1.3's partitions side by
+cells section gave W1 onward. For release 1.5 the plan's review of the
+metal-only fix gave R33 to R37, and a reviewer given the requirements, the
+plan and the specification's section "Metal fix of release 1.5" gave X1
+onward.
+The release 1.4 reviewer also ran release 1.2's and release 1.3's partitions side by
 side for 399,737 cycles with random host traffic (113 main resets, 9,011
 ARM writes, 2,747 STOPs, configuration writes two cycles before ARM) and
 compared every port in every cycle: no cycle differed, and with the step
@@ -722,3 +725,102 @@ guard bits and IR split were recomputed in that review and held.
        net alone. The netlist's four unloaded buffers and their tie stay as
        in release 1.3 and are named.
      - ``floorplan-spares-bad-top``
+   * - R33
+     - The frozen reference is a rebuild, not the base as made: a new tool
+       version or thread count could move one cell, and the frozen table
+       would compare the fix with that rebuild.
+     - serious
+     - A committed record by layer of release 1.4's GDS at both levels,
+       made by a committed generator; the fix stage stops when the rebuilt
+       start differs from it, and the changed masks come from comparing
+       the fixed GDS with it.
+     - ``eco2-start-check`` (start of ``eco2-layout``), ``eco2-base-bad``
+       (one Activ shape moved by 5 nm stops it), ``eco2-masks``
+   * - R34
+     - A trigger at the rising edge alone hides back-to-back requests: two
+       requests in adjacent reference cycles make one six-cycle level, and
+       the second neither starts the source nor shows in TRIG_IGNORED.
+     - moderate
+     - A trigger at the rise and every third cycle while the request stays
+       high, from a two-bit phase register per source.
+     - ``held_request`` (three-cycle request on every source, requests of 1
+       to 9 and about 300 cycles), ``soft_held``, the planted fault with
+       the phase held at 0 (6 runs fail)
+   * - R35
+     - Taken flops can push a tree net over the fanout limit of 8: the
+       trigger registers' reset and scan enable leaves are full.
+     - moderate
+     - Every net that a taken flop joins keeps room. The phase registers
+       have no reset and their reset pins are held high, by the one
+       tie-high net with room (6 of 8) and by a spare NOR2 on its ties; the
+       scan enables take nets with room, and the south four a leaf behind
+       two NOR2 inverters.
+     - sign-off's fanout check on the fixed database, the fix stage's own
+       limit check, ``xprop-kohala_tsg`` on the patched RTL, its synthesis
+       and the fixed netlist
+   * - R36
+     - The spare checks fail on the fixed database if the fix takes every
+       cell of a kind from the clusters near the trigger registers.
+     - moderate
+     - At most one cell of a kind from any cluster, and only kinds that
+       each cluster holds twice; the spare checks count taken spares as
+       logic, list them, and hold the distance bound for every kind over
+       the clusters that still hold it.
+     - ``top-final-check`` (37 taken, 139.08 um for every kind),
+       ``spares-kept-kohala_tsg``, ``fix-spares-bad`` (a taken spare left
+       off the list, and the one mux2 of four clusters taken: 422.76 um)
+   * - R37
+     - The ID rule gave the wrong value: a bench written from "counts metal
+       revisions" expects 0x4B540001 for the first revision.
+     - minor
+     - Bits 7:0 are the metal revision of the base layers, 1 for the layers
+       as made and 2 for release 1.5, which reads 0x4B540002.
+     - ``regmap``, ``reset_main``, the planted fault with the ID left at
+       0x4B540001 (2 runs fail)
+   * - X1
+     - The section listed the testbench patch before it existed, so the
+       ECO's bench ran release 1.4's expectations (ID 0x4B540001, a
+       five-cycle level counted four times) and failed on the patched RTL.
+     - serious
+     - ``eco/tb.patch``, written from the specification by someone other
+       than the RTL patch's author, with the plan's cases and every
+       changed expectation.
+     - ``bench-eco2`` in CI; the patched bench fails 7 of 12 runs on
+       release 1.4's RTL
+   * - X2
+     - The interface row for a TRIG_SOFT write in the cycle after a request
+       called it a new trigger, but the input register sees no low cycle
+       between them, so it lengthens the request.
+     - moderate
+     - The row says that the write is a trigger only on a phase-0 cycle,
+       after a request of 3k cycles.
+     - ``soft_held`` (after requests of one to six cycles)
+   * - X3
+     - The rule that a cluster keeps one of every kind would bar the kinds
+       that a cluster holds once (``buf_4``, ``mux2``, ``xor2``,
+       ``a21oi``, ``o21ai``) from any later fix.
+     - moderate
+     - A cluster that gives a cell still counts as full, and a kind that
+       some cluster no longer holds is held to the distance bound over the
+       clusters that do.
+     - ``fix-spares-bad`` (the mux2 of c00, c13, c01 and c14 taken)
+   * - X4
+     - The fix stage counted 98 rerouted nets by length, shape count and
+       box, which misses a jog moved within a net's box; the true count was
+       102.
+     - minor
+     - The count compares every wire shape; the section gives 102, of which
+       96 are touched nets and 6 neighbours.
+     - the fix stage's count against sign-off's ``nets_rerouted`` goal
+   * - X5
+     - The section's figures came from an earlier version of the stage
+       script, whose routing and top metal check were not yet in place.
+     - minor
+     - The stage was run again and every figure taken from that run.
+     - ``eco2-layout``
+   * - X6
+     - The section said that the cluster nearer the partition pin holds
+       phase 0 for every source, which is false for sources 0 and 1.
+     - minor
+     - The section gives the placement per source and the reason.
+     - none needed
