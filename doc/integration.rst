@@ -22,7 +22,12 @@ pipeline cut in the partition, and keeps release 1.1's outlines and pins.
 Release 1.4 lays both levels out again from release 1.3's netlists with
 clusters of spare cells for a later metal-only fix (section "Spare cells"
 below), and clocks the top's output registers later so that flat timing
-keeps hold at the ``dac_*`` outputs. Figures marked ``release_1.4`` come
+keeps hold at the ``dac_*`` outputs. Release 1.5 is a metal-only fix of
+release 1.4's top that counts one start trigger per reference cycle of
+request and raises the ID's metal revision (section "Metal fix of release
+1.5" below), and it is the top handed off from release 1.5 on. Figures
+marked ``release_1.5`` come from the fixed top's sign-off run recorded in
+``runs/release_1.5.rst``. Figures marked ``release_1.4`` come
 from the sign-off runs of release 1.4 recorded in ``runs/release_1.4.rst``,
 and figures marked ``release_1.3`` from those of release 1.3 in
 ``runs/release_1.3.rst``. Figures marked ``release_1.1`` come
@@ -231,9 +236,90 @@ cases in which a soft trigger meets a ``trig_start`` pulse, a busy source or
 a reset.
 
 Release 1.2 brought the software trigger as a functional ECO that changed
-no port, pin, outline, placement or clock tree of release 1.1's top. From
-release 1.3 the hand-off views of the top are written from the top's own
-final database (``build/kohala_tsg/final``) again.
+no port, pin, outline, placement or clock tree of release 1.1's top.
+Releases 1.3 and 1.4 write the hand-off views of the top from the top's
+own final database (``build/kohala_tsg/final``), and release 1.5 from the
+metal fix's (``build/kohala_tsg-eco2/final``).
+
+Start requests
+~~~~~~~~~~~~~~
+
+From release 1.5 a start request counts once for each 38.4 MHz reference
+cycle that it lasts. The analyzer's timing block may rely on this rule:
+
+* A request to source n is ``trig_start[n]``, ORed with a TRIG_SOFT write
+  to bit n, as the trigger input register samples it. A trigger is the
+  cycle in which that register's request rises, and every third
+  ``clk_main`` cycle after it while the request stays 1.
+* A request held for one reference cycle (three ``clk_main`` cycles) is
+  one trigger, and starts a READY source with ``dac_frame`` 11 edges after
+  the edge that samples its rise. TRIG_IGNORED stays unchanged.
+* A request of k reference cycles is k triggers. Requests in adjacent
+  reference cycles are therefore two triggers, and the second, which finds
+  the source PLAYING, counts once in TRIG_IGNORED, as a missed start
+  should.
+* A request needs one low ``clk_main`` cycle to end. A request that rises
+  in ARMING and is held into READY counts once for each reference cycle
+  before READY and starts the source up to two cycles after READY.
+
+Releases 1.4 and earlier count every ``clk_main`` cycle of a request, so a
+three-cycle request adds two counts to TRIG_IGNORED there. Software tells
+the two apart by the ID's low byte.
+
+Metal fix of release 1.5
+------------------------
+
+The ID register reads 0x4B540002 from release 1.5 on. Its bits 7:0 are the
+metal revision of the base layers: 1 for the layers as made (releases 1.4
+and earlier, 0x4B540001) and 2 for release 1.5.
+
+The fix is made in 37 of the top's spare cells at the arm's west end and
+changes no cell, pin, port, outline or clock tree cell of release 1.4's
+top; the eight taken spare flops join the ``clk_main`` tree as new sinks.
+The partitions are release 1.4's, with their views. Compared with a record
+by layer of release 1.4's signed-off GDS (``eco/release_1.4_layers.csv``),
+the fixed top's GDS changes these masks alone, and every other layer of
+both levels is equal (``make eco2-masks``, ``release_1.5``).
+
+======== ============ ============ ============
+Mask     GDS layer    Shapes 1.4   Shapes 1.5
+======== ============ ============ ============
+Metal1   8/0          8,519,656    8,519,692
+Via1     19/0         3,168,137    3,168,173
+Metal2   10/0         4,322,891    4,323,075
+Via2     29/0         1,652,716    1,652,816
+Metal3   30/0         1,896,349    1,896,753
+Via3     49/0         800,155      800,248
+Metal4   50/0         305,020      305,341
+Via4     66/0         294,400      294,496
+Metal5   67/0         99,617       99,777
+======== ============ ============ ============
+
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so the capture
+bus and the supply grid are release 1.4's. The taken spares keep their
+names. ``build/kohala_tsg-eco2/final/taken_spares.txt`` lists each with
+its function, and the specification's section "Metal fix of release 1.5"
+gives the mapping.
+
+================================== ================================================
+Function                           Taken spares (clusters)
+================================== ================================================
+phase registers, two per source    ``sdfrbpq_1`` of c14, c15, c01, c02, c17, c16,
+                                   c04, c03
+trigger and phase logic            per source a NOR2, two NAND2 and two inverters
+                                   in the same clusters
+south scan enable leaf             two NOR2 as inverters, c04 and c01
+phase registers' reset pins held   a NOR2 on its ties, c17, and the tie-high net
+                                   ``net4493``
+ID bits 1:0                        three NOR2 (c14, c13, c00), two NAND2 (c13,
+                                   c00) and an inverter (c13)
+================================== ================================================
+
+No cluster gave more than one cell of a kind, and only kinds that every
+cluster holds twice were taken, so every cluster still holds one of each
+kind and the distance of 139.08 um from any logic site of the top to its
+nearest cluster holds for every kind (``top-final-check``). A later metal
+fix can take the remaining spares by the same rules.
 
 Resets
 ------
@@ -351,7 +437,7 @@ shifting. In functional mode both are 0.
 Chains  Clock        Flops        Where
 ======= ============ ============ =========================================
 0-15    clk_main     683 or 684   partitions, source n on chains 4n to 4n+3
-16, 17  clk_main     623 and 627  top
+16, 17  clk_main     623 and 635  top, 627 in chain 17 before release 1.5
 18      clk_apb      126          top
 19      clk_cap      386          top, mostly the capture bus registers
 ======= ============ ============ =========================================
@@ -359,8 +445,9 @@ Chains  Clock        Flops        Where
 In ``shift`` every clock runs at 25 MHz and the reset pins are held high.
 Chain n then passes ``scan_in[n]`` to ``scan_out[n]`` after as many clock
 edges as it has flops. The project's scan check shifts a pattern through
-every chain of both routed levels, and passed in ``release_1.4``. The
-spare flops stand outside every chain. The SRAMs' BIST ports are tied off in their wrappers, so the
+every chain of both routed levels, and passed in ``release_1.5`` on the
+fixed top. Release 1.5's eight phase registers follow ``trig_q[0]`` in
+chain 17, and the unused spare flops stand outside every chain. The SRAMs' BIST ports are tied off in their wrappers, so the
 memories are tested through the APB port.
 
 Capture bus
@@ -416,9 +503,10 @@ low. They stand on a grid of at most 150 um over every row where logic
 stands, so that no such site is more than 160 um from the farthest cell of
 a cluster. The specification's Spare cells section gives the cluster, the
 pitch and the rule for a spare in use. The hand-off netlists, DEF and GDS
-carry the spares, named ``spare_<cluster>_<cell>_<n>``. Their outputs are
-unconnected, and the spare flops are held in reset with their clock pins
-tied low, outside every scan chain. A fix that takes a spare keeps its
+carry the spares, named ``spare_<cluster>_<cell>_<n>``. The outputs of the
+unused ones are unconnected, and the unused spare flops are held in reset
+with their clock pins tied low, outside every scan chain. Release 1.5's
+metal fix takes 37 of the top's (section "Metal fix of release 1.5"). A fix that takes a spare keeps its
 name, so a chip flow that compares a later release's base layers matches it
 by name, cell and place.
 
