@@ -293,15 +293,20 @@ foreach cluster $scan_enable_stages {
   set previous $stage_net
   incr stage
 }
-dict for {cluster flop} $phase_registers {
-  if {$cluster in $scan_enable_buffered} {
-    connect $flop SCE $previous
-  } else {
-    set trunk [tree_net_with_room $scan_enable_tree [inst_center $flop]]
-    connect $flop SCE $trunk
-    utl::info FLW 167 "eco: [$flop getName] scan enable on [$trunk getName]"
+# A pin of every phase register joins the given net in the given clusters, else the nearest net
+# with room among the candidates.
+proc join_phase_pins {pin clusters own_net candidates what} {
+  dict for {cluster flop} $::phase_registers {
+    if {$cluster in $clusters} {
+      connect $flop $pin $own_net
+    } else {
+      set net [tree_net_with_room $candidates [inst_center $flop]]
+      connect $flop $pin $net
+      utl::info FLW 167 "eco: [$flop getName] $what [$net getName]"
+    }
   }
 }
+join_phase_pins SCE $scan_enable_buffered $previous $scan_enable_tree "scan enable on"
 
 # PHASE REGISTER RESETS
 # trig_q is cleared by the main reset and the phase registers load 0 at every edge while it is held,
@@ -315,15 +320,7 @@ foreach inst [$block getInsts] {
     lappend tie_high_nets [net_of $inst L_HI]
   }
 }
-dict for {cluster flop} $phase_registers {
-  if {$cluster in $tie_high_spare} {
-    connect $flop RESET_B $tie_high_net
-  } else {
-    set net [tree_net_with_room $tie_high_nets [inst_center $flop]]
-    connect $flop RESET_B $net
-    utl::info FLW 167 "eco: [$flop getName] reset pin held by [$net getName]"
-  }
-}
+join_phase_pins RESET_B $tie_high_spare $tie_high_net $tie_high_nets "reset pin held by"
 
 # ID REVISION
 # Bits 1:0 of the ID read are swapped at the read data registers' inputs. The ID is the only local
