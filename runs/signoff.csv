@@ -18,6 +18,25 @@ kohala_tsg,setup_slack_ns,1.12592
 kohala_tsg,synth_cells,10591
 kohala_tsg,timed_endpoints,10781
 kohala_tsg,wire_length_um,1.62884e+06
+kohala_tsg-eco2,bench_cycles,5509
+kohala_tsg-eco2,bench_max_start_latency,11
+kohala_tsg-eco2,bench_samples_per_kcycle,6000
+kohala_tsg-eco2,bench_soft_start_edges,14
+kohala_tsg-eco2,bench_window_end_ns,46907
+kohala_tsg-eco2,bench_window_start_ns,18974
+kohala_tsg-eco2,cell_area_um2,228426
+kohala_tsg-eco2,core_area_um2,4.6984e+06
+kohala_tsg-eco2,die_area_um2,4.72706e+06
+kohala_tsg-eco2,excepted_endpoints,3236
+kohala_tsg-eco2,exceptions,8
+kohala_tsg-eco2,hold_slack_ns,0.077304
+kohala_tsg-eco2,max_delays_ns,8.68
+kohala_tsg-eco2,period_ns,8.68
+kohala_tsg-eco2,power_mw,120.218
+kohala_tsg-eco2,setup_slack_ns,1.12591
+kohala_tsg-eco2,synth_cells,10590
+kohala_tsg-eco2,timed_endpoints,10813
+kohala_tsg-eco2,wire_length_um,1.63609e+06
 tsg_source,bench_cycles,5509
 tsg_source,bench_max_start_latency,11
 tsg_source,bench_samples_per_kcycle,6000
