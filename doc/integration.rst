@@ -180,7 +180,7 @@ pins, with the power of the workload below at 1.20 V.
 Level          Share VDD                  VSS                  Run
 ============== ===== ==================== ==================== =========================
 ``tsg_source`` 2.0%  0.054% (0.64 mV)     0.058% (0.70 mV)     ``release_1.4``
-``kohala_tsg`` 1.0%  0.127% (1.52 mV)     0.159% (1.91 mV)     ``release_1.4``, *layout*
+``kohala_tsg`` 1.0%  0.127% (1.52 mV)     0.159% (1.91 mV)     ``release_1.5``, *layout*; the same in ``release_1.4``
 ============== ===== ==================== ==================== =========================
 
 The two drops add, so a partition cell sees at most 0.18% on ``VDD`` and
@@ -214,9 +214,9 @@ latency at each port:
 ========== ======== ======== ======== =====================================
 Clock      Slow     Typical  Fast     Run
 ========== ======== ======== ======== =====================================
-clk_main   1.854 ns 1.180 ns 0.802 ns ``release_1.4``, *layout*
-clk_apb    0.745 ns 0.469 ns 0.311 ns ``release_1.4``, *layout*
-clk_cap    0.784 ns 0.515 ns 0.361 ns ``release_1.4``, *layout*
+clk_main   1.855 ns 1.181 ns 0.803 ns ``release_1.5``, *layout*
+clk_apb    0.746 ns 0.470 ns 0.312 ns ``release_1.5``, *layout*
+clk_cap    0.783 ns 0.515 ns 0.361 ns ``release_1.5``, *layout*
 ========== ======== ======== ======== =====================================
 
 Software trigger
@@ -384,14 +384,19 @@ its data while a toggle tag is in flight. ``clk_cap`` shares no path with the
 other clocks. The partition's own port budgets are in the specification,
 section "Budgets".
 
-========================== ============== ============== =======================================
-Worst slack                ``tsg_source`` ``kohala_tsg`` Run
-========================== ============== ============== =======================================
-setup, slow corner         +1.192 ns      +1.126 ns      ``release_1.4``, top *layout*
-hold, fast corner          +0.107 ns      +0.082 ns      ``release_1.4``, top *layout*
-flat setup, slow corner                   +1.077 ns      ``release_1.4``, *layout*
-flat hold, fast corner                    +0.071 ns      ``release_1.4``, *layout*
-========================== ============== ============== =======================================
+========================== ============== ============== ============== ===================================
+Worst slack                ``tsg_source`` ``kohala_tsg`` ``kohala_tsg`` Run
+                                          1.5            1.4
+========================== ============== ============== ============== ===================================
+setup, slow corner         +1.192 ns      +1.126 ns      +1.126 ns      ``release_1.5``, ``release_1.4``
+hold, fast corner          +0.107 ns      +0.077 ns      +0.082 ns      ``release_1.5``, ``release_1.4``
+flat setup, slow corner                   +1.077 ns      +1.077 ns      ``release_1.5``, ``release_1.4``
+flat hold, fast corner                    +0.071 ns      +0.071 ns      ``release_1.5``, ``release_1.4``
+========================== ============== ============== ============== ===================================
+
+The partition's figures are release 1.4's, which release 1.5 keeps. The
+metal fix leaves the top's worst setup where it was and takes 0.005 ns of
+its worst hold, and flat timing is unchanged.
 
 The top is timed by the partition's timing views in sign-off. The flat run
 links both final netlists with the partition's parasitics on all four

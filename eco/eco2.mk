@@ -116,7 +116,7 @@ ECO2_PICTURE_AREA = 0 1150 720 1400
 eco2-picture: $(ECO2)/final/kohala_tsg.def
 	mkdir -p $(ECO2)/pictures
 	env QT_QPA_PLATFORM=offscreen LEFS='$(kohala_tsg_LEFS)' FIX_DEF=$< TAKEN_SPARES=$(ECO2)/final/taken_spares.txt \
-	  TOUCHED_NETS=$(ECO2)/final/touched_nets.txt PICTURE_AREA='$(ECO2_PICTURE_AREA)' PICTURE_WIDTH=1600 \
+	  TOUCHED_NETS=$(ECO2)/final/touched_nets.txt PICTURE_AREA='$(ECO2_PICTURE_AREA)' PICTURE_WIDTH=1000 \
 	  PICTURE=$(ECO2)/pictures/kohala_tsg_fix_west.png \
 	  $(OPENROAD) -gui -exit -no_init -threads $(THREADS) eco/picture_fix.tcl > $(ECO2)/pictures/picture_fix.log 2>&1 \
 	  || { tail -5 $(ECO2)/pictures/picture_fix.log; exit 1; }
