@@ -141,14 +141,14 @@ signoff: all handoff
 
 # CI
 # The kit comes first. Then three lanes run side by side, each with its steps in order: the partition's
-# bench and the metal fix's bench on the patched RTL, the top's bench, and the flow from synthesis to
-# the early sign-off runs.
+# bench, the top's bench, and the flow from synthesis to the early sign-off runs followed by the metal
+# fix's bench on the patched RTL, which the short flow lane has time for.
 CI_FIRST = kit
-CI_PARTITION_BENCH = bench-tsg_source bench-eco2
+CI_PARTITION_BENCH = bench-tsg_source
 CI_TOP_BENCH = bench-kohala_tsg
 CI_FLOW = check-1024-bad synth-tsg_source synth-kohala_tsg tsg_source-place-global equiv-tsg_source \
           spare-setup-bad tsg_source-place tsg_source-early-def early-tsg_source early-kohala_tsg tsg_source-check \
-          floorplan-spares-bad check-1024
+          floorplan-spares-bad check-1024 bench-eco2
 CI_STEPS = $(CI_FIRST) $(CI_PARTITION_BENCH) $(CI_TOP_BENCH) $(CI_FLOW)
 
 # Cores of each lane

@@ -65,3 +65,6 @@ release_1.4_tsg_source,2026-12-23,65ae0ac,tsg_source,signoff,1.192,0,0.107,,0,20
 release_1.4_kohala_tsg,2026-12-23,65ae0ac,kohala_tsg,signoff,1.126,0,0.082,,0,10591,228426,"SIGNOFF PASS 31 with the power goal: 120.14 mW over the window; 26 spare clusters; flat hold +0.060 ns at dac_data; --record"
 release_1.4,2026-12-24,db1582b,tsg_source,signoff,1.192,0,0.107,,0,20236,378540,"make signoff in a fresh clone beside the lock, 2126 s, SIGNOFF PASS 30 with lock and record compared; --release SIGNOFF PASS in 698 s"
 release_1.4,2026-12-24,db1582b,kohala_tsg,signoff,1.126,0,0.082,,0,10591,228426,"same run, SIGNOFF PASS 32; flat hold +0.071 ns at dac_data with sign-off parasitics; databases and GDS equal to the main build's; --release SIGNOFF PASS in 1000 s"
+eco2_a1_design_layers,2026-12-24,uncommitted draft of a033ff7,kohala_tsg-eco2,eco,,,,,382,10591,228426,"fix stage with set_routing_layers Metal2-Metal5 for the whole design: the capture bus left TopMetal1 (445647 um), 382 violations, 569 nets changed; stopped"
+eco2_a2_single_kinds,2026-12-24,a033ff7,kohala_tsg-eco2,eco,1.081,0,0.058,,0,10591,228426,"29 spares with mux2, xor2 and buf_4; timing met, 83 nets changed by the first count; dropped for design review R36, since mux2, xor2 and buf_4 stand once in a cluster"
+release_1.5_eco2_main,2026-12-24,d788377,kohala_tsg-eco2,signoff,1.126,0,0.077,,0,10590,228430,"SIGNOFF PASS 32 on the main build with --record: 120.22 mW; 37 spares taken, 0 cells changed, 102 nets rerouted; Metal1-Metal5 and Via1-Via4 changed; 3 faults caught"
