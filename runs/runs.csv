@@ -68,3 +68,6 @@ release_1.4,2026-12-24,db1582b,kohala_tsg,signoff,1.126,0,0.082,,0,10591,228426,
 eco2_a1_design_layers,2026-12-24,uncommitted draft of a033ff7,kohala_tsg-eco2,eco,,,,,382,10591,228426,"fix stage with set_routing_layers Metal2-Metal5 for the whole design: the capture bus left TopMetal1 (445647 um), 382 violations, 569 nets changed; stopped"
 eco2_a2_single_kinds,2026-12-24,a033ff7,kohala_tsg-eco2,eco,1.081,0,0.058,,0,10591,228426,"29 spares with mux2, xor2 and buf_4; timing met, 83 nets changed by the first count; dropped for design review R36, since mux2, xor2 and buf_4 stand once in a cluster"
 release_1.5_eco2_main,2026-12-24,d788377,kohala_tsg-eco2,signoff,1.126,0,0.077,,0,10590,228430,"SIGNOFF PASS 32 on the main build with --record: 120.22 mW; 37 spares taken, 0 cells changed, 102 nets rerouted; Metal1-Metal5 and Via1-Via4 changed; 3 faults caught"
+release_1.5,2026-12-24,d788377,tsg_source,signoff,1.192,0,0.107,,0,20236,378540,"make signoff in a fresh clone beside the lock, 4567 s (exit 1, see kohala_tsg-eco2): SIGNOFF PASS 30; --release SIGNOFF PASS 30 in 675 s"
+release_1.5,2026-12-24,d788377,kohala_tsg,signoff,1.126,0,0.082,,0,10591,228426,"release 1.4's top by its own configuration in the same run, SIGNOFF PASS 32; --release SIGNOFF PASS 32 in 1225 s"
+release_1.5,2026-12-24,d788377,kohala_tsg-eco2,signoff,1.126,0,0.077,,0,10590,228430,"same run: bench build killed for memory by a --release run started beside it (ERROR); own checks all passed, flat hold +0.071 ns; --release alone SIGNOFF PASS 33 with record and 3 faults in 1505 s; DEF, netlist, GDS equal to the main build's"
