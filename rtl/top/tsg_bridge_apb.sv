@@ -26,7 +26,7 @@ module tsg_bridge_apb (
   input  logic        bridge_err
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h4B54_0001;
+  localparam logic [31:0] DESIGN_ID = 32'h4B54_0002;  // metal revision 2
 
   // MAIN RESET AND HANDSHAKE SYNCHRONIZERS
   logic main_rst_sync_n;
