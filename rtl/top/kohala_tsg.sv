@@ -84,10 +84,15 @@ module kohala_tsg (
 
   assign trig = trig_q & ~trig_phase0_q & ~trig_phase1_q;
 
-  // No reset: trig_q is cleared by the main reset, and the phase loads 0 at every edge while it is held
-  always_ff @(posedge clk_main) begin
-    trig_phase0_q <= trig;
-    trig_phase1_q <= trig_q & trig_phase0_q;
+  // The phase takes the main reset like trig_q, so that the reset state is known without a clock edge
+  always_ff @(posedge clk_main or negedge rst_main_sync_n) begin
+    if (!rst_main_sync_n) begin
+      trig_phase0_q <= '0;
+      trig_phase1_q <= '0;
+    end else begin
+      trig_phase0_q <= trig;
+      trig_phase1_q <= trig_q & trig_phase0_q;
+    end
   end
 
   // APB BRIDGE
