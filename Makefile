@@ -3,16 +3,6 @@ BUILD = build
 STAMPS = $(BUILD)/stamps
 LEVELS = tsg_source kohala_tsg
 
-# The top that the hand-off views, flat timing, the clock-tree check, scan shift, the four-state reset
-# check and the spare checks read. Release 1.5 is the metal fix on release 1.4's top, whose own folder
-# is $(BUILD)/kohala_tsg/final. The sign-off folder, design file, synthesized netlist and fix log follow
-# from the folder's name.
-TOP_FINAL = $(BUILD)/kohala_tsg-eco2/final
-TOP_LAYOUT = $(patsubst %/final,%,$(TOP_FINAL))
-TOP_SIGNOFF = $(BUILD)/signoff/$(notdir $(TOP_LAYOUT))
-TOP_FIX = $(filter-out $(BUILD)/kohala_tsg/final,$(TOP_FINAL))
-TOP_DESIGN = $(if $(TOP_FIX),eco/$(notdir $(TOP_LAYOUT)).json,kohala_tsg)
-TOP_SYNTH = $(TOP_LAYOUT)/synth/kohala_tsg.v
 comma = ,
 space = $(empty) $(empty)
 
@@ -21,13 +11,12 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
--include eco/eco2.mk
 
-.PHONY: all kit synth ci signoff bench check-1024 check-1024-bad drc-extra-kohala_tsg FORCE \
-        $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level))
+.PHONY: all kit synth ci signoff bench check-1024 check-1024-bad layer-record layer-record-check FORCE \
+        $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level) drc-extra-$(level))
 
 # Every level through the last layout stage that the flow provides.
-all: synth $(if $(STAGES),$(foreach level,$(LEVELS),$(level)-$(lastword $(STAGES))) $(if $(TOP_FIX),eco2-src eco2-synth eco2-layout eco2-masks))
+all: synth $(if $(STAGES),$(foreach level,$(LEVELS),$(level)-$(lastword $(STAGES))))
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage that depends on it is redone
@@ -106,6 +95,20 @@ check-1024: synth
 check-1024-bad:
 	! tclsh scripts/check_no_1024x64.tcl tests/cases/netlist_1024x64.v
 
+# LAYER RECORD
+# Shape count and digest of every layer of both levels' GDS, fill included, from which the next metal
+# fix starts. The record of a release is committed with it.
+LAYER_RECORD = runs/release_2.0_layers.csv
+
+layer-record: all
+	$(PYTHON_EXE) scripts/gds_layers.py record $(LAYER_RECORD) kohala_tsg=$(BUILD)/kohala_tsg/final/kohala_tsg.gds \
+	  tsg_source=$(BUILD)/tsg_source/final/tsg_source.gds
+
+# The committed record must match the GDS that the flow rebuilds.
+layer-record-check: all
+	$(PYTHON_EXE) scripts/gds_layers.py compare $(LAYER_RECORD) kohala_tsg=$(BUILD)/kohala_tsg/final/kohala_tsg.gds \
+	  tsg_source=$(BUILD)/tsg_source/final/tsg_source.gds
+
 # SIGN-OFF
 # The early run reads the placed DEF where the flow wrote one, else the synthesized netlist.
 early_input = $(firstword $(wildcard $(BUILD)/$1/early/$1.def $(BUILD)/$1/place/place.def) $(BUILD)/$1/synth/$1.v)
@@ -125,30 +128,29 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 $(addprefix signoff-,$(LEVELS)): signoff-%: all
 	signoff run signoff/$*.toml
 
-# The top's DRC with every rule of the kit's deck, which takes far longer than the main rules
-drc-extra-kohala_tsg: all
-	signoff run signoff/kohala_tsg-drc_extra.toml --only drc --out $(BUILD)/signoff_drc_extra/kohala_tsg
+# DRC with every rule of the kit's deck on each level's filled GDS, which takes far longer than the
+# main rules, so sign-off runs leave the extra rules out
+$(addprefix drc-extra-,$(LEVELS)): drc-extra-%: all
+	signoff run signoff/$*-drc_extra.toml --only drc --out $(BUILD)/signoff_drc_extra/$*
 
-# Whole runs of both levels and of the metal fix first, then the project's own checks; each part runs
+# Whole runs of both levels first, then the project's own checks; each part runs
 # even if an earlier one fails.
 signoff: all handoff
 	status=0; \
 	signoff run signoff/tsg_source.toml || status=1; \
 	signoff run signoff/kohala_tsg.toml || status=1; \
-	$(if $(TOP_FIX),signoff run signoff/$(notdir $(TOP_LAYOUT)).toml || status=1;) \
 	$(MAKE) -k check-1024 check-1024-bad handoff-checks own-checks || status=1; \
 	exit $$status
 
 # CI
 # The kit comes first. Then three lanes run side by side, each with its steps in order: the partition's
-# bench, the top's bench, and the flow from synthesis to the early sign-off runs followed by the metal
-# fix's bench on the patched RTL, which the short flow lane has time for.
+# bench, the top's bench, and the flow from synthesis to the early sign-off runs and the short checks.
 CI_FIRST = kit
 CI_PARTITION_BENCH = bench-tsg_source
 CI_TOP_BENCH = bench-kohala_tsg
 CI_FLOW = check-1024-bad synth-tsg_source synth-kohala_tsg tsg_source-place-global equiv-tsg_source \
           spare-setup-bad tsg_source-place tsg_source-early-def early-tsg_source early-kohala_tsg tsg_source-check \
-          floorplan-spares-bad check-1024 bench-eco2
+          floorplan-spares-bad check-1024
 CI_STEPS = $(CI_FIRST) $(CI_PARTITION_BENCH) $(CI_TOP_BENCH) $(CI_FLOW)
 
 # Cores of each lane

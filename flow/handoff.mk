@@ -11,8 +11,7 @@ handoff_modes = $(filter-out common,$(patsubst constraints/$1_%.sdc,%,$(wildcard
 handoff_main_mode = $(patsubst constraints/$1_%.sdc,%,$($1_SDC))
 handoff_block = $($1_PARTITION_MASTER)
 
-# The top's final folder is the one that TOP_FINAL names.
-final_dir = $(if $(filter kohala_tsg,$1),$(TOP_FINAL),$(BUILD)/$1/final)
+final_dir = $(BUILD)/$1/final
 
 # A level with hardened blocks reads their timing views at the same corner.
 corner_libs = $(if $(filter slow,$2),$(SLOW_LIBS),$(if $(filter typ,$2),$(TYP_LIBS),$(FAST_LIBS))) \
@@ -86,12 +85,12 @@ $(HANDOFF)/tsg_source/tsg_source_%.spef: $(PART)/final/tsg_source.def $(HANDOFF)
 	$(call handoff_session,tsg_source,$*,$(HANDOFF)/tsg_source/work/tsg_source_views_$*.sdc,SPEF=$@,views_$*)
 
 # TOP
-$(HANDOFF)/kohala_tsg/kohala_tsg.lef: $(TOP_FINAL)/kohala_tsg.def $(FLOW_DIR)/handoff_lef.tcl
+$(HANDOFF)/kohala_tsg/kohala_tsg.lef: $(BUILD)/kohala_tsg/final/kohala_tsg.def $(FLOW_DIR)/handoff_lef.tcl
 	mkdir -p $(@D)/work
-	env $(call level_env,kohala_tsg) DATABASE=$(TOP_FINAL)/final.odb LEF=$@ $(PNR) -exit -no_init -threads $(THREADS) \
+	env $(call level_env,kohala_tsg) DATABASE=$(BUILD)/kohala_tsg/final/final.odb LEF=$@ $(PNR) -exit -no_init -threads $(THREADS) \
 	  $(FLOW_DIR)/handoff_lef.tcl > $(@D)/work/lef.log 2>&1 || { tail -20 $(@D)/work/lef.log; exit 1; }
 
-$(HANDOFF)/kohala_tsg/kohala_tsg_%.lib $(HANDOFF)/kohala_tsg/kohala_tsg_%.spef: $(TOP_FINAL)/kohala_tsg.def \
+$(HANDOFF)/kohala_tsg/kohala_tsg_%.lib $(HANDOFF)/kohala_tsg/kohala_tsg_%.spef: $(BUILD)/kohala_tsg/final/kohala_tsg.def \
   $(HANDOFF)/kohala_tsg/work/kohala_tsg_views_%.sdc $(PART)/abstract/tsg_source.lef $(FLOW_DIR)/handoff_corner.tcl
 	$(call handoff_session,kohala_tsg,$*,$(HANDOFF)/kohala_tsg/work/kohala_tsg_views_$*.sdc, \
 	  SPEF=$(HANDOFF)/kohala_tsg/kohala_tsg_$*.spef LIBERTY=$(HANDOFF)/kohala_tsg/kohala_tsg_$*.lib,views_$*)
@@ -107,7 +106,7 @@ LEF_EAST_LAYERS = Metal2 Metal3 Metal4 Metal5
 LEF_SOUTH_LAYERS = TopMetal1
 LEF_NORTH_LAYERS = TopMetal1
 LEF_SUPPLY_LAYERS = TopMetal2
-LEF_PINS_ENV = DATABASE=$(TOP_FINAL)/final.odb WEST_PINS='$(kohala_tsg_WEST_PINS)' EAST_PINS='$(kohala_tsg_EAST_PINS)' \
+LEF_PINS_ENV = DATABASE=$(BUILD)/kohala_tsg/final/final.odb WEST_PINS='$(kohala_tsg_WEST_PINS)' EAST_PINS='$(kohala_tsg_EAST_PINS)' \
                SOUTH_PINS='$(kohala_tsg_SOUTH_PINS)' NORTH_PINS='$(kohala_tsg_NORTH_PINS)' \
                WEST_LAYERS='$(LEF_WEST_LAYERS)' EAST_LAYERS='$(LEF_EAST_LAYERS)' SOUTH_LAYERS='$(LEF_SOUTH_LAYERS)' \
                NORTH_LAYERS='$(LEF_NORTH_LAYERS)' SUPPLY_LAYERS='$(LEF_SUPPLY_LAYERS)'
@@ -156,7 +155,7 @@ $(HANDOFF_CHECKS)/liberty_layout.txt: $(LIBERTY_SDC) $(HANDOFF)/kohala_tsg/kohal
                                       scripts/check_liberty.tcl
 	@mkdir -p $(@D)
 	$(call layout_script,scripts/check_liberty.tcl,$(HANDOFF_CHECKS)/liberty_layout.log,$(LIBERTY_ENV) STEP=layout \
-	  LIBS='$(call corner_libs,kohala_tsg,slow)' DATABASE=$(TOP_FINAL)/final.odb SPEF=$(HANDOFF)/kohala_tsg/kohala_tsg_slow.spef) \
+	  LIBS='$(call corner_libs,kohala_tsg,slow)' DATABASE=$(BUILD)/kohala_tsg/final/final.odb SPEF=$(HANDOFF)/kohala_tsg/kohala_tsg_slow.spef) \
 	  || { tail -5 $(HANDOFF_CHECKS)/liberty_layout.log; exit 1; }
 	$(call liberty_lines,$(HANDOFF_CHECKS)/liberty_layout.log)
 

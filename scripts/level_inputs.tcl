@@ -1,7 +1,6 @@
 # Netlist and slow and fast SPEF of a level. Each level is read from its sign-off run's layout and
 # parasitics when that run is as new as the flow's final netlist, else from the flow's final netlist
-# and its one extraction for both corners. The top's final and sign-off folders are the ones that
-# TOP_FINAL and TOP_SIGNOFF name.
+# and its one extraction for both corners.
 set build $::env(BUILD)
 set corners {slow fast}
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -11,10 +10,6 @@ proc level_inputs {level} {
   global build corners corner_names
   set final $build/$level/final
   set signoff $build/signoff/$level
-  if {$level eq "kohala_tsg"} {
-    set final $::env(TOP_FINAL)
-    set signoff $::env(TOP_SIGNOFF)
-  }
   set flow $final/$level.v
   set spefs [lmap corner $corners { string cat $signoff/parasitics/[dict get $corner_names $corner].spef }]
   set from_signoff [expr {[file exists $signoff/layout/final.v] && [file exists [lindex $spefs 0]] && [file exists [lindex $spefs 1]]}]

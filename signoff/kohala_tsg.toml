@@ -17,6 +17,16 @@ extra_rules = false
 patch = "tests/faults/soft_trigger_register.patch"
 fails = "bench"
 
+# Release 2.0's function: the trigger phase held at 0 (design review R34), and the ID left at release
+# 1.5's value (R38).
+[[fault]]
+patch = "tests/faults/phase_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_release_1.5.patch"
+fails = "bench"
+
 # DIRECTED BENCH
 # Cases of the configuration registers against ARM and the main reset, each from a main reset
 # (design review R21, R22). It counts for coverage and mutants while working, not at a release.

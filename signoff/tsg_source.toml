@@ -6,6 +6,11 @@ synth = "build/tsg_source/synth/tsg_source.v"
 def = "build/tsg_source/final/tsg_source.def"
 gds = "build/tsg_source/final/tsg_source.gds"
 
+# Density is judged over the whole die alone, in the top's run, because the kit's minimums hold for
+# the die and a partition's own figures say nothing about it.
+[decks]
+density = false
+
 # The layout reads the PDK's own LEF views, whose via rules the DEF names.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]

@@ -1,106 +1,0 @@
-{
-  "top": "kohala_tsg",
-  "files": [
-    "build/kohala_tsg-eco2/src/rtl/common/tsg_bit_sync.sv",
-    "build/kohala_tsg-eco2/src/rtl/common/tsg_clock_gate.sv",
-    "build/kohala_tsg-eco2/src/rtl/common/tsg_reset_sync.sv",
-    "build/kohala_tsg-eco2/src/rtl/common/tsg_sram_bank.sv",
-    "build/kohala_tsg-eco2/src/rtl/source/tsg_pulse_pkg.sv",
-    "build/kohala_tsg-eco2/src/rtl/source/tsg_chip_memory.sv",
-    "build/kohala_tsg-eco2/src/rtl/source/tsg_chip_window.sv",
-    "build/kohala_tsg-eco2/src/rtl/source/tsg_drift_accumulator.sv",
-    "build/kohala_tsg-eco2/src/rtl/source/tsg_interpolator.sv",
-    "build/kohala_tsg-eco2/src/rtl/source/tsg_multipath.sv",
-    "build/kohala_tsg-eco2/src/rtl/source/tsg_read_ahead.sv",
-    "build/kohala_tsg-eco2/src/rtl/source/tsg_source.sv",
-    "build/kohala_tsg-eco2/src/rtl/source/tsg_source_regs.sv",
-    "build/kohala_tsg-eco2/src/rtl/top/kohala_tsg.sv",
-    "build/kohala_tsg-eco2/src/rtl/top/tsg_bridge_apb.sv",
-    "build/kohala_tsg-eco2/src/rtl/top/tsg_bridge_main.sv",
-    "build/kohala_tsg-eco2/src/rtl/top/tsg_cap_stage.sv",
-    "build/kohala_tsg-eco2/src/rtl/top/tsg_final_sum.sv",
-    "build/kohala_tsg-eco2/src/rtl/top/tsg_noise.sv",
-    "build/kohala_tsg-eco2/src/rtl/top/tsg_noise_gen.sv",
-    "build/kohala_tsg-eco2/src/rtl/top/tsg_output_reg.sv",
-    "build/kohala_tsg-eco2/src/rtl/top/tsg_pair_sum.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_main",
-      "period_ns": 8.68,
-      "target_ns": 8.68
-    },
-    {
-      "port": "clk_apb",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    },
-    {
-      "port": "clk_cap",
-      "period_ns": 6.51,
-      "target_ns": 6.51
-    }
-  ],
-  "reset": {
-    "port": "rst_main_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_apb_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rst_cap_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "tb",
-    "files": [
-      "build/kohala_tsg-eco2/src/tb/tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "timescale": "1ns/1ps",
-    "seconds": 20,
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=loops",
-      "+test=drift",
-      "+test=echo_sat+held_request",
-      "+test=noise+soft_held",
-      "+test=reset_main+reset_held",
-      "+test=reset_apb+soft_reset",
-      "+test=reset_cap+arming_held",
-      "+test=regmap+soft_trigger",
-      "+test=arm_trigger+soft_merge",
-      "+test=bridge_r6+soft_states"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/top.py",
-  "macros": [
-    "tsg_source",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/kohala_tsg.mk",
-    "sdc": [
-      "constraints/kohala_tsg_func.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
