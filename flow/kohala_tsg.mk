@@ -32,7 +32,7 @@ kohala_tsg_CAPTURE_BUFFER_RC = 0.2
 # PLACEMENT REGIONS (instance name patterns)
 kohala_tsg_REGION_ROOM = 1.8
 kohala_tsg_REGION_LEAST = 20
-kohala_tsg_REGION_ARM_WEST = u_bridge_apb.* u_bridge_main.* trig_q*
+kohala_tsg_REGION_ARM_WEST = u_bridge_apb.* u_bridge_main.* trig_q* trig_phase*
 kohala_tsg_REGION_ARM_EAST = u_output.*
 
 # POWER GRID

@@ -183,6 +183,49 @@ proc scan_stitch_chains {chains first_port} {
   }
 }
 
+# A net without a port or a load goes, with every driver whose outputs then drive nothing, and on
+# back through the drivers' inputs.
+proc remove_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    set inputs {}
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND} || $other eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {$other ne $net && ([llength [$other getBTerms]] > 0 || [llength [$other getITerms]] > 1)} {
+          set loaded 1
+        }
+      } else {
+        lappend inputs $other
+      }
+    }
+    if {$loaded} {
+      continue
+    }
+    utl::info FLW 193 "scan: [$inst getName] ([[$inst getMaster] getName]) drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    foreach input [lsort -unique $inputs] {
+      remove_unloaded $input
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 proc stitch_one {block scan_en port flops} {
   set in_bterm [$block findBTerm "scan_in\[$port\]"]
   set out_bterm [$block findBTerm "scan_out\[$port\]"]
@@ -205,30 +248,11 @@ proc stitch_one {block scan_en port flops} {
     }
   }
 
-  # the output port leaves its tie cell, which synthesis gave it in place of a chain
+  # The output port leaves the tie cell that synthesis gave it in place of a chain, and with it every
+  # buffer between the two, which would otherwise stay behind driving nothing.
   set out_net [$out_bterm getNet]
   $out_bterm disconnect
-  if {$out_net ne "NULL" && [llength [$out_net getBTerms]] == 0} {
-    set drivers {}
-    set loads 0
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers $iterm
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach driver $drivers {
-        set inst [$driver getInst]
-        $driver disconnect
-        if {[string match *tie* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      odb::dbNet_destroy $out_net
-    }
-  }
+  remove_unloaded $out_net
   $out_bterm connect $previous
 }
 
@@ -250,13 +274,7 @@ proc scan_connect_gates {} {
     $enable disconnect
     $enable connect $scan_en
     incr moved
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-      set tie [[lindex [$old getITerms] 0] getInst]
-      if {[string match *tie* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old
-      }
-    }
+    remove_unloaded $old
   }
   utl::info FLW 14 "scan: $moved clock gate test enables moved to scan_en"
 }

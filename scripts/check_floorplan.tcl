@@ -689,6 +689,46 @@ if {$plain || $unchained || $unenabled} {
 }
 utl::info FLW 137 "scan: $spare_flops unused spare flops left out of the chain count (tied, outside every chain by design)"
 
+# CELLS THAT DRIVE NOTHING
+# Every cell with outputs must drive a port or another cell's input. Unused spares are the only
+# exception by plan; fill, tap and antenna cells have no outputs.
+set idle {}
+foreach inst [$block getInsts] {
+  if {[spare_role $inst] eq "unused"} {
+    continue
+  }
+  set outputs 0
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set loaded 1
+    }
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && ![$other isOutputSignal]} {
+        set loaded 1
+      }
+    }
+  }
+  if {$outputs && !$loaded} {
+    lappend idle "[$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+foreach cell [lrange $idle 0 9] {
+  fail "$cell drives nothing"
+}
+if {[llength $idle] > 10} {
+  fail "[expr {[llength $idle] - 10}] more cells drive nothing"
+}
+utl::info FLW 192 "cells that drive nothing: [llength $idle], unused spares left out"
+
 source [file join [file dirname [info script]] check_spares.tcl]
 
 if {$faults} {

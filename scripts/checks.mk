@@ -1,11 +1,11 @@
 CHECKS = $(BUILD)/checks
 OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad \
-             xprop-tsg_source xprop-kohala_tsg xprop-bad flat-timing \
-             tsg_source-check kohala_tsg-check floorplan-check-bad floorplan-gap-bad floorplan-partition-bad \
+             xprop-tsg_source xprop-kohala_tsg xprop-bad xprop-phase-bad flat-timing \
+             tsg_source-check kohala_tsg-check floorplan-check-bad floorplan-gap-bad floorplan-partition-bad floorplan-idle-bad \
+             final-check-tsg_source final-check-kohala_tsg \
              clock-tree-check clock-tree-check-bad enable-faults \
-             spares-kept-tsg_source spares-kept-kohala_tsg floorplan-spares-bad floorplan-spares-bad-top spare-setup-bad \
-             $(if $(TOP_FIX),top-final-check fix-spares-bad equiv-eco2 eco2-masks eco2-base-bad)
-.PHONY: own-checks $(OWN_CHECKS) top-final-check fix-spares-bad spare-figures spare-table
+             spares-kept-tsg_source spares-kept-kohala_tsg floorplan-spares-bad floorplan-spares-bad-top spare-setup-bad
+.PHONY: own-checks $(OWN_CHECKS) spare-figures spare-table
 
 # MODELS
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -18,17 +18,12 @@ MODEL_DEFINES = FUNCTIONAL
 # stale final netlist is passed over while a new layout is under way, because its chains need not
 # match the new stitching log. Dates alone can't tell, since a stage that gives the same database
 # again leaves the stages after it as they are.
-# A metal fix of the top gives its own netlist.
 final_current = $(shell $(MAKE) -q --no-print-directory $(BUILD)/$1/final/$1.def > /dev/null 2>&1 && echo yes)
-layout_netlist = $(if $(and $(filter kohala_tsg,$1),$(TOP_FIX)),$(TOP_FINAL)/kohala_tsg.v, \
-                 $(if $(call final_current,$1),$(BUILD)/$1/final/$1.v, \
+layout_netlist = $(if $(call final_current,$1),$(BUILD)/$1/final/$1.v, \
                    $(or $(shell ls -t $(wildcard $(BUILD)/$1/final/$1.v $(BUILD)/$1/place/$1.v \
-                   $(BUILD)/$1/place_global/$1.v) 2>/dev/null | head -1),$(BUILD)/$1/final/$1.v)))
+                   $(BUILD)/$1/place_global/$1.v) 2>/dev/null | head -1),$(BUILD)/$1/final/$1.v))
 with_partition = $(if $(filter kohala_tsg,$1),$(call $2,tsg_source)) $(call $2,$1)
-synth_netlist = $(if $(filter kohala_tsg,$1),$(TOP_SYNTH),$(BUILD)/$1/synth/$1.v)
-design_name = $(if $(filter kohala_tsg,$1),$(TOP_DESIGN),$1)
-fix_log = $(if $(and $(filter kohala_tsg,$1),$(TOP_FIX)),$(TOP_FINAL)/metal_fix.log)
-taken_spares = $(if $(and $(filter kohala_tsg,$1),$(TOP_FIX)),SPARE_TAKEN="$$(cut -d' ' -f1 $(TOP_FINAL)/taken_spares.txt | tr '\n' ' ')")
+synth_netlist = $(BUILD)/$1/synth/$1.v
 stitch_log = $(BUILD)/$1/place_global/place_global.log
 
 # $(call file_list,LIST,FILES) fails on a file that is missing
@@ -49,7 +44,7 @@ $(addprefix scan-sim-,$(LEVELS)): scan-sim-%:
 	@echo "scan-sim-$*: $(call with_partition,$*,layout_netlist) at $$(git rev-parse --short HEAD)"
 	@mkdir -p $(CHECKS)/scan-$*
 	python3 scripts/scan_sim.py $* $(CHECKS)/scan-$*/scan_tb.sv --log $(call stitch_log,$*) \
-	  $(if $(filter kohala_tsg,$*),--partition-log $(call stitch_log,tsg_source)) $(addprefix --fix-log ,$(call fix_log,$*))
+	  $(if $(filter kohala_tsg,$*),--partition-log $(call stitch_log,tsg_source))
 	@$(call file_list,$(CHECKS)/scan-$*/files.f,$(CELL_MODELS) $(SRAM_MODELS) \
 	  $(call with_partition,$*,layout_netlist) $(CHECKS)/scan-$*/scan_tb.sv)
 	$(call simulate,$(CHECKS)/scan-$*/files.f,scan_tb,$(CHECKS)/scan-$*/sim.log,$(MODEL_DEFINES)); \
@@ -70,21 +65,21 @@ scan-sim-bad:
 # RESET IN FOUR STATES
 # The RTL, then the synthesized and the routed netlists with the PDK's cell models. The routed
 # netlists hold the tree, the repair buffers and the spare clusters with their ties.
-routed_netlist = $(if $(filter kohala_tsg,$1),$(TOP_FINAL)/kohala_tsg.v,$(BUILD)/$1/final/$1.v)
+routed_netlist = $(BUILD)/$1/final/$1.v
 
 $(addprefix xprop-,$(LEVELS)): xprop-%:
 	@echo "xprop-$*: RTL, $(call with_partition,$*,synth_netlist) and $(call with_partition,$*,routed_netlist) at $$(git rev-parse --short HEAD)"
-	@$(call file_list,$(CHECKS)/xprop-$*/rtl.f,$(CELL_MODELS) $$(tclsh scripts/design_files.tcl $(call design_name,$*)) $(SRAM_MODELS) \
+	@$(call file_list,$(CHECKS)/xprop-$*/rtl.f,$(CELL_MODELS) $$(tclsh scripts/design_files.tcl $*) $(SRAM_MODELS) \
 	  tests/cases/xprop_$*_tb.sv)
 	$(call simulate,$(CHECKS)/xprop-$*/rtl.f,xprop_$*_tb,$(CHECKS)/xprop-$*/rtl.log,$(MODEL_DEFINES))
 	@$(call expect_pass,$(CHECKS)/xprop-$*/rtl.log,XPROP)
 	@$(call file_list,$(CHECKS)/xprop-$*/netlist.f,$(CELL_MODELS) $(SRAM_MODELS) \
 	  $(call with_partition,$*,synth_netlist) tests/cases/xprop_$*_tb.sv)
-	$(call simulate,$(CHECKS)/xprop-$*/netlist.f,xprop_$*_tb,$(CHECKS)/xprop-$*/netlist.log,$(MODEL_DEFINES))
+	$(call simulate,$(CHECKS)/xprop-$*/netlist.f,xprop_$*_tb,$(CHECKS)/xprop-$*/netlist.log,$(MODEL_DEFINES) NETLIST)
 	@$(call expect_pass,$(CHECKS)/xprop-$*/netlist.log,XPROP)
 	@$(call file_list,$(CHECKS)/xprop-$*/routed.f,$(CELL_MODELS) $(SRAM_MODELS) \
 	  $(call with_partition,$*,routed_netlist) tests/cases/xprop_$*_tb.sv)
-	$(call simulate,$(CHECKS)/xprop-$*/routed.f,xprop_$*_tb,$(CHECKS)/xprop-$*/routed.log,$(MODEL_DEFINES))
+	$(call simulate,$(CHECKS)/xprop-$*/routed.f,xprop_$*_tb,$(CHECKS)/xprop-$*/routed.log,$(MODEL_DEFINES) NETLIST)
 	@$(call expect_pass,$(CHECKS)/xprop-$*/routed.log,XPROP)
 
 # A copy of the RTL in which one control register of the partition has no reset must fail.
@@ -99,17 +94,30 @@ xprop-bad:
 	grep -m 3 'XPROP FAIL' $(CHECKS)/xprop-bad/rtl.log
 	@echo "xprop-bad: the register without reset failed, as it must"
 
+# A copy of the RTL whose trigger phase registers have no reset, as in release 1.5's metal fix, must
+# fail: with clk_main still, the main reset alone leaves them unknown.
+xprop-phase-bad:
+	rm -rf $(CHECKS)/xprop-phase-bad
+	mkdir -p $(CHECKS)/xprop-phase-bad
+	cp -r rtl $(CHECKS)/xprop-phase-bad/rtl
+	patch -d $(CHECKS)/xprop-phase-bad -p1 < tests/cases/xprop_phase_no_reset.patch
+	@$(call file_list,$(CHECKS)/xprop-phase-bad/rtl.f,$(CELL_MODELS) $$(tclsh scripts/design_files.tcl kohala_tsg | \
+	  sed 's|^|$(CHECKS)/xprop-phase-bad/|') $(SRAM_MODELS) tests/cases/xprop_kohala_tsg_tb.sv)
+	! $(call simulate,$(CHECKS)/xprop-phase-bad/rtl.f,xprop_kohala_tsg_tb,$(CHECKS)/xprop-phase-bad/rtl.log,$(MODEL_DEFINES))
+	grep -m 3 'XPROP FAIL.*trigger phase' $(CHECKS)/xprop-phase-bad/rtl.log
+	@echo "xprop-phase-bad: the phase registers without reset failed, as they must"
+
 # FLAT TIMING
 # Until the top is routed, its parasitics are estimated from its placement.
 FLAT = $(CHECKS)/flat
-FLAT_ENV = BUILD=$(BUILD) TOP_FINAL=$(TOP_FINAL) TOP_SIGNOFF=$(TOP_SIGNOFF) LEFS='$(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef' SLOW_LIBS='$(SLOW_LIBS)' \
+FLAT_ENV = BUILD=$(BUILD) LEFS='$(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef' SLOW_LIBS='$(SLOW_LIBS)' \
            FAST_LIBS='$(FAST_LIBS)' ESTIMATE=$(FLAT)/kohala_tsg_estimate
 ESTIMATE_ENV = SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
                DATABASE=$(BUILD)/kohala_tsg/place/place.odb SPEF=$(FLAT)/kohala_tsg_estimate.spef
 
 flat-timing:
 	@mkdir -p $(FLAT)
-	$(if $(wildcard $(TOP_FINAL)/kohala_tsg.v),, \
+	$(if $(wildcard $(BUILD)/kohala_tsg/final/kohala_tsg.v),, \
 	  $(call layout_script,scripts/estimate_spef.tcl,$(FLAT)/estimate.log,$(ESTIMATE_ENV)) \
 	  || { tail -5 $(FLAT)/estimate.log; exit 1; })
 	@status=0; for mode in func shift; do \
@@ -162,12 +170,34 @@ floorplan-partition-bad: $(BUILD)/tsg_source/place/place.odb
 	grep -q 'smp_i.1. at x = .* is not east of smp_i.0.' $(FLOORPLAN_BAD)/partition.log
 	@echo "floorplan-partition-bad: the turned bank and swapped bits failed, as they must"
 
+# FINAL DATABASES
+# The floorplan, scan, spare and idle-cell rules again on each level's final database, after the tree,
+# repair and routing. Utilization stays held at placement.
+$(addprefix final-check-,$(LEVELS)): final-check-%: $(BUILD)/%/final/final.odb
+	@mkdir -p $(CHECKS)/final
+	$(call layout_script,scripts/check_floorplan.tcl,$(CHECKS)/final/$*.log,$(call level_env,$*) \
+	  CHECK_DB=$< UTILIZATION_HELD_AT=$(BUILD)/$*/place/place.odb); \
+	  status=$$?; grep -E 'FLW-009[0289]|FLW-0192|Error' $(CHECKS)/final/$*.log; test $$status -eq 0
+
+# CELLS THAT DRIVE NOTHING
+# The placed partition with a tie cell and a buffer behind it, whose output has no load, must fail.
+floorplan-idle-bad: $(BUILD)/tsg_source/place/place.odb
+	@mkdir -p $(FLOORPLAN_BAD)
+	$(call layout_script,tests/cases/idle_cells.tcl,$(FLOORPLAN_BAD)/idle-make.log, \
+	  INPUT_DB=$< OUTPUT_DB=$(FLOORPLAN_BAD)/idle.odb) || { tail -5 $(FLOORPLAN_BAD)/idle-make.log; exit 1; }
+	grep 'idle_cells:' $(FLOORPLAN_BAD)/idle-make.log
+	! $(call layout_script,scripts/check_floorplan.tcl,$(FLOORPLAN_BAD)/idle.log, \
+	  $(call level_env,tsg_source) CHECK_DB=$(FLOORPLAN_BAD)/idle.odb)
+	grep -E 'FLW-0090.*drives nothing|FLW-0192' $(FLOORPLAN_BAD)/idle.log
+	grep -q 'idle_buffer (sg13g2_buf_1) drives nothing' $(FLOORPLAN_BAD)/idle.log
+	@echo "floorplan-idle-bad: the buffer that drives nothing failed, as it must"
+
 # SPARE CELLS
 # The final database of each level holds every spare as the global placement stage left it.
 $(addprefix spares-kept-,$(LEVELS)): spares-kept-%:
 	@mkdir -p $(CHECKS)/spares
 	$(call layout_script,scripts/check_spares_kept.tcl,$(CHECKS)/spares/kept-$*.log,$(call level_env,$*) \
-	  CHECK_DB=$(dir $(call routed_netlist,$*))final.odb SPARE_LIST=$(BUILD)/$*/place_global/spares.txt $(call taken_spares,$*)); \
+	  CHECK_DB=$(dir $(call routed_netlist,$*))final.odb SPARE_LIST=$(BUILD)/$*/place_global/spares.txt); \
 	  status=$$?; grep -E 'FLW-014|Error' $(CHECKS)/spares/kept-$*.log; test $$status -eq 0
 
 # Bad inputs of the spare checks, each of which must fail the floorplan check: in the placed partition
@@ -206,35 +236,6 @@ floorplan-spares-bad-top: $(BUILD)/kohala_tsg/place/place.odb
 	@$(call spare_bad_case,kohala_tsg,margin)
 	grep -q 'stands in a margin row left out of the spare grid' $(SPARE_BAD)/margin.log
 	@echo "floorplan-spares-bad-top: the register in the margin failed, as it must"
-
-# FIXED TOP
-# The floorplan, scan and spare rules on the metal fix's final database, with the taken spares counted
-# as logic. The fix moves no cell, so utilization stays held on the placed database of kohala_tsg-check.
-top-final-check:
-	@mkdir -p $(CHECKS)/spares
-	$(call layout_script,scripts/check_floorplan.tcl,$(CHECKS)/spares/top-final.log,$(call level_env,kohala_tsg) \
-	  CHECK_DB=$(TOP_FINAL)/final.odb UTILIZATION_HELD_AT=$(BUILD)/kohala_tsg/place/place.odb $(call taken_spares,kohala_tsg)); \
-	  status=$$?; grep -E 'FLW-009|FLW-01[34]|FLW-018|Error' $(CHECKS)/spares/top-final.log; test $$status -eq 0
-
-# With one taken spare left off the list, the fixed top must fail. So must it with the one mux2 of
-# the four west clusters taken and listed, on the distance bound of that kind.
-FIX_BAD_CLUSTERS = c00 c13 c01 c14
-
-fix-spares-bad:
-	@mkdir -p $(CHECKS)/spares
-	! $(call layout_script,scripts/check_floorplan.tcl,$(CHECKS)/spares/fix-bad.log,$(call level_env,kohala_tsg) \
-	  CHECK_DB=$(TOP_FINAL)/final.odb UTILIZATION_HELD_AT=$(BUILD)/kohala_tsg/place/place.odb \
-	  SPARE_TAKEN="$$(cut -d' ' -f1 $(TOP_FINAL)/taken_spares.txt | tail -n +2 | tr '\n' ' ')")
-	grep -q "$$(head -1 $(TOP_FINAL)/taken_spares.txt | cut -d' ' -f1) is in use by its connections, and no fix lists it" $(CHECKS)/spares/fix-bad.log
-	$(call layout_script,tests/cases/break_spares.tcl,$(CHECKS)/spares/fix-single-make.log, \
-	  INPUT_DB=$(TOP_FINAL)/final.odb OUTPUT_DB=$(CHECKS)/spares/fix-single.odb FAULT=single_taken CLUSTERS='$(FIX_BAD_CLUSTERS)') \
-	  || { tail -5 $(CHECKS)/spares/fix-single-make.log; exit 1; }
-	! $(call layout_script,scripts/check_floorplan.tcl,$(CHECKS)/spares/fix-single.log,$(call level_env,kohala_tsg) \
-	  CHECK_DB=$(CHECKS)/spares/fix-single.odb UTILIZATION_HELD_AT=$(BUILD)/kohala_tsg/place/place.odb \
-	  SPARE_TAKEN="$$(cut -d' ' -f1 $(TOP_FINAL)/taken_spares.txt | tr '\n' ' ') $(foreach c,$(FIX_BAD_CLUSTERS),spare_$(c)_sg13g2_mux2_2_0)")
-	grep -E 'FLW-0191' $(CHECKS)/spares/fix-single.log
-	grep -q 'from the nearest cluster that still holds sg13g2_mux2_2, over' $(CHECKS)/spares/fix-single.log
-	@echo "fix-spares-bad: the taken spare left off the list and the mux2 taken from four clusters failed, as they must"
 
 # The flow's check on unclocked registers and unconstrained endpoints leaves out the tied spares
 # alone: with one functional register's clock pin cut, the placed partition must fail it.
@@ -286,7 +287,7 @@ spare-table:
 # specification's limits (clock, skew in ns, insertion in ns at the slow corner).
 CLOCK_TREE = $(CHECKS)/clock_tree
 CLOCK_LIMITS = clk_main {0.5 2.5} clk_apb {0.3 -} clk_cap {0.3 -}
-CLOCK_TREE_ENV = BUILD=$(BUILD) TOP_FINAL=$(TOP_FINAL) TOP_SIGNOFF=$(TOP_SIGNOFF) LEFS='$(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef' SLOW_LIBS='$(SLOW_LIBS)' \
+CLOCK_TREE_ENV = BUILD=$(BUILD) LEFS='$(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM).lef' SLOW_LIBS='$(SLOW_LIBS)' \
                  FAST_LIBS='$(FAST_LIBS)' SRAM=$(SRAM) SDC=constraints/kohala_tsg_func.sdc CLOCK_LIMITS='$(CLOCK_LIMITS)'
 clock_tree_lines = grep -E '^(kohala_tsg|tsg_source): |^clock |CHK|^Error' $1
 
@@ -299,7 +300,7 @@ clock-tree-check:
 # One top register gets a delay cell in front of its clock pin, so clk_main must fail on skew.
 clock-tree-check-bad:
 	@mkdir -p $(CLOCK_TREE)/bad
-	python3 tests/cases/delay_clock_pin.py $(TOP_FINAL)/kohala_tsg.v $(CLOCK_TREE)/bad/kohala_tsg.v
+	python3 tests/cases/delay_clock_pin.py $(BUILD)/kohala_tsg/final/kohala_tsg.v $(CLOCK_TREE)/bad/kohala_tsg.v
 	! $(call layout_script,scripts/check_clock_tree.tcl,$(CLOCK_TREE)/bad/check.log,$(CLOCK_TREE_ENV) \
 	  TOP_NETLIST=$(CLOCK_TREE)/bad/kohala_tsg.v REPORT=$(CLOCK_TREE)/bad/clock_tree.rpt)
 	$(call clock_tree_lines,$(CLOCK_TREE)/bad/check.log)

@@ -65,6 +65,21 @@ module xprop_kohala_tsg_tb;
     end
   endtask
 
+  // The synthesized and routed netlists keep the phase registers' net names, escaped.
+`ifdef NETLIST
+  wire [7:0] trig_phase = {dut.\trig_phase1_q[3] , dut.\trig_phase1_q[2] , dut.\trig_phase1_q[1] , dut.\trig_phase1_q[0] ,
+                           dut.\trig_phase0_q[3] , dut.\trig_phase0_q[2] , dut.\trig_phase0_q[1] , dut.\trig_phase0_q[0] };
+`else
+  wire [7:0] trig_phase = {dut.trig_phase1_q, dut.trig_phase0_q};
+`endif
+
+  task automatic check_phase(string when);
+    if ($isunknown(trig_phase)) begin
+      failures++;
+      $error("XPROP FAIL %s at %0t: trigger phase registers %b", when, $time, trig_phase);
+    end
+  endtask
+
   always @(negedge clk_apb) begin
     if (checking) begin
       check_apb("clk_apb cycle");
@@ -99,6 +114,8 @@ module xprop_kohala_tsg_tb;
 
   // SEQUENCE
   // The resets are asserted before the first clock edge, so a register without reset stays unknown.
+  // clk_main stays still for a while after the other clocks start, so the trigger phase registers
+  // must be known from the main reset alone.
   initial begin
     #1;
     rst_main_n = 1'b0;
@@ -107,11 +124,16 @@ module xprop_kohala_tsg_tb;
     #1;
     check_apb("in reset, before any clock edge");
     check_main("in reset, before any clock edge");
+    check_phase("in reset, before any clock edge");
+    fork
+      forever #10.0 clk_apb = ~clk_apb;
+      forever #3.255 clk_cap = ~clk_cap;
+    join_none
+    #100;
+    check_phase("in the main reset, with no clk_main edge");
     checking = 1'b1;
     fork
       forever #4.34 clk_main = ~clk_main;
-      forever #10.0 clk_apb = ~clk_apb;
-      forever #3.255 clk_cap = ~clk_cap;
     join_none
     #200;
     rst_main_n = 1'b1;
