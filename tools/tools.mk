@@ -46,6 +46,9 @@ endef
 # Settings of the layout tool's own, sourced by each stage of a level after its design is read.
 kohala_tsg_TOOL_SETTINGS = tools/settings_kohala_tsg.tcl
 
+# The layout tool's own extraction commands, which every stage that extracts sources
+export TOOL_EXTRACTION = tools/extraction.tcl
+
 # The layout tool's routing of a metal fix's nets, with per-net layers and antenna bridges
 FIX_ROUTING = tools/route_fix.tcl
 
