@@ -5,7 +5,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_extraction_rules_file $::env(RCX_RULES)
+use_extraction_rules $::env(RCX_RULES)
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so no sink cluster is larger. The SRAM clock

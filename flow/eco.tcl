@@ -8,7 +8,7 @@ set previous_stage route
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/read_design.tcl
-set_extraction_rules_file $::env(RCX_RULES)
+use_extraction_rules $::env(RCX_RULES)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
@@ -59,7 +59,7 @@ proc eco_snapshot {block} {
 # The unchanged database is written first, as the stages write theirs before extraction; a round
 # that mends anything writes it again.
 write_db $stage_dir/eco.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_for_timing $::env(RCX_RULES)
 set misses [eco_misses $setup_margin $hold_margin]
 
 if {$misses eq {}} {
@@ -134,7 +134,7 @@ if {$misses eq {}} {
     utl::error FLW 75 "eco: $antennas nets break the antenna rules ($stage_dir/antenna.rpt)"
   }
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_for_timing $::env(RCX_RULES)
   report_corners $stage_dir/timing.rpt
   set left [eco_misses $setup_margin $hold_margin]
   if {$left ne {}} {

@@ -2,7 +2,7 @@ set previous_stage eco
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/read_design.tcl
-set_extraction_rules_file $::env(RCX_RULES)
+use_extraction_rules $::env(RCX_RULES)
 
 # FILL
 # Plain fill cells only, since the kit's decap cells break rule M1.b next to routed Metal1.
@@ -21,7 +21,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/$::env(DESIGN).v
 write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $stage_dir/$::env(DESIGN)_power.v
 
 # TIMING AFTER EXTRACTION
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_for_timing $::env(RCX_RULES)
 write_spef $stage_dir/$::env(DESIGN).spef
 report_corners $stage_dir/timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators

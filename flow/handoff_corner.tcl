@@ -4,11 +4,12 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(DATABASE)
+source $::env(TOOL_EXTRACTION)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_for_timing $::env(RCX_RULES)
 if {[info exists ::env(SPEF)]} {
   write_spef $::env(SPEF).part
   set input [open $::env(SPEF).part r]

@@ -17,6 +17,7 @@ if {[info exists previous_stage]} {
 if {[info exists ::env(TOOL_SETTINGS)]} {
   source $::env(TOOL_SETTINGS)
 }
+source $::env(TOOL_EXTRACTION)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [$db getTech]

@@ -2,7 +2,7 @@ set previous_stage cts
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/read_design.tcl
-set_extraction_rules_file $::env(RCX_RULES)
+use_extraction_rules $::env(RCX_RULES)
 
 # LAYERS
 # Metal2 and Metal3 are derated hard because the router spends most of its time on crowded
@@ -59,6 +59,6 @@ if {$antennas > 0} {
 }
 
 # TIMING AFTER EXTRACTION
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_for_timing $::env(RCX_RULES)
 report_corners $stage_dir/timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators

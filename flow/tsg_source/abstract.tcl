@@ -17,5 +17,5 @@ if {$::env(CORNER) eq "slow"} {
 
 # TIMING VIEW
 # Only this corner's libraries are loaded, and the wires are those of the routed partition.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_for_timing $::env(RCX_RULES)
 write_timing_model -library_name tsg_source -cell_name tsg_source $stage_dir/tsg_source_$::env(CORNER).lib
