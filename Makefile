@@ -10,6 +10,7 @@ space = $(empty) $(empty)
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/fill_timing.mk
 -include flow/handoff.mk
 
 .PHONY: all kit synth ci signoff bench check-1024 check-1024-bad layer-record layer-record-check FORCE \

@@ -9,6 +9,7 @@ KLAYOUT ?= klayout
 include $(FLOW_DIR)/spares.mk
 include $(FLOW_DIR)/tsg_source.mk
 include $(FLOW_DIR)/kohala_tsg.mk
+include $(FLOW_DIR)/fill.mk
 
 # LIBRARIES
 PDK_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -121,9 +122,9 @@ $(PART)/final/tsg_source.def: $(STAMPS)/tsg_source-final
 
 $(PART)/final/final.odb: $(PART)/final/tsg_source.def ;
 
-# The GDS is streamed from the final DEF with the cells' and the SRAM's own layouts.
+# The GDS is streamed from the final DEF with the cells' and the SRAM's own layouts, and filled after.
 $(STAMPS)/tsg_source-gds: $(PART)/final/tsg_source.def $(FLOW_DIR)/merge_gds.py $(tsg_source_LEFS) $(CELL_GDS) $(KIT_DIR)/$(SRAM).gds
-$(PART)/final/tsg_source.gds: $(STAMPS)/tsg_source-gds
+$(PART)/final/tsg_source_unfilled.gds: $(STAMPS)/tsg_source-gds
 	DEF=$(PART)/final/tsg_source.def GDS=$@.part TOP=tsg_source LEFS='$(tsg_source_LEFS)' CELL_GDS='$(CELL_GDS) $(KIT_DIR)/$(SRAM).gds' \
 	  $(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py > $(PART)/final/merge_gds.log 2>&1 || { tail -20 $(PART)/final/merge_gds.log; exit 1; }
 	mv $@.part $@
@@ -214,10 +215,10 @@ $(TOP)/final/kohala_tsg.def: $(STAMPS)/kohala_tsg-final
 	mkdir -p $(@D)
 	$(call run_corner_stage,kohala_tsg,final,finish.tcl)
 
-# The top's GDS takes the partition's own GDS beside the cells' and the SRAM's layouts.
+# The top's GDS takes the partition's own filled GDS beside the cells' and the SRAM's layouts.
 $(STAMPS)/kohala_tsg-gds: $(TOP)/final/kohala_tsg.def $(PART)/final/tsg_source.gds $(FLOW_DIR)/merge_gds.py $(kohala_tsg_LEFS) \
                           $(CELL_GDS) $(KIT_DIR)/$(SRAM).gds
-$(TOP)/final/kohala_tsg.gds: $(STAMPS)/kohala_tsg-gds
+$(TOP)/final/kohala_tsg_unfilled.gds: $(STAMPS)/kohala_tsg-gds
 	DEF=$(TOP)/final/kohala_tsg.def GDS=$@.part TOP=kohala_tsg LEFS='$(kohala_tsg_LEFS)' CELL_GDS='$(CELL_GDS) $(KIT_DIR)/$(SRAM).gds $(PART)/final/tsg_source.gds' \
 	  $(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py > $(TOP)/final/merge_gds.log 2>&1 || { tail -20 $(TOP)/final/merge_gds.log; exit 1; }
 	mv $@.part $@

@@ -4,7 +4,8 @@ OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad \
              tsg_source-check kohala_tsg-check floorplan-check-bad floorplan-gap-bad floorplan-partition-bad floorplan-idle-bad \
              final-check-tsg_source final-check-kohala_tsg \
              clock-tree-check clock-tree-check-bad enable-faults \
-             spares-kept-tsg_source spares-kept-kohala_tsg floorplan-spares-bad floorplan-spares-bad-top spare-setup-bad
+             spares-kept-tsg_source spares-kept-kohala_tsg floorplan-spares-bad floorplan-spares-bad-top spare-setup-bad \
+             fill-bad fill-timing fill-timing-bad
 .PHONY: own-checks $(OWN_CHECKS) spare-figures spare-table
 
 # MODELS
