@@ -68,9 +68,25 @@ ls $3/run/*_density.lyrdb > /dev/null || { echo "density run of $1 left no repor
 cat $3/density.txt
 endef
 
-.PHONY: fill-bad $(foreach level,tsg_source kohala_tsg,density-$(level) density-$(level)-unfilled)
-$(foreach level,tsg_source kohala_tsg,density-$(level)): density-%: $(BUILD)/%/final/%.gds
-	$(call density_table,$<,$*,$(BUILD)/checks/density-$*)
+define density_rules
+density-$1: $(BUILD)/$1/final/$1.gds
+	$$(call density_table,$$<,$1,$(BUILD)/checks/density-$1)
 
-$(foreach level,tsg_source kohala_tsg,density-$(level)-unfilled): density-%-unfilled: $(BUILD)/%/final/%_unfilled.gds
-	$(call density_table,$<,$*,$(BUILD)/checks/density-$*-unfilled)
+density-$1-unfilled: $(BUILD)/$1/final/$1_unfilled.gds
+	$$(call density_table,$$<,$1,$(BUILD)/checks/density-$1-unfilled)
+endef
+$(foreach level,tsg_source kohala_tsg,$(eval $(call density_rules,$(level))))
+.PHONY: fill-bad $(foreach level,tsg_source kohala_tsg,density-$(level) density-$(level)-unfilled)
+
+# The whole die with no fill at either level, merged from the top's DEF and the partition's unfilled GDS,
+# for the specification's table before fill
+$(BUILD)/checks/die_unfilled/kohala_tsg.gds: $(BUILD)/kohala_tsg/final/kohala_tsg.def $(BUILD)/tsg_source/final/tsg_source_unfilled.gds
+	mkdir -p $(@D)
+	DEF=$< GDS=$@.part TOP=kohala_tsg LEFS='$(kohala_tsg_LEFS)' \
+	  CELL_GDS='$(CELL_GDS) $(KIT_DIR)/$(SRAM).gds $(BUILD)/tsg_source/final/tsg_source_unfilled.gds' \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py > $(@D)/merge_gds.log 2>&1 || { tail -20 $(@D)/merge_gds.log; exit 1; }
+	mv $@.part $@
+
+.PHONY: density-die-unfilled
+density-die-unfilled: $(BUILD)/checks/die_unfilled/kohala_tsg.gds
+	$(call density_table,$<,kohala_tsg,$(BUILD)/checks/density-die-unfilled)
