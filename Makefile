@@ -13,7 +13,7 @@ include tools/tools.mk
 -include scripts/fill_timing.mk
 -include flow/handoff.mk
 
-.PHONY: all kit synth ci signoff bench check-1024 check-1024-bad layer-record layer-record-check FORCE \
+.PHONY: all kit synth ci signoff bench check-1024 check-1024-bad layer-record layer-record-check layer-record-bad FORCE \
         $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) bench-$(level) signoff-$(level) drc-extra-$(level))
 
 # Every level through the last layout stage that the flow provides.
@@ -105,10 +105,18 @@ layer-record: all
 	$(PYTHON_EXE) scripts/gds_layers.py record $(LAYER_RECORD) kohala_tsg=$(BUILD)/kohala_tsg/final/kohala_tsg.gds \
 	  tsg_source=$(BUILD)/tsg_source/final/tsg_source.gds
 
-# The committed record must match the GDS that the flow rebuilds.
+# The committed record must match the GDS that the flow rebuilds, and a copy of the top with one
+# Activ shape moved by 5 nm must not.
 layer-record-check: all
 	$(PYTHON_EXE) scripts/gds_layers.py compare $(LAYER_RECORD) kohala_tsg=$(BUILD)/kohala_tsg/final/kohala_tsg.gds \
 	  tsg_source=$(BUILD)/tsg_source/final/tsg_source.gds
+
+layer-record-bad: all
+	mkdir -p $(BUILD)/checks/layer-record-bad
+	$(PYTHON_EXE) tests/cases/move_base_shape.py $(BUILD)/kohala_tsg/final/kohala_tsg.gds $(BUILD)/checks/layer-record-bad/kohala_tsg.gds
+	! $(PYTHON_EXE) scripts/gds_layers.py compare $(LAYER_RECORD) kohala_tsg=$(BUILD)/checks/layer-record-bad/kohala_tsg.gds \
+	  tsg_source=$(BUILD)/tsg_source/final/tsg_source.gds
+	@echo "layer-record-bad: the moved Activ shape failed the comparison, as it must"
 
 # SIGN-OFF
 # The early run reads the placed DEF where the flow wrote one, else the synthesized netlist.

@@ -5,7 +5,7 @@ OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad \
              final-check-tsg_source final-check-kohala_tsg \
              clock-tree-check clock-tree-check-bad enable-faults \
              spares-kept-tsg_source spares-kept-kohala_tsg floorplan-spares-bad floorplan-spares-bad-top spare-setup-bad \
-             fill-bad fill-timing fill-timing-bad
+             fill-bad fill-timing fill-timing-bad layer-record-check layer-record-bad
 .PHONY: own-checks $(OWN_CHECKS) spare-figures spare-table
 
 # MODELS
