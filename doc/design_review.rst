@@ -18,7 +18,8 @@ reviewer given the requirements, the plan and the specification's Spare
 cells section gave W1 onward. For release 1.5 the plan's review of the
 metal-only fix gave R33 to R37, and a reviewer given the requirements, the
 plan and the specification's section "Metal fix of release 1.5" gave X1
-onward.
+onward. For release 2.0 the plan's review of the base-layer spin and the
+fill gave R38 to R44.
 The release 1.4 reviewer also ran release 1.2's and release 1.3's partitions side by
 side for 399,737 cycles with random host traffic (113 main resets, 9,011
 ARM writes, 2,747 STOPs, configuration writes two cycles before ARM) and
@@ -824,3 +825,78 @@ guard bits and IR split were recomputed in that review and held.
      - minor
      - The section gives the placement per source and the reason.
      - none needed
+   * - R38
+     - A draft ID of 0x4B540101 sends bits 7:0 back to 1: software written
+       to release 1.5's interface note takes the part for release 1.4 and
+       subtracts two TRIG_IGNORED counts per start, which hides a real
+       missed start.
+     - serious
+     - Bits 7:0 are a revision that never repeats, 3 for release 2.0
+       (0x4B540103), and software tells the trigger rule by bits 7:0 of at
+       least 2; bits 15:8 count base-layer sets. The interface note states
+       the rule once.
+     - ``regmap`` and ``reset_main`` with the ID's field checks, and the
+       top's planted fault with the ID left at 0x4B540002
+   * - R39
+     - The kit's filler scripts fill only inside a seal ring, which neither
+       level draws, so the GDS comes back unfilled and the top misses
+       TopMetal2's 25% at 20%.
+     - serious
+     - The project's fill script defines each layer's region itself,
+       leaves no seal-ring shape and stops when a layer that it must fill
+       gets no shapes.
+     - ``fill-bad`` (the partition given the seal-ring layer as its region
+       stops with no GDS written), the top's density check in sign-off
+   * - R40
+     - Activ fill may not lie over a cell, and the unfilled die holds
+       33.09% Activ against 35%, so about 90,000 um² must come from the
+       margins, channels, gaps and halos.
+     - serious
+     - Activ fill goes only where no cell stands, with the kit's spacings
+       to the devices around it; the specification gives the measured
+       figures and the remedy if fill falls short.
+     - the top's density check in sign-off; the density tables in the
+       specification, section "Release 2.0"
+   * - R41
+     - Partition fill 0.1 um inside the outline and a top Metal3 wire 0.21
+       um outside it stand 0.31 um apart, under the 0.42 um fill spacing,
+       and only the top's DRC shows it.
+     - moderate
+     - The partition's metal fill stays at least 0.42 um inside its outline
+       (0.42 um on Metal2 and Metal3, 0.6 um on Metal4 and Metal5, 0.82 um
+       on Metal1).
+     - the top's DRC on the filled GDS in sign-off
+   * - R42
+     - The partition ties its scan outputs like the top, and release 1.4's
+       partition holds four ``sg13g2_buf_1`` on the tie net with no load;
+       a partition kept byte-equal to release 1.4 fails the new rule on
+       cells that drive nothing.
+     - moderate
+     - Both levels are laid out again with the stitching that removes every
+       cell left without a load, and the partition is signed off anew. Its
+       stitched netlist differs from release 1.4's by the four buffers and
+       the inverter in front of them alone.
+     - ``tsg_source-check``, ``kohala_tsg-check``, ``final-check-LEVEL``,
+       ``floorplan-idle-bad`` (a tie and an unloaded buffer added)
+   * - R43
+     - Keep-out triggers of 0.3 ns setup or 0.03 ns hold at each level sit
+       below the held bars: flat ``dac_*`` hold is +0.071 ns against 0.05
+       ns, so fill that delays the partitions' clock by 22 ps breaks the
+       bar with no trigger, and no flat run with fill exists.
+     - moderate
+     - The fill estimate runs at each level and flat, at both corners in
+       both modes, against every held bar.
+     - ``fill-timing`` and ``fill-timing-bad``, recorded as estimates in
+       the release record
+   * - R44
+     - Without a reset the phase registers still clear at the first edge
+       after the main reset, because ``trig_q`` is 0 until then, so a
+       request held across the reset's end passes on both designs. And the
+       extra DRC rules do not run in a release of over 10,000 cells.
+     - moderate
+     - The four-state check holds the main reset with ``clk_main`` still
+       and requires the phase registers known. The extra rules run once
+       apart on each level's filled GDS, recorded in the release record.
+     - ``xprop-kohala_tsg`` on the RTL, synthesis and routed netlist,
+       ``xprop-phase-bad`` (release 1.5's phase registers without reset),
+       ``drc-extra-tsg_source``, ``drc-extra-kohala_tsg``

@@ -100,7 +100,9 @@ trigger input register. From release 1.5 a request counts once for each
 the cycle in which the input register's request rises, and every third
 cycle after it while the request stays 1. A request of one, two or three
 cycles is one trigger, and one of k reference cycles (3k cycles) is k
-triggers. Releases 1.4 and earlier count every cycle of a request. Edge 0
+triggers. Releases 1.4 and earlier count every cycle of a request. The main
+reset clears the count, with or without ``clk_main`` running, from release
+2.0. Edge 0
 is the edge at which the input register loads a rising request. For a
 source that is READY, the output register that carries that source's first
 sample in lane 0 loads at edge L = 11, so ``dac_frame`` is 1 in the cycle
@@ -166,7 +168,7 @@ Top registers
 ======= ============== ==== ========= =======================================
 Address Name           Type Domain    Fields
 ======= ============== ==== ========= =======================================
-0xC000  ID             RO   clk_apb   0x4B540002; [7:0] metal revision
+0xC000  ID             RO   clk_apb   0x4B540103; [15:8] base, [7:0] rev
 0xC004  SCRATCH        RW   clk_apb   [31:0] free for software, reset 0
 0xC008  BRIDGE_STATUS  RO   clk_apb   [0] main domain seen in reset
 0xC010  OUT_CTRL       RW   clk_main  [0] OUT_EN, [7:4] NOISE_LEVEL
@@ -175,8 +177,12 @@ Address Name           Type Domain    Fields
 0xC01C  TRIG_SOFT      WO   clk_main  [3:0] start trigger of source n; reads return 0
 ======= ============== ==== ========= =======================================
 
-ID bits 7:0 give the metal revision of the base layers: 1 for the layers as
-made (release 1.4 and earlier read 0x4B540001) and 2 for release 1.5.
+ID bits 7:0 are a revision that every release changing the function counts
+up and that never repeats: 1 for release 1.4 and earlier (0x4B540001), 2 for
+release 1.5 (0x4B540002) and 3 for release 2.0. Software tells the trigger
+rule of release 1.5 and later by bits 7:0 of at least 2. Bits 15:8 count the
+base-layer sets since the field was defined: 0 through release 1.5 and 1 for
+release 2.0. Bits 31:16 read 0x4B54.
 Unlisted offsets in 0xC000 to 0xC01F are unmapped. The main-domain
 registers exist only in the ``clk_main`` domain, so a read always returns
 the value in use, and they are reset by ``rst_main_n`` alone.

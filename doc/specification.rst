@@ -1231,3 +1231,174 @@ in all                                     96
 The router moves a few neighbours as well. The bound of 150 leaves room
 for 54. The fix's own count of nets whose wire shapes changed is 102: the
 96 touched nets and 6 neighbours.
+
+Release 2.0
+-----------
+
+Release 2.0 is the next base-layer set. It takes release 1.5's metal fix
+into the RTL, lays both levels out again from release 1.4's floorplans,
+and hands the block off filled and held to the kit's density rules. The
+function at every port is release 1.5's, with two changes.
+
+Function
+~~~~~~~~
+
+* The eight phase registers of the trigger rule take the main reset like
+  ``trig_q``, so the top's whole reset state is known from the reset
+  alone, without a ``clk_main`` edge. Release 1.5's phase registers had no
+  reset and cleared at the first edge of the main reset.
+* ID reads 0x4B540103. The interface note gives the rule of its fields
+  once (revision 3 in bits 7:0, base-layer set 1 in bits 15:8).
+
+``eco/rtl.patch`` and ``eco/tb.patch`` of release 1.5 are part of
+``rtl/`` and ``tb/tb.sv`` now, and release 1.5's configuration, patches,
+fix stage and make rules have left the build. Release 1.5 stays buildable
+at its commit d788377. The GDS layer record generator
+(``scripts/gds_layers.py``), the fix-net routing procedure
+(``tools/route_fix.tcl``) and the spare checks' count of taken spares stay
+for the next metal fix.
+
+Layout
+~~~~~~
+
+Both levels keep release 1.4's floorplans, pins, outlines, power grids,
+capture bus layers and spare grids (40 and 26 clusters, none in use). The
+phase registers join the arm's west region with the APB block, the bridge
+and ``trig_q``, and the clock tree gives them leaves of their own
+(``clknet_leaf_9`` to ``clknet_leaf_12`` of ``clk_main``, shared with
+``trig_q`` alone of the trigger logic), instead of release 1.5's far leaves.
+
+Scan stitching moves each scan output from the constant that synthesis
+gave it to its chain's last flop. It now removes every cell that the move
+leaves without a load, and then every cell that drives only removed
+cells, so no buffer stays behind a removed tie:
+
+================ ========================================================
+Level            Cells removed at stitching
+================ ========================================================
+``tsg_source``   ``_35027_`` to ``_35030_`` (``sg13g2_buf_1``) and
+                 ``rebuffer16`` (``sg13g2_inv_2``), which the first
+                 placement's buffering had put on the tie net in front of
+                 them
+``kohala_tsg``   the tie cell (``sg13g2_tielo``, ``_18366_`` in this
+                 synthesis, ``_18352_`` in release 1.4's) and its four
+                 ``sg13g2_buf_1`` in the north margin
+================ ========================================================
+
+The partition's stitched netlist, after global placement and stitching,
+differs from release 1.4's by exactly these five cells (22,484 cells
+against 22,479, compared by instance name and cell). Placement, the trees,
+repair and routing then run again on it, so the routed netlists differ in
+the repair buffers and sizes they chose (23,836 instances in release 1.4's
+routed partition, 23,888 in release 2.0's). The floorplan check fails on
+any cell whose outputs drive nothing, other than unused spares (fill, tap
+and antenna cells have no outputs), on the placed and on the final
+database of each level.
+
+Fill
+~~~~
+
+The kit's density rules hold for the whole die. Measured on release 2.0's
+unfilled GDS the die misses Activ's 35% minimum, every metal from Metal1
+to Metal5 and TopMetal2's 25% minimum (table below). The kit's filler
+scripts fill only inside a seal ring, which neither level draws, so the
+project's fill script (``scripts/gds_fill.py``) defines each layer's region
+itself and fills with the kit's filler sizes and spacings. It writes the
+fill into each level's own top cell of the GDS alone, on the layers'
+filler datatypes; the databases and the LEF abstracts carry no fill. It
+stops when a layer that it must fill gets no shapes.
+
+Activ may not lie over a cell, so its region is the level's outline less
+every cell and block outline, less the kit's spacings to the devices
+around it (0.42 um to Activ, 1.1 um to GatPoly and Cont, 1 um to NWell).
+That leaves the margins, the channels between the partitions, the gaps
+between macros and rows, and the macro halos. Metal fill keeps its
+spacing from every drawn shape of its layer in the cells and blocks too,
+and stays out of a block that draws the layer. The partition fills Activ
+and Metal1 to Metal5, with its metal fill at least 0.42 um inside its
+outline (design review R41). The top fills Activ and Metal1 to Metal5
+outside the partitions and TopMetal2 between its straps, over the
+partitions too, since they draw no TopMetal2. TopMetal1 stays at 28.6%
+with no fill.
+
+================ ===================== ==================== ==============
+Layer            Fillers (um)          Spacing to drawn     Inside outline
+================ ===================== ==================== ==============
+Activ            3.4 x 3.4 at 1.6,     0.42 Activ, 1.1      1.39
+                 then 2 x 2 at 1.2     GatPoly, 1 NWell
+Metal1           3.5 x 3.5 at 1.5,     0.6                  0.82
+                 then bars
+Metal2, Metal3   5 x 5 at 0.6, then    0.42                 0.42
+                 bars 5 to 1 um long
+Metal4, Metal5   4 x 4 at 2, then bars 0.6                  0.6
+TopMetal2        5 x 10 at 3.05        3.0                  3.0
+================ ===================== ==================== ==============
+
+Bars run along each layer's routing direction and fill the room between
+parallel wires. Metal2 and Metal3, which carry most of the routing, take
+the kit's minimum spacing of 0.42 um, because they reach 35% over the die
+only with it. The other layers keep 0.6 um, which lowers their coupling to
+the wires beside them. Each polygon of a region gets its own filler
+raster, so fillers of two polygons can face each other across a gap under
+the filler space; of each such pair the later filler goes (109 and 155
+fillers of Metal2 in the partition and the top).
+
+Density
+~~~~~~~
+
+Measured with the kit's density rules (``run_drc.py --density_only``) over
+the whole die of 4,727,064 um², on release 1.5's GDS as handed off, on
+release 2.0's GDS with no fill at either level (``make
+density-die-unfilled``), and on release 2.0's filled GDS (``make
+density-kohala_tsg``). The partition's own figures (``make
+density-tsg_source``, 1,029,629 um²) only show where the die's fill comes
+from, since only the whole die is judged.
+
+========= ============ =========== =========== ============ ============ ==============
+Layer     Limits       Release 1.5 Release 2.0 Release 2.0  Partition    Partition
+                       unfilled    unfilled    filled       unfilled     filled
+========= ============ =========== =========== ============ ============ ==============
+Activ     35% to 55%   33.09%      33.14%      35.74%       34.12%       35.87%
+GatPoly   15% or more  21.07%      21.05%      21.05%       21.46%       21.46%
+Metal1    35% to 60%   29.19%      29.22%      41.48%       30.46%       40.63%
+Metal2    35% to 60%   16.38%      16.40%      37.10%       18.07%       35.90%
+Metal3    35% to 60%   20.70%      20.77%      38.79%       21.80%       38.46%
+Metal4    35% to 60%   17.72%      17.74%      37.49%       19.20%       38.19%
+Metal5    35% to 60%   9.13%       9.19%       39.60%       8.29%        40.52%
+TopMetal1 25% to 70%   28.58%      28.59%      28.59%       9.08%        9.08%
+TopMetal2 25% to 70%   20.03%      20.03%      40.37%       0.00%        0.00%
+========= ============ =========== =========== ============ ============ ==============
+
+Unfilled, release 2.0's die also misses 25% in 24, 20, 24 and 24 of its
+800 um windows on Metal2 to Metal5 (rules M2Fil.h to M5Fil.h). Filled, it
+meets every density rule of the kit, windows included, with no marker.
+
+Activ needed 35% of 4,727,064 um² less the 1,566,556 um² drawn, about
+88,000 um², from the cell-free areas. Each partition fills 18,097 um² in
+its margins, halos and the gaps beside its rows, and the top 50,487 um² in
+its margins, the arm's edges and the channels between the partitions,
+122,875 um² in all, which brings the die to 35.74%. No further remedy was
+needed, so only one fill attempt stands (``runs/release_2.0.rst``). The
+margin over 35% is about 35,000 um² of Activ: a later change that takes more
+area for cells than that, or narrows the margins, must add Activ
+elsewhere.
+
+Fill and timing
+~~~~~~~~~~~~~~~
+
+Sign-off extracts the databases, which carry no fill, so the fill's effect
+on timing is estimated apart (``make fill-timing``). Each level's final
+database is extracted twice with the flow's extraction rules, once as it
+is and once with every filler of its GDS added as a shape of a grounded
+net. Floating fill is counted as grounded, which overstates its
+capacitance. The difference for each net is added to sign-off's SPEF of
+each corner, scaled as sign-off scales its corners (1.12 slow, 0.88 fast),
+and each level alone and both levels flat are timed at both corners in
+both modes against every held bar. Fill across the level boundary (top
+fill beside partition wires at the outline, TopMetal2 fill over the
+partitions) is not counted, and the top alone reads the partition's
+unfilled timing views, so the flat runs are the ones that cover both.
+The figures are in the release record, marked as estimates beside the
+signed ones. Fill adds 10.0% to the partition's wire capacitance and 5.6%
+to the top's; setup loses up to 0.2 ns at the top, on the capture bus
+(``cap_out``), and hold gains everywhere, so no keep-out had to be widened.
