@@ -71,3 +71,8 @@ release_1.5_eco2_main,2026-12-24,d788377,kohala_tsg-eco2,signoff,1.126,0,0.077,,
 release_1.5,2026-12-24,d788377,tsg_source,signoff,1.192,0,0.107,,0,20236,378540,"make signoff in a fresh clone beside the lock, 4567 s (exit 1, see kohala_tsg-eco2): SIGNOFF PASS 30; --release SIGNOFF PASS 30 in 675 s"
 release_1.5,2026-12-24,d788377,kohala_tsg,signoff,1.126,0,0.082,,0,10591,228426,"release 1.4's top by its own configuration in the same run, SIGNOFF PASS 32; --release SIGNOFF PASS 32 in 1225 s"
 release_1.5,2026-12-24,d788377,kohala_tsg-eco2,signoff,1.126,0,0.077,,0,10590,228430,"same run: bench build killed for memory by a --release run started beside it (ERROR); own checks all passed, flat hold +0.071 ns; --release alone SIGNOFF PASS 33 with record and 3 faults in 1505 s; DEF, netlist, GDS equal to the main build's"
+fill_a1,2026-12-24,bd5e946,tsg_source,signoff,,,,,72,20236,380291,"first fill, sign-off DRC of the partition alone with the kit's extra rules: 37, 28, 5 and 3 markers of M2Fil.b to M5Fil.b (filler to filler under 0.42 um across two fill polygons); Activ 35.87% of the partition"
+fill_a2,2026-12-24,bd5e946,tsg_source,signoff,,,,,0,20236,380291,"fillers closer than the filler space dropped (109 Metal2, 43 Metal3, 7 Metal4, 3 Metal5): extra-rule DRC 0 markers; whole die after fill Activ 35.74%, Metal1-Metal5 37.10-41.48%, TopMetal2 40.37%, no density rule missed"
+release_2.0_tsg_source,2026-12-24,3e1221c,tsg_source,signoff,1.270,0,0.108,,0,20236,380291,"SIGNOFF PASS 29 on the main build with --record: 23.06 mW over the window, IR 0.068%, filled GDS (DRC with the extra rules, LVS clean)"
+release_2.0_kohala_tsg,2026-12-24,3e1221c,kohala_tsg,signoff,0.990,0,0.068,,0,10606,230910,"main build with --record: SIGNOFF FAIL 29 passed, mutants and gatesim failed on the bench's clock hold in reset_main (bench fix b357386, gate-level runs then 24 of 24); 121.39 mW, IR 0.162%, density met, 3 faults caught"
+drc_extra_2.0,2026-12-24,3e1221c,kohala_tsg,drc,,,,,0,10606,230910,"the kit's DRC with the extra rules on both levels' filled GDS: partition 3 of 3 in 613 s, top 3 of 3 in 767 s, no marker"
