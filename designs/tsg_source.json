@@ -55,11 +55,11 @@
       "+test=latency",
       "+test=loops",
       "+test=drift",
-      "+test=echo_sat",
-      "+test=noise",
-      "+test=reset_main",
+      "+test=echo_sat+held_request",
+      "+test=noise+soft_held",
+      "+test=reset_main+reset_held",
       "+test=reset_apb+soft_reset",
-      "+test=reset_cap",
+      "+test=reset_cap+arming_held",
       "+test=regmap+soft_trigger",
       "+test=arm_trigger+soft_merge",
       "+test=bridge_r6+soft_states"
