@@ -9,10 +9,20 @@ note (Kohala-TSG interface), and the floorplan, clocking and budgets in the
 specification (Kohala-TSG specification).
 
 The block's outline is 1,849.92 um by 2,555.28 um, 4,727,064 um²
-(*layout*), and the partition's 898.72 um by 1,145.56 um. Both levels pass
-sign-off with their outline goals. The partitions stand in two columns
-around a horizontal arm of top logic, and each faces all its signal pins to
-the arm.
+(*layout*), and the partition's 898.72 um by 1,145.56 um. Both levels meet
+their outline goals. The partitions stand in two columns around a
+horizontal arm of top logic, and each faces all its signal pins to the
+arm.
+
+Release 2.0 is the current hand-off. It takes release 1.5's metal fix into
+the RTL, gives the fix's phase registers the main reset, lays both levels
+out again from release 1.4's floorplans and hands them off with fill in
+their GDS (section "Release 2.0" below). Figures marked ``release_2.0``
+come from release 2.0's release run, ``make signoff`` in a fresh clone of
+e25bb9b, which gave SIGNOFF PASS at both levels (``runs/release_2.0.rst``);
+its timing, power and IR figures equal those of the recorded runs
+``release_2.0_tsg_source`` and ``release_2.0_kohala_tsg`` on the same
+databases. Flat timing and the clock-tree figures name their own runs.
 
 Release 1.2 (commit 161fc59) added the software trigger TRIG_SOFT to
 release 1.1's top as a functional ECO and handed off the ECO's top. From
@@ -24,19 +34,17 @@ clusters of spare cells for a later metal-only fix (section "Spare cells"
 below), and clocks the top's output registers later so that flat timing
 keeps hold at the ``dac_*`` outputs. Release 1.5 is a metal-only fix of
 release 1.4's top that counts one start trigger per reference cycle of
-request and raises the ID's metal revision (section "Metal fix of release
-1.5" below), and it is the top handed off from release 1.5 on. Figures
-marked ``release_1.5`` come from the fixed top's sign-off run recorded in
-``runs/release_1.5.rst``. Figures marked ``release_1.4`` come
-from the sign-off runs of release 1.4 recorded in ``runs/release_1.4.rst``,
-and figures marked ``release_1.3`` from those of release 1.3 in
-``runs/release_1.3.rst``. Figures marked ``release_1.1`` come
-from that
-release's run, ``make signoff`` in a fresh clone of commit d34fc55 (run
-record "Release 1.1"). Release 1.2's run, ``make signoff`` in a fresh clone
-of commit 1deaa2f (run record "Release 1.2"), gave the same figures for the
-ECO's top to the stated digits. Figures marked *layout* depend on the top's
-floorplan. Release 1.0 is commit 629fb20.
+request (section "Release 1.5" below). Figures marked ``release_1.5`` come
+from the fixed top's sign-off run recorded in ``runs/release_1.5.rst``.
+Figures marked ``release_1.4`` come from the sign-off runs of release 1.4
+recorded in ``runs/release_1.4.rst``, and figures marked ``release_1.3``
+from those of release 1.3 in ``runs/release_1.3.rst``. Figures marked
+``release_1.1`` come from that release's run, ``make signoff`` in a fresh
+clone of commit d34fc55 (run record "Release 1.1"). Release 1.2's run,
+``make signoff`` in a fresh clone of commit 1deaa2f (run record "Release
+1.2"), gave the same figures for the ECO's top to the stated digits.
+Figures marked *layout* depend on the top's floorplan. Release 1.0 is
+commit 629fb20.
 
 Hand-off views
 --------------
@@ -50,7 +58,8 @@ Nothing there is committed. From routed databases the step takes about
 View                              File                                    Written by
 ================================= ======================================= ==================================================
 layout                            ``LEVEL.gds``                           the finishing stage, with the cells, SRAMs and
-                                                                          partitions merged in
+                                                                          partitions merged in, and the fill (section
+                                                                          "Release 2.0")
 LEF abstract                      ``LEVEL.lef``                           the partition's abstract stage, and for the top
                                                                           ``flow/handoff_lef.tcl``
 timing views                      ``LEVEL_{slow,typ,fast}.lib``           the partition's abstract stage, and for the top
@@ -78,7 +87,8 @@ a comment under its header.
 
 The top's LEF closes Metal1 to TopMetal1 over the whole die, the layers of
 its own signal routing. TopMetal2 shows only the supply straps, which are
-the ``VDD`` and ``VSS`` pins.
+the ``VDD`` and ``VSS`` pins, and the GDS holds fill between them (section
+"Release 2.0").
 
 Constraints
 ~~~~~~~~~~~
@@ -176,16 +186,17 @@ Static IR drop is split as 2.0% inside a partition and 1.0% at the top, 3%
 in all for the block. Each level was analysed with ideal supplies at its own
 pins, with the power of the workload below at 1.20 V.
 
-============== ===== ==================== ==================== =========================
+============== ===== ==================== ==================== ===========================
 Level          Share VDD                  VSS                  Run
-============== ===== ==================== ==================== =========================
-``tsg_source`` 2.0%  0.054% (0.64 mV)     0.058% (0.70 mV)     ``release_1.4``
-``kohala_tsg`` 1.0%  0.127% (1.52 mV)     0.159% (1.91 mV)     ``release_1.5``, *layout*; the same in ``release_1.4``
-============== ===== ==================== ==================== =========================
+============== ===== ==================== ==================== ===========================
+``tsg_source`` 2.0%  0.049% (0.59 mV)     0.068% (0.81 mV)     ``release_2.0``
+``kohala_tsg`` 1.0%  0.145% (1.73 mV)     0.162% (1.94 mV)     ``release_2.0``, *layout*
+============== ===== ==================== ==================== ===========================
 
-The two drops add, so a partition cell sees at most 0.18% on ``VDD`` and
-0.22% on ``VSS`` below the top's pins (*layout*). The chip's own drop up to
-those pins is outside this budget.
+Release 1.5 gave 0.058% in the partition and 0.159% at the top on
+``VSS``. The two drops add, so a partition cell sees at most 0.19% on
+``VDD`` and 0.23% on ``VSS`` below the top's pins (*layout*). The chip's
+own drop up to those pins is outside this budget.
 
 Clocks
 ------
@@ -214,10 +225,48 @@ latency at each port:
 ========== ======== ======== ======== =====================================
 Clock      Slow     Typical  Fast     Run
 ========== ======== ======== ======== =====================================
-clk_main   1.855 ns 1.181 ns 0.803 ns ``release_1.5``, *layout*
-clk_apb    0.746 ns 0.470 ns 0.312 ns ``release_1.5``, *layout*
-clk_cap    0.783 ns 0.515 ns 0.361 ns ``release_1.5``, *layout*
+clk_main   1.832 ns 1.157 ns 0.775 ns ``release_2.0``, *layout*
+clk_apb    0.787 ns 0.490 ns 0.320 ns ``release_2.0``, *layout*
+clk_cap    0.756 ns 0.488 ns 0.338 ns ``release_2.0``, *layout*
 ========== ======== ======== ======== =====================================
+
+Release 1.5 gave 1.855 ns, 0.746 ns and 0.783 ns at the slow corner.
+
+The project's clock-tree check times both routed levels linked, with the
+partition's parasitics on all four instances, and holds ``clk_main`` to
+0.5 ns of skew and 2.5 ns of insertion delay at the slow corner, and
+``clk_apb`` and ``clk_cap`` to 0.3 ns of skew. ``make clock-tree-check``
+in the release run, with both levels' sign-off layouts and parasitics,
+gave ``clk_main`` skew 0.406 ns at the slow corner (insertion 1.761 to
+2.167 ns) and 0.192 ns at the fast one. On the main build at bd5e946,
+with both levels read from their final netlists and the flow's
+extraction, it gave:
+
+========== ====== =========== ================ ======== =========
+Clock      Corner Registers   Insertion (ns)   Skew     Skew 1.5
+                              min, mean, max
+========== ====== =========== ================ ======== =========
+clk_main   slow   12,202 and  1.706, 1.932,    0.400 ns 0.421 ns
+                  8 SRAMs     2.106
+clk_main   fast               0.767, 0.884,    0.197 ns 0.203 ns
+                              0.964
+clk_apb    slow   126         0.729, 0.766,    0.076 ns 0.065 ns
+                              0.805
+clk_apb    fast               0.316, 0.331,    0.039 ns 0.032 ns
+                              0.355
+clk_cap    slow   386         0.741, 0.762,    0.042 ns 0.043 ns
+                              0.782
+clk_cap    fast               0.350, 0.375,    0.041 ns 0.037 ns
+                              0.391
+========== ====== =========== ================ ======== =========
+
+Release 1.5's skew is the same check at d788377 with that release's
+sign-off parasitics. Given both levels' ``release_2.0`` layouts and
+parasitics, the check reads 0.406 ns of ``clk_main`` skew at the slow
+corner. With the phase registers on leaves of their own, the top's worst
+clock slew is 84.58 ps at the typical corner against sign-off's 150 ps,
+at a synchronizer of the bridge (``release_2.0``), where release 1.5 had
+144.92 ps at a far phase register.
 
 Software trigger
 ----------------
@@ -237,9 +286,9 @@ a reset.
 
 Release 1.2 brought the software trigger as a functional ECO that changed
 no port, pin, outline, placement or clock tree of release 1.1's top.
-Releases 1.3 and 1.4 write the hand-off views of the top from the top's
-own final database (``build/kohala_tsg/final``), and release 1.5 from the
-metal fix's (``build/kohala_tsg-eco2/final``).
+Releases 1.3, 1.4 and 2.0 write the hand-off views of the top from the
+top's own final database (``build/kohala_tsg/final``), and release 1.5
+wrote them from the metal fix's.
 
 Start requests
 ~~~~~~~~~~~~~~
@@ -264,22 +313,121 @@ cycle that it lasts. The analyzer's timing block may rely on this rule:
 
 Releases 1.4 and earlier count every ``clk_main`` cycle of a request, so a
 three-cycle request adds two counts to TRIG_IGNORED there. Software tells
-the two apart by the ID's low byte.
+the two apart by ID bits 7:0 (section "Release 2.0").
 
-Metal fix of release 1.5
-------------------------
+Release 2.0
+-----------
 
-The ID register reads 0x4B540002 from release 1.5 on. Its bits 7:0 are the
-metal revision of the base layers: 1 for the layers as made (releases 1.4
-and earlier, 0x4B540001) and 2 for release 1.5.
+Release 2.0 is a new base-layer set of both levels. Every port behaves as
+in release 1.5, the phase registers now take the main reset (section
+"Resets") and the ID reads 0x4B540103. The pins, outlines, power grids,
+capture bus tracks and spare grids are release 1.4's, and no spare of
+either level is in use. The top's eight phase registers stand beside
+``trig_q`` at the arm's west end, on ``clk_main`` leaves of their own. The
+floorplan check finds no cell that drives nothing, unused spares aside, in
+the placed databases of both levels and in the top's final one.
 
-The fix is made in 37 of the top's spare cells at the arm's west end and
-changes no cell, pin, port, outline or clock tree cell of release 1.4's
-top; the eight taken spare flops join the ``clk_main`` tree as new sinks.
-The partitions are release 1.4's, with their views. Compared with a record
-by layer of release 1.4's signed-off GDS (``eco/release_1.4_layers.csv``),
-the fixed top's GDS changes these masks alone, and every other layer of
-both levels is equal (``make eco2-masks``, ``release_1.5``).
+ID
+~~
+
+ID reads 0x4B540103, and the interface note, section "Top registers",
+gives its fields. Software tells the trigger rule of release 1.5 and later
+(section "Start requests") by bits 7:0 of at least 2. It should not
+compare the whole word, since bits 15:8 count base-layer sets and change
+with the next one.
+
+Fill in the GDS
+~~~~~~~~~~~~~~~
+
+The GDS of both levels carries fill, in the level's own top cell on the
+kit's filler datatype of each layer (``1/22`` for Activ, ``8/22`` to
+``67/22`` for Metal1 to Metal5, ``134/22`` for TopMetal2). The databases,
+LEF abstracts, netlists, timing views and SPEF carry none. Every filler
+keeps the spacing below from the drawn shapes of its layer in the cells,
+the SRAMs and the partitions, and stays inside the level's outline by the
+inset below:
+
+=========== ========================= ===================== ====== =========== ===========
+Layer       Fillers (um)              Spacing to drawn (um) Inset  Partition   Top
+                                                            (um)   (um²)       (um²)
+=========== ========================= ===================== ====== =========== ===========
+Activ       3.4 x 3.4 at 1.6, then    0.42 Activ, 1.1       1.39   18,097      50,487
+            2 x 2 at 1.2              GatPoly and Cont,
+                                      1 NWell
+Metal1      3.5 x 3.5 at 1.5, then    0.6                   0.82   104,671     160,874
+            bars
+Metal2      5 x 5 at 0.6, then bars   0.42                  0.42   183,533     244,605
+Metal3      5 x 5 at 0.6, then bars   0.42                  0.42   171,516     165,418
+Metal4      4 x 4 at 2, then bars     0.6                   0.6    195,456     151,461
+Metal5      4 x 4 at 2, then bars     0.6                   0.6    331,875     110,173
+TopMetal2   5 x 10 at 3.05            3.0                   3.0    none        961,800
+=========== ========================= ===================== ====== =========== ===========
+
+Bars are 1 or 2 um wide and 1 to 5 um long along the layer's routing
+direction, 0.6 um apart. The areas are from the fill logs of each level's
+final GDS on the main build.
+
+* Activ fill stands only where no cell or macro stands: in the margins,
+  the channels and gaps between rows and macros, and the macro halos.
+* The partition fills Activ and Metal1 to Metal5 inside its outline. Its
+  metal fill stays at least 0.42 um inside the outline, so a top wire that
+  is legal at the outline keeps the fill spacing.
+* The top fills Activ and Metal1 to Metal5 outside the partitions, in the
+  arm, the column gap and the margins, and keeps the filler space to the
+  partitions' own fill, which its GDS merges in first. It fills TopMetal2
+  between its supply straps over the whole die, the partitions included,
+  since they draw no TopMetal2.
+* TopMetal1 carries no fill at either level. Over the partitions it holds
+  the capture bus and the partitions' straps, and the die reaches 28.59%
+  TopMetal1 without fill against the kit's 25%.
+
+The kit's density rules over the whole die, before and after fill:
+
+=========== ============= ============ ============
+Layer       Kit's range   No fill      Filled
+=========== ============= ============ ============
+Activ       35% to 55%    33.14%       35.74%
+GatPoly     15% or more   21.05%       21.05%
+Metal1      35% to 60%    29.22%       41.48%
+Metal2      35% to 60%    16.40%       37.10%
+Metal3      35% to 60%    20.77%       38.79%
+Metal4      35% to 60%    17.74%       37.49%
+Metal5      35% to 60%    9.19%        39.60%
+TopMetal1   25% to 70%    28.59%       28.59%
+TopMetal2   25% to 70%    20.03%       40.37%
+=========== ============= ============ ============
+
+The filled die misses no rule of the kit's density deck, windows included
+(``make density-kohala_tsg``). Without fill at either level it missed
+Activ, Metal1 to Metal5 and TopMetal2, and 20 to 24 windows on each of
+Metal2 to Metal5 (``make density-die-unfilled``). Both runs are on the
+main build at bd5e946.
+
+Chip-level fill
+~~~~~~~~~~~~~~~
+
+* The block meets the kit's density rules with its own fill, so chip fill
+  on every layer must stay outside the top's outline.
+* The top's fill keeps at least 0.42 um inside the outline on every metal,
+  1.39 um on Activ and 3.0 um on TopMetal2, so chip fill or wires that are
+  legal at the outline keep the kit's fill spacing to it.
+* The LEF abstract closes Metal1 to TopMetal1 over the whole die but shows
+  TopMetal2 open between the supply straps, where the GDS holds fill. A
+  chip flow that places fill or routes from the LEF must therefore take
+  the whole outline as a keep-out on TopMetal2 as well.
+* TopMetal1 over the partitions carries the capture bus and no fill. The
+  bus's timing, and the fill estimate in section "Ports and budgets",
+  assume that none is added there.
+
+Release 1.5
+-----------
+
+Release 1.5 (commit d788377, tag v1.5) was a metal-only fix of release
+1.4's top in 37 of its spare cells at the arm's west end, with ID
+0x4B540002. It changed no cell, pin, port, outline or clock tree cell of
+release 1.4's top, and the partitions and their views were release 1.4's.
+Compared with a record by layer of release 1.4's signed-off GDS, the fixed
+top's GDS changed these masks alone (``release_1.5``):
 
 ======== ============ ============ ============
 Mask     GDS layer    Shapes 1.4   Shapes 1.5
@@ -295,31 +443,9 @@ Via4     66/0         294,400      294,496
 Metal5   67/0         99,617       99,777
 ======== ============ ============ ============
 
-TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so the capture
-bus and the supply grid are release 1.4's. The taken spares keep their
-names. ``build/kohala_tsg-eco2/final/taken_spares.txt`` lists each with
-its function, and the specification's section "Metal fix of release 1.5"
-gives the mapping.
-
-================================== ================================================
-Function                           Taken spares (clusters)
-================================== ================================================
-phase registers, two per source    ``sdfrbpq_1`` of c14, c15, c01, c02, c17, c16,
-                                   c04, c03
-trigger and phase logic            per source a NOR2, two NAND2 and two inverters
-                                   in the same clusters
-south scan enable leaf             two NOR2 as inverters, c04 and c01
-phase registers' reset pins held   a NOR2 on its ties, c17, and the tie-high net
-                                   ``net4493``
-ID bits 1:0                        three NOR2 (c14, c13, c00), two NAND2 (c13,
-                                   c00) and an inverter (c13)
-================================== ================================================
-
-No cluster gave more than one cell of a kind, and only kinds that every
-cluster holds twice were taken, so every cluster still holds one of each
-kind and the distance of 139.08 um from any logic site of the top to its
-nearest cluster holds for every kind (``top-final-check``). A later metal
-fix can take the remaining spares by the same rules.
+TopVia1, TopMetal1, TopVia2 and TopMetal2 were unchanged. The fix's
+stage, its list of taken spares and its make rules stay at that commit,
+which still builds and signs off release 1.4's two levels and the fix.
 
 Resets
 ------
@@ -329,6 +455,12 @@ asynchronously. Each must be held low for at least 80 ns and is released inside
 the block through a two-stage synchronizer of its own clock. The clocks
 should run while a reset is asserted, because each half of the APB bridge
 sees the other domain's reset only through a synchronizer.
+
+From release 2.0 the trigger's phase registers take the main reset like
+the trigger input register, so the trigger logic is known from
+``rst_main_n`` alone, before any ``clk_main`` edge. Release 1.5's phase
+registers had no reset and cleared only at the first ``clk_main`` edge of
+a main reset.
 
 The resets can be asserted and released in any order. The testbench
 releases the main reset 0 to 50 ns after the APB reset, and resets each
@@ -384,44 +516,51 @@ its data while a toggle tag is in flight. ``clk_cap`` shares no path with the
 other clocks. The partition's own port budgets are in the specification,
 section "Budgets".
 
-========================== ============== ============== ============== ===================================
-Worst slack                ``tsg_source`` ``kohala_tsg`` ``kohala_tsg`` Run
-                                          1.5            1.4
-========================== ============== ============== ============== ===================================
-setup, slow corner         +1.192 ns      +1.126 ns      +1.126 ns      ``release_1.5``, ``release_1.4``
-hold, fast corner          +0.107 ns      +0.077 ns      +0.082 ns      ``release_1.5``, ``release_1.4``
-flat setup, slow corner                   +1.077 ns      +1.077 ns      ``release_1.5``, ``release_1.4``
-flat hold, fast corner                    +0.071 ns      +0.071 ns      ``release_1.5``, ``release_1.4``
-========================== ============== ============== ============== ===================================
+============================== ============== ============== ============== ==============
+Worst slack                    ``tsg_source`` ``kohala_tsg`` ``tsg_source`` ``kohala_tsg``
+                               2.0            2.0            1.5            1.5
+============================== ============== ============== ============== ==============
+setup, slow corner             +1.270 ns      +0.990 ns      +1.192 ns      +1.126 ns
+hold, fast corner              +0.108 ns      +0.068 ns      +0.107 ns      +0.077 ns
+flat setup, slow corner                       +0.946 ns                     +1.077 ns
+flat hold, fast corner                        +0.055 ns                     +0.071 ns
+============================== ============== ============== ============== ==============
 
-The partition's figures are release 1.4's, which release 1.5 keeps. The
-metal fix leaves the top's worst setup where it was and takes 0.005 ns of
-its worst hold, and flat timing is unchanged.
+The level figures of release 2.0 are ``release_2.0``, and release 1.5's
+are ``release_1.5`` with the partition of ``release_1.4``. The top's worst
+setup in release 2.0 is on the capture bus, from ``cap_in[108]`` to its
+first stage, and its worst hold from the final sum into
+``dac_data[73]``'s output register, in both modes. The flat figures of both
+releases time both levels with their sign-off layouts and parasitics.
+Release 2.0's come from the flat timing script given both levels'
+``release_2.0`` runs. ``make flat-timing`` on the main build at bd5e946
+read both levels from their final netlists with the flow's one extraction
+at both corners, and gave setup +1.064 ns and hold +0.062 ns.
 
 The top is timed by the partition's timing views in sign-off. The flat run
 links both final netlists with the partition's parasitics on all four
 instances and covers the paths that cross the partition's pins. Its worst
-hold is at the ``dac_*`` outputs, in both modes.
+hold is at the ``dac_*`` output registers, in both modes.
 
 The two runs count the ``dac_*`` output budgets from different clock
 references. Both take the register whose ``clk_main`` arrival is nearest
 the mean arrival of the clock's port registers. In the top's sign-off the
 partitions are timing views, so the mean is over the top's own registers,
-0.802 ns at the fast corner. In the flat run it is over every ``clk_main``
-register of both levels, of which the partitions hold about 12,000 of
-12,194, and it lies near the partitions' registers, about 0.90 ns at the
-fast corner. Release 1.3 clocked the output registers at about 0.81 ns,
-before that mean, and left the outputs 0.001 ns of flat hold. From release
-1.4 three buffers stand ahead of the output registers on each of their 26
-leaf nets, so they are clocked at about 0.93 ns at the fast corner, just
-after the flat mean. The top's own sign-off reads its worst output hold,
-0.158 ns, at ``apb_prdata``, so every ``dac_*`` output has more against the
-top's reference, and flat timing reads 0.071 ns at ``dac_data`` against the
-flat one. A timing run of the routed top alone with sign-off's slow
-parasitics leaves the ``dac_*`` outputs 2.907 ns of setup within their
-3.9 ns budget, and the top's port skew is
-0.304 ns at the slow corner against the 0.5 ns limit, the output registers
-being the latest port registers.
+0.775 ns at the fast corner in ``release_2.0``. In the flat run it is over
+every ``clk_main`` register of both levels, of which the partitions hold
+about 12,000 of 12,202, and it lies near the partitions' registers, 0.855
+ns at the fast corner with both levels' sign-off parasitics. Release 1.3
+clocked the output registers at about 0.81 ns, before that mean, and left
+the outputs 0.001 ns of flat hold. From release 1.4 three buffers stand
+ahead of the output registers on each of their 26 leaf nets, so they are
+clocked at up to 0.93 ns at the fast corner, just after the flat mean. The
+top's own sign-off reads its worst output hold, 0.165 ns, at
+``apb_prdata[7]``, so every ``dac_*`` output has more against the top's
+reference, and flat timing reads 0.055 ns at ``dac_data`` against the flat
+one. The top's sign-off leaves the ``dac_*`` outputs 2.935 ns of setup
+within their 3.9 ns budget at the slow corner, and the top's port skew is
+0.336 ns at the slow corner against the 0.5 ns limit, the output
+registers being the latest port registers (``release_2.0``).
 
 A chip-level flow that uses the hand-off SDC or timing views sees the top's
 reference, because the hand-off SDC writes each corner's clock arrival as
@@ -429,6 +568,43 @@ numbers and the output budgets from them. A flow that times the block
 flat, or with its own clock latency, should take the ``dac_*`` outputs'
 timing from the flat figures above, counted from the mean of all
 ``clk_main`` registers of both levels.
+
+Timing with the fill
+~~~~~~~~~~~~~~~~~~~~
+
+The signed figures above come from databases without fill. ``make
+fill-timing`` extracts each level again with the fill shapes of its GDS as
+a grounded net, adds the difference per net to sign-off's parasitics (scaled
+1.12 at slow and 0.88 at fast, as sign-off scales them), and times each
+level and the flat design at the slow and fast corners in both modes. Its
+run in the release run added 20,206 fF to 23,061 of the partition's 23,549
+nets (10.05% of their wire capacitance) and 15,628 fF to 13,584 of the
+top's 13,826 nets (5.60%), at nominal. The largest additions, up to about
+100 fF on a net, are on capture bus wires of the top (``cap_out[93]``
+among them). The fill is counted as grounded, which overstates the
+capacitance of floating fill. Fill of one level beside or over wires of the
+other (the top's fill at the partitions' outlines, its TopMetal2 fill over
+the partitions' wires) is not counted. These figures are an estimate:
+
+================ =============== ========= ========= =========
+Scope            Check, corner   Signed    With fill Change
+================ =============== ========= ========= =========
+``tsg_source``   setup, slow     +1.269 ns +1.255 ns -0.014 ns
+``tsg_source``   hold, fast      +0.108 ns +0.114 ns +0.006 ns
+``kohala_tsg``   setup, slow     +0.990 ns +0.761 ns -0.229 ns
+``kohala_tsg``   hold, fast      +0.068 ns +0.088 ns +0.020 ns
+flat             setup, slow     +0.946 ns +0.716 ns -0.230 ns
+flat             hold, fast      +0.055 ns +0.072 ns +0.017 ns
+flat             ``dac_*`` hold, +0.055 ns +0.075 ns +0.020 ns
+                 fast
+================ =============== ========= ========= =========
+
+The rows are the ``func`` mode, and every bar is met in ``shift`` too. The
+fill slows the data paths more than the clock trees, so it lowers setup
+slack and raises hold slack. The "signed" column is the estimate's own
+timing with sign-off's parasitics; for the partition's port-limited fast
+and shift setup it reads up to 83 ps under sign-off's figure, and no bar is
+near those.
 
 Scan and test controls
 ----------------------
@@ -438,22 +614,26 @@ its test enable. ``scan_mode`` is held at 1 in test and selects the raw
 reset pins in place of the synchronized resets. ``scan_en`` is 1 while
 shifting. In functional mode both are 0.
 
-======= ============ ============ =========================================
+======= ============ ============ ================================================
 Chains  Clock        Flops        Where
-======= ============ ============ =========================================
+======= ============ ============ ================================================
 0-15    clk_main     683 or 684   partitions, source n on chains 4n to 4n+3
-16, 17  clk_main     623 and 635  top, 627 in chain 17 before release 1.5
+16, 17  clk_main     628 and 630  top; 623 and 635 in release 1.5, 623 and 627
+                                  before it
 18      clk_apb      126          top
 19      clk_cap      386          top, mostly the capture bus registers
-======= ============ ============ =========================================
+======= ============ ============ ================================================
 
 In ``shift`` every clock runs at 25 MHz and the reset pins are held high.
 Chain n then passes ``scan_in[n]`` to ``scan_out[n]`` after as many clock
-edges as it has flops. The project's scan check shifts a pattern through
-every chain of both routed levels, and passed in ``release_1.5`` on the
-fixed top. Release 1.5's eight phase registers follow ``trig_q[0]`` in
-chain 17, and the unused spare flops stand outside every chain. The SRAMs' BIST ports are tied off in their wrappers, so the
-memories are tested through the APB port.
+edges as it has flops. The chain lengths of release 2.0 are those of the
+stitching logs of both levels on the main build. The eight phase
+registers are stitched with the top's other ``clk_main`` flops into chains
+16 and 17, and the unused spare flops stand outside every chain.
+The project's scan check shifts a pattern through every chain of both
+routed levels. It passed in ``release_1.5`` on the fixed top, and ``make
+signoff`` runs it on release 2.0's chains. The SRAMs' BIST ports are tied
+off in their wrappers, so the memories are tested through the APB port.
 
 Capture bus
 -----------
@@ -494,9 +674,12 @@ top logic                                   28.38 mW        23.07 mW        ``re
 block                                       122.13 mW       102.08 mW       ``release_1.3``, *layout*
 =========================================== =============== =============== ==============================
 
-Release 1.2 drew 28.56 mW a partition and 143.07 mW for the block over the
-same window (23.61 mW and 117.89 mW over the whole run). The activity comes
-from a simulation without cell delays, so glitch power is left out.
+Release 2.0's sign-off gives 23.06 mW for one partition and 121.39 mW
+for the block over the window (``release_2.0``), where release 1.5 gave
+22.81 mW and 120.22 mW. Release 1.2 drew 28.56 mW a partition and 143.07
+mW for the block over the same window (23.61 mW and 117.89 mW over the
+whole run). The activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 Spare cells
 -----------
@@ -511,7 +694,8 @@ pitch and the rule for a spare in use. The hand-off netlists, DEF and GDS
 carry the spares, named ``spare_<cluster>_<cell>_<n>``. The outputs of the
 unused ones are unconnected, and the unused spare flops are held in reset
 with their clock pins tied low, outside every scan chain. Release 1.5's
-metal fix takes 37 of the top's (section "Metal fix of release 1.5"). A fix that takes a spare keeps its
+metal fix took 37 of the top's. Release 2.0 places the clusters again, and
+no spare of either level is in use. A fix that takes a spare keeps its
 name, so a chip flow that compares a later release's base layers matches it
 by name, cell and place.
 
@@ -529,23 +713,28 @@ timing view or GDS of either level names the macro (``check-1024-views``).
 Open items
 ----------
 
-* Neither level carries fill, and sign-off's DRC does not check metal
-  density. The kit's density rules need fill at the chip level. It must
-  keep off the TopMetal1 tracks of the capture bus over the partitions,
-  which the block's LEF shows open, and the top's TopMetal2 straps.
-* The top's whole sign-off runs the kit's main DRC rules. The extra rules
-  passed once apart, on the same layout. The SRAMs are black boxes in DRC
-  and LVS, as the kit delivers them.
+* Only the GDS of both levels carries fill. The parasitics of the hand-off
+  views and of sign-off are extracted without it, so the timing with fill
+  is the estimate in section "Ports and budgets".
+* The top's whole sign-off runs the kit's main DRC rules and density. The
+  extra rules ran once apart on each level's filled GDS
+  (``make drc-extra-LEVEL``) with no marker (``runs/release_2.0.rst``). The SRAMs are black
+  boxes in DRC and LVS, as the kit delivers them.
 * The IR drop of each level assumes ideal supplies at its pins, and the
   top's run takes the partitions' power from their own run.
 * No mode times a scan capture cycle (``scan_mode`` at 1, ``scan_en`` at 0),
   the scan check covers shift alone, and no test patterns are delivered.
-* Flat timing holds hold by 0.071 ns at the ``dac_*`` outputs at the fast
-  corner (``release_1.4``), 0.021 ns over the 0.05 ns asked of release
-  1.4, and this figure moves with the mean of some 12,000 registers.
-* Two of 30 mutants survive at the top and one of 30 in the partition
-  (release 1.3, and the same in release 1.4). The testbench notes, section "Mutants that no port
-  shows", give the reason for the earlier ones; the partition's new
-  control survivor is a gate enable's reset term held at 1, which leaves
-  the gate open.
+* Flat hold at the ``dac_*`` output registers is 0.055 ns at the fast
+  corner in release 2.0, 0.005 ns over the 0.05 ns asked, where release
+  1.5 had 0.071 ns. This figure moves with the mean of some 12,000
+  registers. The fill adds about 0.02 ns to it in the estimate.
+* One of 30 mutants survives in the partition and one of its 20 control
+  mutants (``release_2.0``), and two of 30 at the top (``release_1.5``).
+  The testbench notes, section "Mutants that no port shows", give the
+  reason for each. The partition's control survivor is a gate enable's
+  reset term held at 1, which leaves the gate open. The top's mutants of
+  release 2.0 come from ``make signoff``.
+* The partition's routed netlist differs from release 1.4's by more than
+  the five cells that stitching now removes, because placement, the trees,
+  repair and routing ran again (specification, section "Release 2.0").
 * No chip-level flow has read the hand-off views yet.

@@ -1400,5 +1400,6 @@ partitions) is not counted, and the top alone reads the partition's
 unfilled timing views, so the flat runs are the ones that cover both.
 The figures are in the release record, marked as estimates beside the
 signed ones. Fill adds 10.0% to the partition's wire capacitance and 5.6%
-to the top's; setup loses up to 0.2 ns at the top, on the capture bus
-(``cap_out``), and hold gains everywhere, so no keep-out had to be widened.
+to the top's; setup loses up to 0.23 ns at the top and flat, on the
+capture bus, and hold gains everywhere (flat ``dac_*`` hold +0.075 ns
+against 0.05 ns), so no keep-out had to be widened.
