@@ -248,4 +248,30 @@ when the missing second tests were found.
 ``signoff run --release`` followed at each level in that clone:
 ``tsg_source`` gave SIGNOFF PASS 30 and exited 0 in 813 s. The top's
 ``--release`` run was cut off with its machine, which was replaced, and its
-result was never read; the release run is repeated below on a new machine.
+result was never read, so the release run was repeated on the new machine.
+
+Release run on the replaced machine
+-----------------------------------
+
+``make signoff`` in a fresh clone of 189c421 (e25bb9b's design with
+documents and records added) beside the lock, with nothing else running on
+the machine, exited 0 in 6,876 s: ``tsg_source`` SIGNOFF PASS 30 and
+``kohala_tsg`` SIGNOFF PASS 32 (lock, record 20 of 20 and 21 of 21, the
+three faults, density over the whole die), and the same 36 project checks
+and bad inputs passed as listed above. The figures are those of the table
+above to the last digit shown (23.06 and 121.39 mW, setup +1.270 and
++0.990 ns, hold +0.108 and +0.068 ns, IR 0.068% and 0.162%, mutants 96.7%
+and 93.3%), and ``layer-record-check`` found the clone's filled GDS of both
+levels equal, layer by layer, to the committed layer record. The sign-off
+runs took 2,103 s and 2,000 s, DRC alone 1,362 s and 1,469 s of them.
+
+Then ``signoff run --release``, alone and one after the other, in that
+clone (``--record`` is refused with ``--release``; the record was written
+by the main build's runs and compared here):
+
+=================== ================= ==========
+level               verdict           time
+=================== ================= ==========
+``tsg_source``      SIGNOFF PASS 30   1,950 s
+``kohala_tsg``      @TOPREL@
+=================== ================= ==========
