@@ -19,7 +19,9 @@ the RTL, gives the fix's phase registers the main reset, lays both levels
 out again from release 1.4's floorplans and hands them off with fill in
 their GDS (section "Release 2.0" below). Figures marked ``release_2.0``
 come from release 2.0's release run, ``make signoff`` in a fresh clone of
-e25bb9b, which gave SIGNOFF PASS at both levels (``runs/release_2.0.rst``);
+e25bb9b, which gave SIGNOFF PASS at both levels, repeated with the same
+figures in a clone of 189c421 on a replaced machine and followed by
+``--release`` runs that passed at both levels (``runs/release_2.0.rst``);
 its timing, power and IR figures equal those of the recorded runs
 ``release_2.0_tsg_source`` and ``release_2.0_kohala_tsg`` on the same
 databases. Flat timing and the clock-tree figures name their own runs.

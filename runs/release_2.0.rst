@@ -273,5 +273,12 @@ by the main build's runs and compared here):
 level               verdict           time
 =================== ================= ==========
 ``tsg_source``      SIGNOFF PASS 30   1,950 s
-``kohala_tsg``      @TOPREL@
+``kohala_tsg``      SIGNOFF PASS 32   3,984 s
 =================== ================= ==========
+
+Both exited 0 with nothing open. The top's ``--release`` run reported the
+same figures as its sign-off run (121.39 mW, setup +0.99026 ns, hold
++0.067587 ns, 6,000 samples per 1,000 cycles, latency 11), with the record
+21 of 21 and the three faults caught. The clone's spare table
+(``make spare-table``, ``doc/spare_clusters.rst``) shows no spare taken in
+either level.

@@ -76,3 +76,5 @@ fill_a2,2026-12-24,bd5e946,tsg_source,signoff,,,,,0,20236,380291,"fillers closer
 release_2.0_tsg_source,2026-12-24,3e1221c,tsg_source,signoff,1.270,0,0.108,,0,20236,380291,"SIGNOFF PASS 29 on the main build with --record: 23.06 mW over the window, IR 0.068%, filled GDS (DRC with the extra rules, LVS clean)"
 release_2.0_kohala_tsg,2026-12-24,3e1221c,kohala_tsg,signoff,0.990,0,0.068,,0,10606,230910,"main build with --record: SIGNOFF FAIL 29 passed, mutants and gatesim failed on the bench's clock hold in reset_main (bench fix b357386, gate-level runs then 24 of 24); 121.39 mW, IR 0.162%, density met, 3 faults caught"
 drc_extra_2.0,2026-12-24,3e1221c,kohala_tsg,drc,,,,,0,10606,230910,"the kit's DRC with the extra rules on both levels' filled GDS: partition 3 of 3 in 613 s, top 3 of 3 in 767 s, no marker"
+release_2.0,2026-12-24,189c421,tsg_source,signoff,1.270,0,0.108,,0,20236,380291,"make signoff in a fresh clone beside the lock on the replaced machine, alone, exit 0 in 6876 s (design of e25bb9b): SIGNOFF PASS 30, 23.06 mW, IR 0.068%, mutants 96.7%; --release SIGNOFF PASS 30 in 1950 s; the first release run of e25bb9b (3135 s, same figures) lost its top --release result with its machine"
+release_2.0,2026-12-24,189c421,kohala_tsg,signoff,0.990,0,0.068,,0,10606,230910,"same run: SIGNOFF PASS 32 with record 21 of 21, 3 faults caught, density over the whole die met; 121.39 mW, IR 0.162%; every project check passed; --release alone SIGNOFF PASS 32 in 3984 s"
