@@ -282,3 +282,16 @@ same figures as its sign-off run (121.39 mW, setup +0.99026 ns, hold
 21 of 21 and the three faults caught. The clone's spare table
 (``make spare-table``, ``doc/spare_clusters.rst``) shows no spare taken in
 either level.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 785d03f on the same quiet machine, after
+the ``--release`` runs, with an empty home: 18 of 18 steps passed in
+2,739 s. The flow lane's 16 steps took about 110 s; the partition's bench
+lane 2,513 s and the top's 2,738 s. The simulator's conversion of
+``tb.sv`` to C++ took 1,417 s (top bench), 1,228 s (top coverage),
+1,708 s (top mutants), 1,465 s (partition bench) and 1,589 s (partition
+mutants), each on one thread, where the directed bench's build for the
+mutant runs took 32 s. The 20 minutes asked of CI are missed; the item is
+open in the README.
