@@ -295,3 +295,22 @@ lane 2,513 s and the top's 2,738 s. The simulator's conversion of
 mutants), each on one thread, where the directed bench's build for the
 mutant runs took 32 s. The 20 minutes asked of CI are missed; the item is
 open in the README.
+
+To tell the bench's growth from the machine, the top bench's build command
+of that CI run was run again alone on the same machine, with the current
+RTL and another release's ``tb.sv`` in its place (the simulator's
+conversion, one thread each, two side by side):
+
+============================== ===================
+``tb.sv`` of                   conversion
+============================== ===================
+release 1.4 (db1582b)          972 s
+release 1.5 (d5a1973, patched) 1,169 s
+release 2.0 (CI run above)     1,417 s
+============================== ===================
+
+Release 1.4's bench alone would take each bench lane past 20 minutes here,
+where release 1.4's whole CI took 1,008 s on the earlier machine; release
+1.5's patch and release 2.0's added checks each add about a fifth. No
+change to the bench or the CI lanes was tried in this release.
+
