@@ -17,14 +17,13 @@ extra_rules = false
 patch = "tests/faults/soft_trigger_register.patch"
 fails = "bench"
 
-# Release 2.0's function: the trigger phase held at 0 (design review R34), and the ID left at release
-# 1.5's value (R38).
+# The trigger phase held at 0 (design review R34), and the ID left at release 2.0's value (R38).
 [[fault]]
 patch = "tests/faults/phase_held.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/id_release_1.5.patch"
+patch = "tests/faults/id_release_2.0.patch"
 fails = "bench"
 
 # DIRECTED BENCH

@@ -245,13 +245,15 @@ module tsg_source_regs #(
             state <= PLAYING;
           end
         end
+        // A cycle without chips left is already the first drain cycle, so a STOP there ends the
+        // packet as its own end does.
         PLAYING: begin
-          if (stop_command) begin
-            state <= DRAINING;
-            count <= STOP_DRAIN;
-          end else if (!chips_left) begin
+          if (!chips_left) begin
             state <= DRAINING;
             count <= END_DRAIN;
+          end else if (stop_command) begin
+            state <= DRAINING;
+            count <= STOP_DRAIN;
           end
         end
         default: begin

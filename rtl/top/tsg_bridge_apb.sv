@@ -26,9 +26,9 @@ module tsg_bridge_apb (
   input  logic        bridge_err
 );
 
-  // Bits 7:0 count the releases that change the function and never repeat (3: release 2.0);
-  // bits 15:8 count the base-layer sets since the field was defined (1: release 2.0).
-  localparam logic [31:0] DESIGN_ID = 32'h4B54_0103;
+  // Bits 7:0 count the releases that change the function and never repeat (4: release 2.1);
+  // bits 15:8 count the base-layer sets since the field was defined (2: release 2.1).
+  localparam logic [31:0] DESIGN_ID = 32'h4B54_0204;
 
   // MAIN RESET AND HANDSHAKE SYNCHRONIZERS
   logic main_rst_sync_n;
