@@ -454,9 +454,11 @@ Resets
 
 ``rst_main_n``, ``rst_apb_n`` and ``rst_cap_n`` are active low and assert
 asynchronously. Each must be held low for at least 80 ns and is released inside
-the block through a two-stage synchronizer of its own clock. The clocks
-should run while a reset is asserted, because each half of the APB bridge
-sees the other domain's reset only through a synchronizer.
+the block through a two-stage synchronizer of its own clock. While one
+domain's reset is asserted, the other domain's clock must run, because each
+half of the APB bridge sees the other domain's reset only through a
+synchronizer. A domain's own clock may stop in its reset, and ``clk_apb``
+may stop while no transfer is open.
 
 From release 2.0 the trigger's phase registers take the main reset like
 the trigger input register, so the trigger logic is known from

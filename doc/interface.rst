@@ -22,7 +22,9 @@ clk_cap    153.6 MHz capture bus stages
 The three clocks are mutually asynchronous. Each reset is active low,
 asserts asynchronously and is released synchronously inside the design by a
 reset synchronizer of its own clock. Each reset must be held low for at
-least four cycles of the slowest clock (80 ns).
+least four cycles of the slowest clock (80 ns). While one domain's reset
+is asserted, the other domain's clock must run. A domain's own clock may
+stop in its reset, and ``clk_apb`` may stop while no transfer is open.
 
 What a reset of one domain alone does:
 
@@ -42,10 +44,14 @@ What a reset of one domain alone does:
   0 while the reset is asserted, so no transfer is accepted. A host-bus
   access that the bridge had already started in the main domain completes
   there (a write lands exactly once) and its result is discarded. Playback,
-  output and noise go on unchanged.
+  output and noise go on unchanged. A transfer that is open when
+  ``rst_apb_n`` asserts must be dropped by the master, as an APB master in
+  reset does. One held through the reset is served again after it. A
+  transfer set up while the reset is asserted is served once.
 * ``rst_cap_n``: both capture stages clear, so ``cap_out`` is 0 from the
   reset until two ``clk_cap`` cycles after its release. From the eighth
-  cycle after the release it follows ``cap_in`` again.
+  cycle after the release it follows ``cap_in`` again. In between it
+  changes once, from 0 to following ``cap_in``.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -189,7 +195,8 @@ the value in use, and they are reset by ``rst_main_n`` alone.
 
 NOISE_LEVEL and SEED are stored when written. They take effect when OUT_EN
 rises from 0 to 1: the generators are then loaded from SEED, and the level
-in use is loaded from NOISE_LEVEL. A write while the output is enabled
+in use is loaded from NOISE_LEVEL. A write that sets OUT_EN uses the
+NOISE_LEVEL that it writes. A write while the output is enabled
 changes only what is read back and what the next enable uses. The first
 valid cycle after OUT_EN rises carries generator step 0. ``dac_valid``
 rises within 6 ``clk_main`` cycles of the main-domain write that sets
@@ -231,7 +238,8 @@ Source registers
 Each source has these registers at 0x8000 + 0x100n. A configuration register
 can be written only while the source is IDLE; a write in any other state, or
 of a value outside the stated range, ends with PSLVERR and changes nothing.
-Reads are always allowed. Unlisted offsets are unmapped. A write takes the
+Reads are always allowed. Unlisted offsets of a source's page, and writes to
+STATUS, are bridged and refused by the source. A write takes the
 stated fields and ignores the other bits. CTRL and TRIG_IGNORED can be
 written in every state.
 
@@ -239,7 +247,7 @@ written in every state.
 Offset Name         Type Fields
 ====== ============ ==== ========================================================
 0x00   CTRL         WO   [0] ARM, [1] STOP; reads return 0
-0x04   STATUS       RO   [2:0] state, [3] ready, [4] underflow (sticky)
+0x04   STATUS       RO   [2:0] state, [3] ready (1 in READY), [4] underflow (sticky)
 0x08   PKT_LEN      RW   [16:0] stored chips in the packet, 1 to 32,768, reset 1
 0x0C   LOOP_START   RW   [14:0] first chip of the loop region, reset 0
 0x10   LOOP_LEN     RW   [9:0] chips in the loop region, 32 to 512, reset 32
@@ -258,14 +266,20 @@ and 4 DRAINING.
 * ARM is accepted only in IDLE, and only if the loop lies inside the packet
   (LOOP_REPEAT is 0, or LOOP_START + LOOP_LEN is at most PKT_LEN). Otherwise
   the write ends with PSLVERR. An accepted ARM clears the underflow flag and
-  starts ARMING: the read-ahead fills, and the source becomes READY within 24
-  cycles of the write's acknowledge. A trigger in READY starts PLAYING.
+  starts ARMING: the read-ahead fills, and the source becomes READY at most
+  12 cycles after the write's acknowledge. A trigger in READY starts
+  PLAYING, so a trigger sampled 12 cycles after ``host_ack`` starts the
+  source.
 * STOP is accepted in every state. From ARMING or READY the source returns to
-  IDLE at once. From PLAYING it goes to DRAINING within 4 cycles; the
-  samples after the stop point are 0.
+  IDLE at once. From PLAYING it goes to DRAINING at the write's
+  acknowledge. The samples are 0 from the sixth cycle after ``host_ack``,
+  and ``smp_valid`` falls six cycles later, or at the packet's own end if
+  that is sooner.
 * After the last playback cycle the source drains for 6 cycles, so that
-  the echoes of the last samples leave. It is IDLE from the cycle after
-  ``smp_valid`` falls, and must be armed again before the next trigger.
+  the echoes of the last samples leave. It is IDLE from the first cycle in
+  which ``smp_valid`` is 0, so a request raised in the last cycle with
+  ``smp_valid`` at 1 is served in IDLE. It must be armed again before the
+  next trigger.
 * Writing both ARM and STOP is STOP.
 * The underflow flag is set if the read-ahead ever has fewer chips than a
   cycle needs. It never happens for a configuration within the stated
@@ -318,7 +332,8 @@ partitions, and each has its own ``host_req``. The top raises one
 ``host_addr[11]`` at 0, bits 10:0 are the 32-bit memory word; at 1, bits 5:0
 are the register's word offset (byte offset / 4) and bits 10:6 must be 0.
 
-``trig`` is registered inside the partition. If it is 1 at edge e and the
+``trig`` is registered inside the partition. Every cycle in which it is 1
+is a trigger. If it is 1 at edge e and the
 source is READY, the partition's output register carries the first sample
 and ``smp_first`` after edge e + 7. ``smp_i``, ``smp_q``, ``smp_valid`` and
 ``smp_first`` come straight from registers.
@@ -377,7 +392,7 @@ Where requests meet
    * - TRIG_SOFT write to a source that is IDLE, ARMING, PLAYING or DRAINING
      - ignored, TRIG_IGNORED counts it once; an IDLE source counts it too
    * - TRIG_SOFT write as the next access after an accepted ARM of the same source
-     - the source starts: it is READY at most 12 ``clk_main`` cycles after the ARM write's acknowledge, and the soft trigger reaches it later than that, so a soft trigger that software sends after an ARM never finds the source ARMING
+     - the source starts, because it is READY before the soft trigger reaches it (section "Source registers"), so a soft trigger that software sends after an ARM never finds the source ARMING
    * - TRIG_SOFT read while sources play
      - returns 0 without PSLVERR, and triggers nothing
    * - TRIG_SOFT write while the main domain is in reset, or before BRIDGE_STATUS[0] returns to 0

@@ -277,8 +277,9 @@ APB slave and bridge
   read data and error registers have no reset, so a reset of one domain
   never changes data that the other domain may be sampling.
 
-  The APB half decodes the whole map and answers unmapped addresses and
-  writes to read-only top registers itself, in the first access cycle. It
+  The APB half decodes the whole map and answers unmapped addresses outside
+  the source pages and writes to read-only top registers itself, in the
+  first access cycle. It
   takes a transfer on PSEL, so a transfer whose setup cycle falls in its
   own reset is still served.
 
