@@ -159,7 +159,7 @@ CI_PARTITION_BENCH = bench-tsg_source
 CI_TOP_BENCH = bench-kohala_tsg
 CI_FLOW = check-1024-bad synth-tsg_source synth-kohala_tsg tsg_source-place-global equiv-tsg_source \
           spare-setup-bad tsg_source-place tsg_source-early-def early-tsg_source early-kohala_tsg tsg_source-check \
-          floorplan-spares-bad floorplan-idle-bad xprop-phase-bad check-1024
+          floorplan-spares-bad floorplan-idle-bad xprop-phase-bad stop-at-end stop-at-end-bad check-1024
 CI_STEPS = $(CI_FIRST) $(CI_PARTITION_BENCH) $(CI_TOP_BENCH) $(CI_FLOW)
 
 # Cores of each lane

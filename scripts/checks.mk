@@ -1,6 +1,6 @@
 CHECKS = $(BUILD)/checks
 OWN_CHECKS = scan-sim-tsg_source scan-sim-kohala_tsg scan-sim-bad \
-             xprop-tsg_source xprop-kohala_tsg xprop-bad xprop-phase-bad flat-timing \
+             xprop-tsg_source xprop-kohala_tsg xprop-bad xprop-phase-bad stop-at-end stop-at-end-bad flat-timing \
              tsg_source-check kohala_tsg-check floorplan-check-bad floorplan-gap-bad floorplan-partition-bad floorplan-idle-bad \
              final-check-tsg_source final-check-kohala_tsg \
              clock-tree-check clock-tree-check-bad enable-faults \
@@ -107,6 +107,29 @@ xprop-phase-bad:
 	! $(call simulate,$(CHECKS)/xprop-phase-bad/rtl.f,xprop_kohala_tsg_tb,$(CHECKS)/xprop-phase-bad/rtl.log,$(MODEL_DEFINES))
 	grep -m 3 'XPROP FAIL.*trigger phase' $(CHECKS)/xprop-phase-bad/rtl.log
 	@echo "xprop-phase-bad: the phase registers without reset failed, as they must"
+
+# STOP AT THE END OF PLAYBACK
+# The directed bench's stop_at_end run in the four-state simulator: STOPs that reach a source in the last
+# cycles of its playback must not lengthen the drain. A copy of the RTL with release 2.0's STOP order
+# must fail it.
+stop_at_end_files = { $(call bench_list,$1,tb/directed_tb.sv); echo +test=stop_at_end; echo +period_ns=8.68; } > $2/files.f
+
+stop-at-end: kit
+	@rm -rf $(CHECKS)/stop-at-end; mkdir -p $(CHECKS)/stop-at-end
+	@$(call stop_at_end_files,.,$(CHECKS)/stop-at-end)
+	@$(call simulate,$(CHECKS)/stop-at-end/files.f,directed_tb,$(CHECKS)/stop-at-end/sim.log,$(MODEL_DEFINES)) || { \
+	  grep 'BENCH FAIL' $(CHECKS)/stop-at-end/sim.log | head -5; echo "stop-at-end: the run failed ($(CHECKS)/stop-at-end/sim.log)"; exit 1; }
+	grep -q 'BENCH PASS' $(CHECKS)/stop-at-end/sim.log
+	@echo "stop-at-end: passed"
+
+stop-at-end-bad: kit
+	@rm -rf $(CHECKS)/stop-at-end-bad; mkdir -p $(CHECKS)/stop-at-end-bad
+	cp -r rtl $(CHECKS)/stop-at-end-bad/rtl
+	patch -d $(CHECKS)/stop-at-end-bad -p1 < tests/faults/stop_drain.patch
+	@$(call stop_at_end_files,$(CHECKS)/stop-at-end-bad,$(CHECKS)/stop-at-end-bad)
+	! $(call simulate,$(CHECKS)/stop-at-end-bad/files.f,directed_tb,$(CHECKS)/stop-at-end-bad/sim.log,$(MODEL_DEFINES))
+	grep -m 3 'BENCH FAIL' $(CHECKS)/stop-at-end-bad/sim.log
+	@echo "stop-at-end-bad: release 2.0's STOP order failed, as it must"
 
 # FLAT TIMING
 # Until the top is routed, its parasitics are estimated from its placement.
@@ -325,7 +348,7 @@ own-checks:
 # may tell apart; held at 0 must fail some run.
 ENABLE = $(CHECKS)/enable
 ENABLE_GATES = u_constant_gate u_reload_gate u_select_gate u_range_gate u_fifo_gate
-DIRECTED_RUNS = arm_defaults write_then_arm refused_arm offset_last_idle reset_in_arming long_packet
+DIRECTED_RUNS = arm_defaults write_then_arm refused_arm offset_last_idle reset_in_arming long_packet stop_at_end
 LOCKED_RUNS = $(shell python3 -c "import json; print(' '.join(p.split('=', 1)[1] for p in \
                 json.load(open('designs/kohala_tsg.json'))['bench']['plusargs']))")
 bench_list = for file in $(CELL_MODELS) $$(tclsh scripts/design_files.tcl kohala_tsg | sed "s|^|$1/|") $(SRAM_MODELS) $2; \

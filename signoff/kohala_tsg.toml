@@ -34,7 +34,7 @@ top = "directed_tb"
 files = ["tb/directed_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=arm_defaults", "+test=write_then_arm", "+test=refused_arm", "+test=offset_last_idle",
-            "+test=reset_in_arming", "+test=long_packet"]
+            "+test=reset_in_arming", "+test=long_packet", "+test=stop_at_end"]
 
 # POWER TARGET
 # Release 1.2 gave 143.065 mW over the stream window: its top's own cells 28.845 mW (sign-off's power

@@ -71,6 +71,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the registers for scan flops, stitches the chains and connects the clock gates' test enables"
 
+# FAULTS
+# Release 2.0's STOP order, under which a STOP in the cycle without chips left adds a seventh drain cycle
+[[fault]]
+patch = "tests/faults/stop_drain.patch"
+command = "make stop-at-end"
+says = "stop-at-end: the run failed"
+
 # DIRECTED BENCH
 # Cases of the configuration registers against ARM and the main reset, each from a main reset
 # (design review R21, R22). It counts for coverage and mutants while working, not at a release.
@@ -81,7 +88,7 @@ files = ["rtl/common/tsg_clock_gate.sv", "rtl/top/kohala_tsg.sv", "rtl/top/tsg_b
          "rtl/top/tsg_output_reg.sv", "rtl/top/tsg_pair_sum.sv", "tb/directed_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=arm_defaults", "+test=write_then_arm", "+test=refused_arm", "+test=offset_last_idle",
-            "+test=reset_in_arming", "+test=long_packet"]
+            "+test=reset_in_arming", "+test=long_packet", "+test=stop_at_end"]
 
 # POWER
 # Over the workload run's stream window, which the run prints (design review R23)

@@ -5,6 +5,7 @@ module directed_tb;
   localparam real APB_PERIOD = 20.0;
   localparam real CAP_PERIOD = 6.51;
   real main_period = 8.68;
+  bit main_held = 1'b0;  // clk_main stays low while set, and the generator keeps its ticks
 
   logic clk_main = 1'b0, clk_apb = 1'b0, clk_cap = 1'b0;
   logic rst_main_n = 1'b0, rst_apb_n = 1'b0, rst_cap_n = 1'b0;
@@ -22,7 +23,7 @@ module directed_tb;
   // the edge counts of the status windows free of races.
   initial begin
     void'($value$plusargs("period_ns=%f", main_period));
-    forever #(main_period / 2.0) clk_main = ~clk_main;
+    forever #(main_period / 2.0) clk_main = main_held ? clk_main : ~clk_main;
   end
   initial #3.11 forever #(APB_PERIOD / 2.0) clk_apb = ~clk_apb;
   initial #1.21 forever #(CAP_PERIOD / 2.0) clk_cap = ~clk_cap;
@@ -49,6 +50,10 @@ module directed_tb;
   // every access goes to source 0
   function automatic logic [15:0] register_address(input source_register_e name);
     return 16'h8000 | 16'(name);
+  endfunction
+
+  function automatic logic [15:0] source_register(input int source, input source_register_e name);
+    return register_address(name) + 16'(source * 'h100);
   endfunction
 
   // RESULTS
@@ -764,6 +769,256 @@ module directed_tb;
     $display("FIGURE long_packet_playback_cycles %0d", playback);
   endtask
 
+  // STOP AT THE END OF PLAYBACK
+  // Sources 0 and 1 play the same packet from one trigger and only source 0 gets the STOP, so
+  // source 1 shows, in the same SRC_STATUS read, what source 0 would do without it.
+  //
+  // A bridged write raises PREADY 5 clk_apb cycles after its edge A, so the next access has its edge
+  // A 140 ns (16 clk_main edges) later. A seventh drain cycle would come 12 edges after the STOP, so
+  // a check that follows the STOP on a free-running clk_main lands too late. Each access is
+  // therefore made while clk_main is held low, and the clock is released once the access is in its
+  // access cycles. The main domain then takes the request at the same number of edges after the
+  // hold in every trial, whatever the phase of the two clocks.
+  localparam int STOP_TRIALS = 10;
+  localparam int ANSWER_EDGES = 9;  // from the STOP's hold to the check's, 3 more than the STOP's answer takes
+
+  int holds = 0;
+  realtime main_fall = 0.0;
+  logic [144:0] heard [$];
+  logic [144:0] unstopped [$];
+
+  always @(negedge clk_main) main_fall = $realtime;
+
+  // Holds clk_main low from the falling edge after edge edge_count.
+  task automatic hold_main_clock(input longint edge_count);
+    while (main_edges < edge_count)
+      @(negedge clk_main);
+    if (main_edges != edge_count)
+      flag($sformatf("bench: clock hold for edge %0d came at edge %0d", edge_count, main_edges));
+    main_held = 1'b1;
+    holds++;
+  endtask
+
+  // Releases clk_main 1 ns after a tick at which it would have fallen, from one clk_apb edge after
+  // the held access to address has entered its access cycles, so that the clock keeps its phase.
+  task automatic resume_main_clock(input logic [15:0] address);
+    realtime resume = main_fall;
+    realtime rise;
+    wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_paddr === address);
+    @(posedge clk_apb);
+    while (resume + 1.0 <= $realtime)
+      resume += main_period;
+    #(resume + 1.0 - $realtime);
+    main_held = 1'b0;
+    rise = resume + main_period / 2.0;
+    @(posedge clk_main);
+    if ($realtime < rise - 0.1 || $realtime > rise + 0.1)
+      flag($sformatf("bench: clk_main rose at %0.3f ns after the hold, expected %0.3f ns", $realtime, rise));
+  endtask
+
+  task automatic wait_both(input logic [3:0] state_and_ready);
+    logic [31:0] status [2];
+    for (int poll = 0; poll < 40; poll++) begin
+      for (int source = 0; source < 2; source++) begin
+        read_word(source_register(source, STATUS), status[source]);
+        if (status[source][4])
+          flag($sformatf("source %0d STATUS %h has the underflow flag set", source, status[source]));
+      end
+      if (status[0][3:0] == state_and_ready && status[1][3:0] == state_and_ready)
+        return;
+    end
+    flag($sformatf("STATUS of sources 0 and 1 stayed at %h and %h, expected %h in bits 3:0", status[0], status[1],
+                   state_and_ready));
+  endtask
+
+  // Two equal sources add up to the lone source's sample before the top halves it, so halving
+  // each lane must give the model's word.
+  function automatic bit doubles_model(input logic [144:0] word, input logic [144:0] wanted);
+    if (word[144] !== wanted[144])
+      return 1'b0;
+    for (int lane = 0; lane < 12; lane++) begin
+      logic signed [11:0] sum = word[12 * lane +: 12];
+      logic signed [11:0] half = wanted[12 * lane +: 12];
+      if ((int'(sum) + 1) >>> 1 != int'(half))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // One packet on sources 0 and 1, triggered at edge T. With stop_edge at 0 or more, source 0 gets a
+  // STOP held at edge T + stop_edge. The check is held at T + check_edge: a read of SRC_STATUS, or
+  // with probe set a write of the unchanged PKT_LEN to source 0, which only IDLE takes. first_cut is
+  // the first output cycle that differs from the packet without a STOP.
+  task automatic stop_trial(input int stop_edge, input int check_edge, input bit probe, output logic [31:0] sending,
+                            output bit refused, output int first_cut);
+    logic [15:0] check_address = probe ? source_register(0, PKT_LEN) : SRC_STATUS;
+    holds = 0;
+    heard.delete();
+    write_word(source_register(0, CTRL), 32'h1);
+    write_word(source_register(1, CTRL), 32'h1);
+    wait_both(4'b1010);
+
+    @(negedge clk_main);
+    trig_start[1:0] = 2'b11;
+    trigger_edge = main_edges + 1;
+    @(negedge clk_main);
+    trig_start[1:0] = 2'b00;
+    frames_expected++;
+
+    fork
+      begin
+        if (stop_edge >= 0) begin
+          hold_main_clock(trigger_edge + stop_edge);
+          resume_main_clock(source_register(0, CTRL));
+        end
+        hold_main_clock(trigger_edge + check_edge);
+        resume_main_clock(check_address);
+      end
+      begin
+        if (stop_edge >= 0) begin
+          wait (holds == 1);
+          write_word(source_register(0, CTRL), 32'h2);
+        end
+        wait (holds == (stop_edge >= 0 ? 2 : 1));
+        transfer(probe, check_address, 32'd50, sending, refused);
+        chained_at = -1.0;
+      end
+      begin
+        while (main_edges < trigger_edge + LATENCY)
+          @(negedge clk_main);
+        repeat (playback + DRAIN + 2) begin
+          heard.push_back({dac_frame, dac_data});
+          @(negedge clk_main);
+        end
+      end
+    join
+    wait_both(4'b0000);
+
+    if (heard[0][144] !== 1'b1)
+      flag($sformatf("no frame %0d edges after the trigger", LATENCY));
+    first_cut = -1;
+    for (int cycle = 0; cycle < unstopped.size() && first_cut < 0; cycle++)
+      if (heard[cycle] !== unstopped[cycle])
+        first_cut = cycle;
+    compared += unstopped.size();
+  endtask
+
+  task automatic test_stop_at_end();
+    logic [31:0] sending;
+    bit refused;
+    int cut;
+    int rise = -1;
+    int read_edge;
+    int probe_edge = -1;
+    int first_stop;
+    int last_cut = -1;
+    int cuts [STOP_TRIALS];
+
+    // 50 chips, every chip +1
+    model_defaults();
+    for (int word = 0; word < 4; word++) begin
+      image[word] = 32'h55555555;
+      write_word(16'(4 * word), image[word]);
+      write_word(16'(16'h2000 + 4 * word), image[word]);
+    end
+    configure(PKT_LEN, 32'd50);
+    write_word(source_register(1, PKT_LEN), 32'd50);
+    predict();
+    enable_output();
+
+    // rise of SRC_STATUS without a STOP
+    unstopped.delete();
+    for (int check_edge = 1; check_edge <= LATENCY + 4 && rise < 0; check_edge++) begin
+      stop_trial(-1, check_edge, 1'b0, sending, refused, cut);
+      if (check_edge == 1) begin
+        unstopped = heard;
+        for (int cycle = 0; cycle < unstopped.size(); cycle++)
+          if (!doubles_model(unstopped[cycle], predicted[cycle]))
+            flag($sformatf("output cycle %0d of the packet on two sources:\n  got     %s\n  expected%s, halved",
+                           cycle, lanes_text(unstopped[cycle][143:0]), lanes_text(predicted[cycle][143:0])));
+      end else if (cut >= 0) begin
+        flag($sformatf("output cycle %0d differs between two packets without a STOP", cut));
+      end
+      if (sending[0] !== sending[1])
+        flag($sformatf("SRC_STATUS %h held at T + %0d: sources 0 and 1 differ without a STOP", sending, check_edge));
+      if (sending[1])
+        rise = check_edge;
+    end
+    if (rise < 0) begin
+      flag("SRC_STATUS never read 1 after the trigger");
+      return;
+    end
+
+    // fall, C + 6 edges later
+    read_edge = rise + playback + DRAIN;
+    for (int check_edge = read_edge - 1; check_edge <= read_edge; check_edge++) begin
+      stop_trial(-1, check_edge, 1'b0, sending, refused, cut);
+      if (sending[1:0] !== (check_edge < read_edge ? 2'b11 : 2'b00))
+        flag($sformatf("SRC_STATUS %h held at T + %0d without a STOP, expected 11 from T + %0d for %0d edges",
+                       sending, check_edge, rise, playback + DRAIN));
+    end
+    $display("stop_at_end: without a STOP, SRC_STATUS held at T + %0d to T + %0d reads 11 (C = %0d), at T + %0d 00",
+             rise, read_edge - 1, playback, read_edge);
+
+    // first hold edge at which the write is taken, after one at which it is refused
+    for (int check_edge = rise + playback; check_edge <= read_edge + 4 && probe_edge < 0; check_edge++) begin
+      stop_trial(-1, check_edge, 1'b1, sending, refused, cut);
+      if (!refused)
+        probe_edge = check_edge;
+    end
+    if (probe_edge <= rise + playback) begin
+      flag($sformatf("PKT_LEN write without a STOP: none refused from T + %0d before the first taken",
+                     rise + playback));
+      return;
+    end
+    $display("stop_at_end: without a STOP, PKT_LEN held at T + %0d is refused, at T + %0d taken", probe_edge - 1,
+             probe_edge);
+
+    // STOP one edge later in each trial, the last answered before the check's hold
+    first_stop = (probe_edge < read_edge ? probe_edge : read_edge) - ANSWER_EDGES - STOP_TRIALS + 1;
+    for (int trial = 0; trial < STOP_TRIALS; trial++) begin
+      logic [1:0] sending_bits;
+      int repeated_cut;
+      string label = $sformatf("STOP held at T + %0d", first_stop + trial);
+      string outcome;
+      string plural;
+
+      stop_trial(first_stop + trial, read_edge, 1'b0, sending, refused, cuts[trial]);
+      sending_bits = sending[1:0];
+      stop_trial(first_stop + trial, probe_edge, 1'b1, sending, refused, repeated_cut);
+      outcome = refused ? "refused" : "taken";
+      if (repeated_cut != cuts[trial])
+        flag($sformatf("%s: first output cycle cut %0d, and %0d when repeated", label, cuts[trial], repeated_cut));
+      if (cuts[trial] == playback - 1)
+        last_cut = trial;
+
+      if (cuts[trial] >= 0)
+        label = $sformatf("%s, cutting from output cycle %0d", label, cuts[trial]);
+      else if (last_cut >= 0) begin
+        plural = trial - last_cut == 1 ? "" : "s";
+        label = $sformatf("%s, %0d edge%s after the last cut", label, trial - last_cut, plural);
+      end
+      $display("stop_at_end: %s: SRC_STATUS %b held at T + %0d, PKT_LEN %s held at T + %0d", label, sending_bits,
+               read_edge, outcome, probe_edge);
+      if (sending_bits[1])
+        flag($sformatf("%s: source 1 sending held at T + %0d, after it stops without a STOP", label, read_edge));
+      if (sending_bits[0])
+        flag($sformatf("%s: SRC_STATUS %b held at T + %0d, source 0 sends in its cycle %0d, past C + 6 = %0d", label,
+                       sending_bits, read_edge, read_edge - rise + 1, playback + DRAIN));
+      if (refused)
+        flag($sformatf("%s: PKT_LEN refused held at T + %0d, where IDLE takes it without a STOP", label, probe_edge));
+    end
+
+    // The cut must move one cycle a trial up to the last playback cycle, with nothing cut after it.
+    if (last_cut < 2 || last_cut > STOP_TRIALS - 4)
+      flag($sformatf("STOP sweep from T + %0d: the last playback cycle is cut in trial %0d, not in trials 2 to %0d",
+                     first_stop, last_cut, STOP_TRIALS - 4));
+    for (int trial = 1; trial < STOP_TRIALS; trial++)
+      if (trial <= last_cut ? cuts[trial] != cuts[trial - 1] + 1 : cuts[trial] >= 0)
+        flag($sformatf("STOP held at T + %0d cut from output cycle %0d, after %0d in the trial before",
+                       first_stop + trial, cuts[trial], cuts[trial - 1]));
+  endtask
+
   // MAIN SEQUENCE
   function automatic int budget_us(input string name);
     case (name)
@@ -792,6 +1047,7 @@ module directed_tb;
       "offset_last_idle": test_offset_last_idle();
       "reset_in_arming": test_reset_in_arming();
       "long_packet": test_long_packet();
+      "stop_at_end": test_stop_at_end();
       default: flag($sformatf("unknown test %s", test_name));
     endcase
     if (frames != frames_expected)
