@@ -174,7 +174,7 @@ Top registers
 ======= ============== ==== ========= =======================================
 Address Name           Type Domain    Fields
 ======= ============== ==== ========= =======================================
-0xC000  ID             RO   clk_apb   0x4B540103; [15:8] base, [7:0] rev
+0xC000  ID             RO   clk_apb   0x4B540204; [15:8] base, [7:0] rev
 0xC004  SCRATCH        RW   clk_apb   [31:0] free for software, reset 0
 0xC008  BRIDGE_STATUS  RO   clk_apb   [0] main domain seen in reset
 0xC010  OUT_CTRL       RW   clk_main  [0] OUT_EN, [7:4] NOISE_LEVEL
@@ -185,10 +185,10 @@ Address Name           Type Domain    Fields
 
 ID bits 7:0 are a revision that every release changing the function counts
 up and that never repeats: 1 for release 1.4 and earlier (0x4B540001), 2 for
-release 1.5 (0x4B540002) and 3 for release 2.0. Software tells the trigger
-rule of release 1.5 and later by bits 7:0 of at least 2. Bits 15:8 count the
-base-layer sets since the field was defined: 0 through release 1.5 and 1 for
-release 2.0. Bits 31:16 read 0x4B54.
+release 1.5 (0x4B540002), 3 for release 2.0 and 4 for release 2.1. Software
+tells the trigger rule of release 1.5 and later by bits 7:0 of at least 2.
+Bits 15:8 count the base-layer sets since the field was defined: 0 through
+release 1.5, 1 for release 2.0 and 2 for release 2.1. Bits 31:16 read 0x4B54.
 Unlisted offsets in 0xC000 to 0xC01F are unmapped. The main-domain
 registers exist only in the ``clk_main`` domain, so a read always returns
 the value in use, and they are reset by ``rst_main_n`` alone.

@@ -793,8 +793,9 @@ same, L = 11. The gains are now read one cycle later. They change only at
 an IDLE edge, so the output register reads a new gain one cycle after IDLE
 begins at the earliest. Let c be the last cycle of play: the history is 0
 from c + 11 and the held echo samples from c + 12, and IDLE begins at
-c + 13 (DRAINING lasts 11 cycles, or 12 after STOP). Every row is then 0
-whatever the gain, and the output is 0 as before.
+c + 13 (DRAINING lasts 11 cycles, or 12 after a STOP that comes while
+chips are left). Every row is then 0 whatever the gain, and the output is
+0 as before.
 
 Scan chains
 ~~~~~~~~~~~
