@@ -99,7 +99,7 @@ check-1024-bad:
 # LAYER RECORD
 # Shape count and digest of every layer of both levels' GDS, fill included, from which the next metal
 # fix starts. The record of a release is committed with it.
-LAYER_RECORD = runs/release_2.0_layers.csv
+LAYER_RECORD = runs/release_2.1_layers.csv
 
 layer-record: all
 	$(PYTHON_EXE) scripts/gds_layers.py record $(LAYER_RECORD) kohala_tsg=$(BUILD)/kohala_tsg/final/kohala_tsg.gds \
