@@ -14,17 +14,14 @@ their outline goals. The partitions stand in two columns around a
 horizontal arm of top logic, and each faces all its signal pins to the
 arm.
 
-Release 2.0 is the current hand-off. It takes release 1.5's metal fix into
-the RTL, gives the fix's phase registers the main reset, lays both levels
-out again from release 1.4's floorplans and hands them off with fill in
-their GDS (section "Release 2.0" below). Figures marked ``release_2.0``
-come from release 2.0's release run, ``make signoff`` in a fresh clone of
-e25bb9b, which gave SIGNOFF PASS at both levels, repeated with the same
-figures in a clone of 189c421 on a replaced machine and followed by
-``--release`` runs that passed at both levels (``runs/release_2.0.rst``);
-its timing, power and IR figures equal those of the recorded runs
-``release_2.0_tsg_source`` and ``release_2.0_kohala_tsg`` on the same
-databases. Flat timing and the clock-tree figures name their own runs.
+Release 2.1 is the current hand-off. It is a new base-layer set of both
+levels with one change of function, the drain after a STOP in the last
+cycle of playback (section "Release 2.1" below), and keeps release 2.0's
+floorplans, pins, grids and fill. Figures marked ``release_2.1`` come from
+its release run, ``make signoff`` in a fresh clone, which gave SIGNOFF
+PASS at both levels (``runs/release_2.1.rst``). Figures marked
+``release_2.0`` come from release 2.0's release run
+(``runs/release_2.0.rst``).
 
 Release 1.2 (commit 161fc59) added the software trigger TRIG_SOFT to
 release 1.1's top as a functional ECO and handed off the ECO's top. From
@@ -191,13 +188,13 @@ pins, with the power of the workload below at 1.20 V.
 ============== ===== ==================== ==================== ===========================
 Level          Share VDD                  VSS                  Run
 ============== ===== ==================== ==================== ===========================
-``tsg_source`` 2.0%  0.049% (0.59 mV)     0.068% (0.81 mV)     ``release_2.0``
-``kohala_tsg`` 1.0%  0.145% (1.73 mV)     0.162% (1.94 mV)     ``release_2.0``, *layout*
+``tsg_source`` 2.0%  0.050% (0.60 mV)     0.064% (0.77 mV)     ``release_2.1``
+``kohala_tsg`` 1.0%  0.161% (1.93 mV)     0.174% (2.08 mV)     ``release_2.1``, *layout*
 ============== ===== ==================== ==================== ===========================
 
-Release 1.5 gave 0.058% in the partition and 0.159% at the top on
-``VSS``. The two drops add, so a partition cell sees at most 0.19% on
-``VDD`` and 0.23% on ``VSS`` below the top's pins (*layout*). The chip's
+Release 2.0 gave 0.068% in the partition and 0.162% at the top on
+``VSS``. The two drops add, so a partition cell sees at most 0.21% on
+``VDD`` and 0.24% on ``VSS`` below the top's pins (*layout*). The chip's
 own drop up to those pins is outside this budget.
 
 Clocks
@@ -227,48 +224,42 @@ latency at each port:
 ========== ======== ======== ======== =====================================
 Clock      Slow     Typical  Fast     Run
 ========== ======== ======== ======== =====================================
-clk_main   1.832 ns 1.157 ns 0.775 ns ``release_2.0``, *layout*
-clk_apb    0.787 ns 0.490 ns 0.320 ns ``release_2.0``, *layout*
-clk_cap    0.756 ns 0.488 ns 0.338 ns ``release_2.0``, *layout*
+clk_main   1.761 ns 1.115 ns 0.751 ns ``release_2.1``, *layout*
+clk_apb    0.739 ns 0.466 ns 0.309 ns ``release_2.1``, *layout*
+clk_cap    0.793 ns 0.524 ns 0.369 ns ``release_2.1``, *layout*
 ========== ======== ======== ======== =====================================
 
-Release 1.5 gave 1.855 ns, 0.746 ns and 0.783 ns at the slow corner.
+Release 2.0 gave 1.832 ns, 0.787 ns and 0.756 ns at the slow corner.
 
 The project's clock-tree check times both routed levels linked, with the
 partition's parasitics on all four instances, and holds ``clk_main`` to
 0.5 ns of skew and 2.5 ns of insertion delay at the slow corner, and
 ``clk_apb`` and ``clk_cap`` to 0.3 ns of skew. ``make clock-tree-check``
 in the release run, with both levels' sign-off layouts and parasitics,
-gave ``clk_main`` skew 0.406 ns at the slow corner (insertion 1.761 to
-2.167 ns) and 0.192 ns at the fast one. On the main build at bd5e946,
-with both levels read from their final netlists and the flow's
-extraction, it gave:
+gave:
 
-========== ====== =========== ================ ======== =========
-Clock      Corner Registers   Insertion (ns)   Skew     Skew 1.5
+========== ====== =========== ================ ========
+Clock      Corner Registers   Insertion (ns)   Skew
                               min, mean, max
-========== ====== =========== ================ ======== =========
-clk_main   slow   12,202 and  1.706, 1.932,    0.400 ns 0.421 ns
-                  8 SRAMs     2.106
-clk_main   fast               0.767, 0.884,    0.197 ns 0.203 ns
-                              0.964
-clk_apb    slow   126         0.729, 0.766,    0.076 ns 0.065 ns
-                              0.805
-clk_apb    fast               0.316, 0.331,    0.039 ns 0.032 ns
-                              0.355
-clk_cap    slow   386         0.741, 0.762,    0.042 ns 0.043 ns
-                              0.782
-clk_cap    fast               0.350, 0.375,    0.041 ns 0.037 ns
-                              0.391
-========== ====== =========== ================ ======== =========
+========== ====== =========== ================ ========
+clk_main   slow   12,202 and  1.666, 1.900,    0.378 ns
+                  8 SRAMs     2.044
+clk_main   fast               0.705, 0.835,    0.194 ns
+                              0.899
+clk_apb    slow   126         0.710, 0.739,    0.056 ns
+                              0.766
+clk_apb    fast               0.291, 0.308,    0.032 ns
+                              0.323
+clk_cap    slow   386         0.770, 0.791,    0.041 ns
+                              0.811
+clk_cap    fast               0.344, 0.369,    0.045 ns
+                              0.388
+========== ====== =========== ================ ========
 
-Release 1.5's skew is the same check at d788377 with that release's
-sign-off parasitics. Given both levels' ``release_2.0`` layouts and
-parasitics, the check reads 0.406 ns of ``clk_main`` skew at the slow
-corner. With the phase registers on leaves of their own, the top's worst
-clock slew is 84.58 ps at the typical corner against sign-off's 150 ps,
-at a synchronizer of the bridge (``release_2.0``), where release 1.5 had
-144.92 ps at a far phase register.
+Release 2.0's release run gave 0.406 ns of ``clk_main`` skew at the slow
+corner and 0.192 ns at the fast one. The top's worst clock slew is
+80.49 ps at the typical corner against sign-off's 150 ps, at an output
+register of ``dac_data`` (``release_2.1``).
 
 Software trigger
 ----------------
@@ -315,7 +306,29 @@ cycle that it lasts. The analyzer's timing block may rely on this rule:
 
 Releases 1.4 and earlier count every ``clk_main`` cycle of a request, so a
 three-cycle request adds two counts to TRIG_IGNORED there. Software tells
-the two apart by ID bits 7:0 (section "Release 2.0").
+the two apart by ID bits 7:0 (section "Release 2.1").
+
+Release 2.1
+-----------
+
+Release 2.1 is base-layer set 2 of both levels. It changes the function in
+one case: a STOP whose request reaches a source in the PLAYING cycle
+without chips left ends the packet with the usual six drain cycles
+(interface note, section "Source registers"). Every other port behaves as
+in release 2.0. The pins, outlines, power grids, capture bus tracks, spare
+grids and fill are release 2.0's, laid out again from the new netlists,
+and no spare of either level is in use. The floorplan check finds no cell
+that drives nothing, unused spares aside, in the placed and the final
+databases of both levels.
+
+ID
+~~
+
+ID reads 0x4B540204, and the interface note, section "Top registers",
+gives its fields. Software tells the trigger rule of release 1.5 and later
+(section "Start requests") by bits 7:0 of at least 2. It should not
+compare the whole word, since bits 15:8 count base-layer sets and change
+with the next one.
 
 Release 2.0
 -----------
@@ -328,15 +341,6 @@ either level is in use. The top's eight phase registers stand beside
 ``trig_q`` at the arm's west end, on ``clk_main`` leaves of their own. The
 floorplan check finds no cell that drives nothing, unused spares aside, in
 the placed databases of both levels and in the top's final one.
-
-ID
-~~
-
-ID reads 0x4B540103, and the interface note, section "Top registers",
-gives its fields. Software tells the trigger rule of release 1.5 and later
-(section "Start requests") by bits 7:0 of at least 2. It should not
-compare the whole word, since bits 15:8 count base-layer sets and change
-with the next one.
 
 Fill in the GDS
 ~~~~~~~~~~~~~~~
@@ -356,18 +360,18 @@ Layer       Fillers (um)              Spacing to drawn (um) Inset  Partition   T
 Activ       3.4 x 3.4 at 1.6, then    0.42 Activ, 1.1       1.39   18,097      50,487
             2 x 2 at 1.2              GatPoly and Cont,
                                       1 NWell
-Metal1      3.5 x 3.5 at 1.5, then    0.6                   0.82   104,671     160,874
+Metal1      3.5 x 3.5 at 1.5, then    0.6                   0.82   102,229     161,892
             bars
-Metal2      5 x 5 at 0.6, then bars   0.42                  0.42   183,533     244,605
-Metal3      5 x 5 at 0.6, then bars   0.42                  0.42   171,516     165,418
-Metal4      4 x 4 at 2, then bars     0.6                   0.6    195,456     151,461
-Metal5      4 x 4 at 2, then bars     0.6                   0.6    331,875     110,173
+Metal2      5 x 5 at 0.6, then bars   0.42                  0.42   181,531     253,265
+Metal3      5 x 5 at 0.6, then bars   0.42                  0.42   170,643     164,412
+Metal4      4 x 4 at 2, then bars     0.6                   0.6    194,217     154,251
+Metal5      4 x 4 at 2, then bars     0.6                   0.6    329,607     111,385
 TopMetal2   5 x 10 at 3.05            3.0                   3.0    none        961,800
 =========== ========================= ===================== ====== =========== ===========
 
 Bars are 1 or 2 um wide and 1 to 5 um long along the layer's routing
 direction, 0.6 um apart. The areas are from the fill logs of each level's
-final GDS on the main build.
+final GDS of release 2.1.
 
 * Activ fill stands only where no cell or macro stands: in the margins,
   the channels and gaps between rows and macros, and the macro halos.
@@ -380,7 +384,7 @@ final GDS on the main build.
   between its supply straps over the whole die, the partitions included,
   since they draw no TopMetal2.
 * TopMetal1 carries no fill at either level. Over the partitions it holds
-  the capture bus and the partitions' straps, and the die reaches 28.59%
+  the capture bus and the partitions' straps, and the die reaches 28.61%
   TopMetal1 without fill against the kit's 25%.
 
 The kit's density rules over the whole die, before and after fill:
@@ -388,22 +392,22 @@ The kit's density rules over the whole die, before and after fill:
 =========== ============= ============ ============
 Layer       Kit's range   No fill      Filled
 =========== ============= ============ ============
-Activ       35% to 55%    33.14%       35.74%
+Activ       35% to 55%    33.15%       35.75%
 GatPoly     15% or more   21.05%       21.05%
-Metal1      35% to 60%    29.22%       41.48%
-Metal2      35% to 60%    16.40%       37.10%
-Metal3      35% to 60%    20.77%       38.79%
-Metal4      35% to 60%    17.74%       37.49%
-Metal5      35% to 60%    9.19%        39.60%
-TopMetal1   25% to 70%    28.59%       28.59%
+Metal1      35% to 60%    29.27%       41.34%
+Metal2      35% to 60%    16.42%       37.14%
+Metal3      35% to 60%    20.79%       38.71%
+Metal4      35% to 60%    17.75%       37.45%
+Metal5      35% to 60%    9.19%        39.44%
+TopMetal1   25% to 70%    28.61%       28.61%
 TopMetal2   25% to 70%    20.03%       40.37%
 =========== ============= ============ ============
 
 The filled die misses no rule of the kit's density deck, windows included
 (``make density-kohala_tsg``). Without fill at either level it missed
 Activ, Metal1 to Metal5 and TopMetal2, and 20 to 24 windows on each of
-Metal2 to Metal5 (``make density-die-unfilled``). Both runs are on the
-main build at bd5e946.
+Metal2 to Metal5 (``make density-die-unfilled``). Both runs are on
+release 2.1's GDS.
 
 Chip-level fill
 ~~~~~~~~~~~~~~~
@@ -522,24 +526,22 @@ section "Budgets".
 
 ============================== ============== ============== ============== ==============
 Worst slack                    ``tsg_source`` ``kohala_tsg`` ``tsg_source`` ``kohala_tsg``
-                               2.0            2.0            1.5            1.5
+                               2.1            2.1            2.0            2.0
 ============================== ============== ============== ============== ==============
-setup, slow corner             +1.270 ns      +0.990 ns      +1.192 ns      +1.126 ns
-hold, fast corner              +0.108 ns      +0.068 ns      +0.107 ns      +0.077 ns
-flat setup, slow corner                       +0.946 ns                     +1.077 ns
-flat hold, fast corner                        +0.055 ns                     +0.071 ns
+setup, slow corner             +1.192 ns      +1.389 ns      +1.270 ns      +0.990 ns
+hold, fast corner              +0.108 ns      +0.078 ns      +0.108 ns      +0.068 ns
+flat setup, slow corner                       +1.085 ns                     +0.946 ns
+flat hold, fast corner                        +0.067 ns                     +0.055 ns
 ============================== ============== ============== ============== ==============
 
-The level figures of release 2.0 are ``release_2.0``, and release 1.5's
-are ``release_1.5`` with the partition of ``release_1.4``. The top's worst
-setup in release 2.0 is on the capture bus, from ``cap_in[108]`` to its
-first stage, and its worst hold from the final sum into
-``dac_data[73]``'s output register, in both modes. The flat figures of both
-releases time both levels with their sign-off layouts and parasitics.
-Release 2.0's come from the flat timing script given both levels'
-``release_2.0`` runs. ``make flat-timing`` on the main build at bd5e946
-read both levels from their final netlists with the flow's one extraction
-at both corners, and gave setup +1.064 ns and hold +0.062 ns.
+The figures of release 2.1 are ``release_2.1``, and release 2.0's are
+``release_2.0``. The partition's worst setup in release 2.1 is from an
+SRAM's read data to its capture register. The top's worst setup is in the
+noise generator, from ``u_noise.level_q[3]`` to a generator's noise
+register, and its worst hold from the final sum into
+``dac_data[118]``'s output register, in both modes. The flat figures time
+both levels with their sign-off layouts and parasitics (``make
+flat-timing`` in the release run).
 
 The top is timed by the partition's timing views in sign-off. The flat run
 links both final netlists with the partition's parasitics on all four
@@ -550,21 +552,18 @@ The two runs count the ``dac_*`` output budgets from different clock
 references. Both take the register whose ``clk_main`` arrival is nearest
 the mean arrival of the clock's port registers. In the top's sign-off the
 partitions are timing views, so the mean is over the top's own registers,
-0.775 ns at the fast corner in ``release_2.0``. In the flat run it is over
+0.751 ns at the fast corner in ``release_2.1``. In the flat run it is over
 every ``clk_main`` register of both levels, of which the partitions hold
-about 12,000 of 12,202, and it lies near the partitions' registers, 0.855
-ns at the fast corner with both levels' sign-off parasitics. Release 1.3
-clocked the output registers at about 0.81 ns, before that mean, and left
-the outputs 0.001 ns of flat hold. From release 1.4 three buffers stand
-ahead of the output registers on each of their 26 leaf nets, so they are
-clocked at up to 0.93 ns at the fast corner, just after the flat mean. The
-top's own sign-off reads its worst output hold, 0.165 ns, at
-``apb_prdata[7]``, so every ``dac_*`` output has more against the top's
-reference, and flat timing reads 0.055 ns at ``dac_data`` against the flat
-one. The top's sign-off leaves the ``dac_*`` outputs 2.935 ns of setup
-within their 3.9 ns budget at the slow corner, and the top's port skew is
-0.336 ns at the slow corner against the 0.5 ns limit, the output
-registers being the latest port registers (``release_2.0``).
+about 12,000 of 12,202, and it lies near the partitions' registers, 0.835
+ns at the fast corner with both levels' sign-off parasitics. Three buffers
+stand ahead of the output registers on each of their leaf nets, so they
+are clocked at up to 0.868 ns at the fast corner, just after the flat mean.
+The top's own sign-off reads its worst output hold, 0.161 ns, at
+``apb_prdata[14]``, so every ``dac_*`` output has more against the top's
+reference, and flat timing reads 0.067 ns at ``dac_data`` against the flat
+one. The top's port skew is 0.284 ns at the slow corner against the 0.5 ns
+limit, the output registers being the latest port registers
+(``release_2.1``).
 
 A chip-level flow that uses the hand-off SDC or timing views sees the top's
 reference, because the hand-off SDC writes each corner's clock arrival as
@@ -581,10 +580,10 @@ fill-timing`` extracts each level again with the fill shapes of its GDS as
 a grounded net, adds the difference per net to sign-off's parasitics (scaled
 1.12 at slow and 0.88 at fast, as sign-off scales them), and times each
 level and the flat design at the slow and fast corners in both modes. Its
-run in the release run added 20,206 fF to 23,061 of the partition's 23,549
-nets (10.05% of their wire capacitance) and 15,628 fF to 13,584 of the
-top's 13,826 nets (5.60%), at nominal. The largest additions, up to about
-100 fF on a net, are on capture bus wires of the top (``cap_out[93]``
+run in the release run added 19,784 fF to 23,026 of the partition's 23,590
+nets (9.65% of their wire capacitance) and 16,175 fF to 13,551 of the
+top's 13,723 nets (6.01%), at nominal. The largest additions, up to about
+110 fF on a net, are on capture bus wires of the top (``cap_out[165]``
 among them). The fill is counted as grounded, which overstates the
 capacitance of floating fill. Fill of one level beside or over wires of the
 other (the top's fill at the partitions' outlines, its TopMetal2 fill over
@@ -593,22 +592,24 @@ the partitions' wires) is not counted. These figures are an estimate:
 ================ =============== ========= ========= =========
 Scope            Check, corner   Signed    With fill Change
 ================ =============== ========= ========= =========
-``tsg_source``   setup, slow     +1.269 ns +1.255 ns -0.014 ns
-``tsg_source``   hold, fast      +0.108 ns +0.114 ns +0.006 ns
-``kohala_tsg``   setup, slow     +0.990 ns +0.761 ns -0.229 ns
-``kohala_tsg``   hold, fast      +0.068 ns +0.088 ns +0.020 ns
-flat             setup, slow     +0.946 ns +0.716 ns -0.230 ns
-flat             hold, fast      +0.055 ns +0.072 ns +0.017 ns
-flat             ``dac_*`` hold, +0.055 ns +0.075 ns +0.020 ns
+``tsg_source``   setup, slow     +1.191 ns +1.173 ns -0.018 ns
+``tsg_source``   hold, fast      +0.109 ns +0.108 ns -0.001 ns
+``kohala_tsg``   setup, slow     +1.358 ns +1.199 ns -0.159 ns
+``kohala_tsg``   hold, fast      +0.078 ns +0.088 ns +0.010 ns
+flat             setup, slow     +1.085 ns +1.026 ns -0.059 ns
+flat             hold, fast      +0.067 ns +0.076 ns +0.009 ns
+flat             ``dac_*`` hold, +0.067 ns +0.078 ns +0.011 ns
                  fast
 ================ =============== ========= ========= =========
 
-The rows are the ``func`` mode, and every bar is met in ``shift`` too. The
-fill slows the data paths more than the clock trees, so it lowers setup
-slack and raises hold slack. The "signed" column is the estimate's own
-timing with sign-off's parasitics; for the partition's port-limited fast
-and shift setup it reads up to 83 ps under sign-off's figure, and no bar is
-near those.
+The rows are the ``func`` mode, and every bar is met in ``shift`` too,
+where the flat setup loses 0.229 ns. The fill slows the data paths more
+than the clock trees, so it lowers setup slack, raises hold slack at the
+top and flat, and leaves the partition's hold within 0.001 ns. The
+"signed" column is the estimate's own timing with sign-off's parasitics;
+it reads up to 166 ps under sign-off's figure for the partition's
+port-limited shift setup and 31 ps under for the top's setup, and no bar
+is near those (``release_2.1``).
 
 Scan and test controls
 ----------------------
@@ -630,13 +631,13 @@ Chains  Clock        Flops        Where
 
 In ``shift`` every clock runs at 25 MHz and the reset pins are held high.
 Chain n then passes ``scan_in[n]`` to ``scan_out[n]`` after as many clock
-edges as it has flops. The chain lengths of release 2.0 are those of the
-stitching logs of both levels on the main build. The eight phase
+edges as it has flops. The chain lengths of release 2.1 are those of the
+stitching logs of both levels. The eight phase
 registers are stitched with the top's other ``clk_main`` flops into chains
 16 and 17, and the unused spare flops stand outside every chain.
 The project's scan check shifts a pattern through every chain of both
 routed levels. It passed in ``release_1.5`` on the fixed top, and ``make
-signoff`` runs it on release 2.0's chains. The SRAMs' BIST ports are tied
+signoff`` runs it on release 2.1's chains. The SRAMs' BIST ports are tied
 off in their wrappers, so the memories are tested through the APB port.
 
 Capture bus
@@ -678,9 +679,9 @@ top logic                                   28.38 mW        23.07 mW        ``re
 block                                       122.13 mW       102.08 mW       ``release_1.3``, *layout*
 =========================================== =============== =============== ==============================
 
-Release 2.0's sign-off gives 23.06 mW for one partition and 121.39 mW
-for the block over the window (``release_2.0``), where release 1.5 gave
-22.81 mW and 120.22 mW. Release 1.2 drew 28.56 mW a partition and 143.07
+Release 2.1's sign-off gives 23.37 mW for one partition and 122.41 mW
+for the block over the window (``release_2.1``), where release 2.0 gave
+23.06 mW and 121.39 mW. Release 1.2 drew 28.56 mW a partition and 143.07
 mW for the block over the same window (23.61 mW and 117.89 mW over the
 whole run). The activity comes from a simulation without cell delays, so
 glitch power is left out.
@@ -698,8 +699,8 @@ pitch and the rule for a spare in use. The hand-off netlists, DEF and GDS
 carry the spares, named ``spare_<cluster>_<cell>_<n>``. The outputs of the
 unused ones are unconnected, and the unused spare flops are held in reset
 with their clock pins tied low, outside every scan chain. Release 1.5's
-metal fix took 37 of the top's. Release 2.0 places the clusters again, and
-no spare of either level is in use. A fix that takes a spare keeps its
+metal fix took 37 of the top's. Releases 2.0 and 2.1 place the clusters
+again, and no spare of either level is in use. A fix that takes a spare keeps its
 name, so a chip flow that compares a later release's base layers matches it
 by name, cell and place.
 
@@ -722,23 +723,20 @@ Open items
   is the estimate in section "Ports and budgets".
 * The top's whole sign-off runs the kit's main DRC rules and density. The
   extra rules ran once apart on each level's filled GDS
-  (``make drc-extra-LEVEL``) with no marker (``runs/release_2.0.rst``). The SRAMs are black
-  boxes in DRC and LVS, as the kit delivers them.
+  (``make drc-extra-LEVEL``) with no marker (``runs/release_2.1.rst``).
+  The SRAMs are black boxes in DRC and LVS, as the kit delivers them.
 * The IR drop of each level assumes ideal supplies at its pins, and the
   top's run takes the partitions' power from their own run.
 * No mode times a scan capture cycle (``scan_mode`` at 1, ``scan_en`` at 0),
   the scan check covers shift alone, and no test patterns are delivered.
-* Flat hold at the ``dac_*`` output registers is 0.055 ns at the fast
-  corner in release 2.0, 0.005 ns over the 0.05 ns asked, where release
-  1.5 had 0.071 ns. This figure moves with the mean of some 12,000
-  registers. The fill adds about 0.02 ns to it in the estimate.
+* Flat hold at the ``dac_*`` output registers is 0.067 ns at the fast
+  corner in release 2.1, 0.017 ns over the 0.05 ns asked, where release
+  2.0 had 0.055 ns. This figure moves with the mean of some 12,000
+  registers. The fill adds about 0.01 ns to it in the estimate.
 * One of 30 mutants survives in the partition and one of its 20 control
-  mutants (``release_2.0``), and two of 30 at the top (``release_1.5``).
-  The testbench notes, section "Mutants that no port shows", give the
-  reason for each. The partition's control survivor is a gate enable's
-  reset term held at 1, which leaves the gate open. The top's mutants of
-  release 2.0 come from ``make signoff``.
-* The partition's routed netlist differs from release 1.4's by more than
-  the five cells that stitching now removes, because placement, the trees,
-  repair and routing ran again (specification, section "Release 2.0").
+  mutants, and two of 30 and one of 20 at the top (``release_2.1``). The
+  testbench notes, section "Mutants that no port shows", give the reason
+  for the partition's. The partition's control survivor is a gate enable's
+  reset term held at 1, which leaves the gate open. The top's three were
+  not studied further.
 * No chip-level flow has read the hand-off views yet.

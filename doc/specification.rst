@@ -1089,16 +1089,16 @@ eco2-src``). ``rtl/``, ``tb/tb.sv`` and every release 1.4 stage stay as
 they are, and release 1.4 is still built and signed off by its own
 configuration from the same commit.
 
-============================ ===================================================
-File                         Contents
-============================ ===================================================
-``eco/rtl.patch``            phase registers and ``trig`` at the top; ID 0x4B540002
-``eco/tb.patch``             the testbench's cases of the new rule and the ID
-``eco/kohala_tsg-eco2.json`` the ECO's design file, naming the patched copy
-``eco/metal_fix.tcl``        the fix stage on release 1.4's final top
-``eco/eco2.mk``              the copy, its synthesis, the stage and its checks
+============================== ===================================================
+File                           Contents
+============================== ===================================================
+``eco/rtl.patch``              phase registers and ``trig`` at the top; ID 0x4B540002
+``eco/tb.patch``               the testbench's cases of the new rule and the ID
+``eco/kohala_tsg-eco2.json``   the ECO's design file, naming the patched copy
+``eco/metal_fix.tcl``          the fix stage on release 1.4's final top
+``eco/eco2.mk``                the copy, its synthesis, the stage and its checks
 ``eco/release_1.4_layers.csv`` record by layer of release 1.4's GDS at both levels
-============================ ===================================================
+============================== ===================================================
 
 The reference model needs no patch: it takes one trigger cycle per source
 and leaves TRIG_IGNORED and the ID to the testbench. The patched top is
@@ -1405,3 +1405,46 @@ signed ones. Fill adds 10.0% to the partition's wire capacitance and 5.6%
 to the top's; setup loses up to 0.23 ns at the top and flat, on the
 capture bus, and hold gains everywhere (flat ``dac_*`` hold +0.075 ns
 against 0.05 ns), so no keep-out had to be widened.
+
+Release 2.1
+-----------
+
+Release 2.1 is base-layer set 2. It changes the function in one case and
+lays both levels out again with release 2.0's floorplans, pins, outlines,
+power grids, capture bus layers, spare grids and fill.
+
+Function
+~~~~~~~~
+
+* A STOP whose request reaches a source in a PLAYING cycle without chips
+  left ends the packet as its own end does. That cycle is already the
+  first drain cycle, so the source sends for C + 6 cycles and is IDLE from
+  the same cycle as without the STOP (interface note, section "Source
+  registers"). In every other cycle a STOP acts as in release 2.0.
+* ID reads 0x4B540204, revision 4 and base-layer set 2.
+
+Layout
+~~~~~~
+
+The netlists of both levels are new, since the partition's control and the
+top's ID constant changed, and placement, the trees, repair and routing ran
+again on them. No spare of either level is in use (40 and 26 clusters).
+Scan stitching removed these cells, which the moved scan ports left without
+a load:
+
+================ ========================================================
+Level            Cells removed at stitching
+================ ========================================================
+``tsg_source``   ``_35043_`` to ``_35046_`` (``sg13g2_buf_1``) and
+                 ``rebuffer52`` (``sg13g2_inv_1``) on the tie net in
+                 front of them
+``kohala_tsg``   the tie cell ``_18362_`` (``sg13g2_tielo``) and
+                 ``_18364_`` to ``_18367_`` (``sg13g2_buf_1``)
+================ ========================================================
+
+The fill is release 2.0's script with its settings unchanged. On the
+filled GDS the whole die has Activ 35.75%, GatPoly 21.05%, Metal1 41.34%,
+Metal2 37.14%, Metal3 38.71%, Metal4 37.45%, Metal5 39.44%, TopMetal1
+28.61% and TopMetal2 40.37%, and it meets every density rule of the kit
+(``make density-kohala_tsg``). The record by layer of both levels' GDS is
+``runs/release_2.1_layers.csv``.
