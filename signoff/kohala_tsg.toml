@@ -28,7 +28,8 @@ fails = "bench"
 
 # DIRECTED BENCH
 # Cases of the configuration registers against ARM and the main reset, each from a main reset
-# (design review R21, R22). It counts for coverage and mutants while working, not at a release.
+# (design review R21, R22), and a STOP at the end of playback. It counts for coverage and mutants
+# while working, not at a release.
 [[extra_bench]]
 top = "directed_tb"
 files = ["tb/directed_tb.sv"]
