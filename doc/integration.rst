@@ -18,8 +18,9 @@ Release 2.1 is the current hand-off. It is a new base-layer set of both
 levels with one change of function, the drain after a STOP in the last
 cycle of playback (section "Release 2.1" below), and keeps release 2.0's
 floorplans, pins, grids and fill. Figures marked ``release_2.1`` come from
-its release run, ``make signoff`` in a fresh clone, which gave SIGNOFF
-PASS at both levels (``runs/release_2.1.rst``). Figures marked
+its release run, ``make signoff`` in a fresh clone of 2999276, which gave
+SIGNOFF PASS at both levels and was followed by ``--release`` runs that
+passed at both levels (``runs/release_2.1.rst``). Figures marked
 ``release_2.0`` come from release 2.0's release run
 (``runs/release_2.0.rst``).
 

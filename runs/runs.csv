@@ -78,3 +78,11 @@ release_2.0_kohala_tsg,2026-12-24,3e1221c,kohala_tsg,signoff,0.990,0,0.068,,0,10
 drc_extra_2.0,2026-12-24,3e1221c,kohala_tsg,drc,,,,,0,10606,230910,"the kit's DRC with the extra rules on both levels' filled GDS: partition 3 of 3 in 613 s, top 3 of 3 in 767 s, no marker"
 release_2.0,2026-12-24,189c421,tsg_source,signoff,1.270,0,0.108,,0,20236,380291,"make signoff in a fresh clone beside the lock on the replaced machine, alone, exit 0 in 6876 s (design of e25bb9b): SIGNOFF PASS 30, 23.06 mW, IR 0.068%, mutants 96.7%; --release SIGNOFF PASS 30 in 1950 s; the first release run of e25bb9b (3135 s, same figures) lost its top --release result with its machine"
 release_2.0,2026-12-24,189c421,kohala_tsg,signoff,0.990,0,0.068,,0,10606,230910,"same run: SIGNOFF PASS 32 with record 21 of 21, 3 faults caught, density over the whole die met; 121.39 mW, IR 0.162%; every project check passed; --release alone SIGNOFF PASS 32 in 3984 s"
+release_2.1_main,2026-12-25,0018045,tsg_source,signoff,1.192,0,0.108,,0,20244,381062,"main build with --record: whole run SIGNOFF PASS 29 (no fault listed yet), then bench, coverage, mutants, gatesim and faults with --record (coverage repeated alone after a build killed for memory), 1 fault caught; 23.37 mW, IR 0.064%"
+release_2.1_main,2026-12-25,0018045,kohala_tsg,signoff,1.389,0,0.078,,0,10604,228839,"main build with --record in two parts: layout, timing and logic checks (24 passed, goals left for the bench figures), then bench, coverage, mutants, gatesim and faults (7 passed, 3 faults caught); 122.41 mW, IR 0.174%"
+drc_extra_2.1,2026-12-25,2999276,tsg_source,drc,,,,,0,20244,381062,"the kit's DRC with the extra rules on the partition's filled GDS: 3 of 3 in 1075 s, no marker"
+release_2.1,2026-12-25,2999276,tsg_source,signoff,1.192,0,0.108,,0,20244,381062,"make signoff in a fresh clone beside the lock, exit 0 in 5077 s: SIGNOFF PASS 31, record 20 of 20, 1 fault caught; 23.37 mW, IR 0.064%, mutants 96.7%; final DEF and GDS equal to the main build's"
+release_2.1,2026-12-25,2999276,kohala_tsg,signoff,1.389,0,0.078,,0,10604,228839,"same run: SIGNOFF PASS 32, record 21 of 21, 3 faults caught, density over the whole die met; 122.41 mW, IR 0.174%; flat setup +1.085 ns, hold +0.067 ns; every project check passed"
+drc_extra_2.1,2026-12-25,2999276,kohala_tsg,drc,,,,,0,10604,228839,"the kit's DRC with the extra rules on the top's filled GDS: 3 of 3 in 1283 s, no marker"
+release_2.1_release,2026-12-25,2999276,tsg_source,signoff,1.192,0,0.108,,0,20244,381062,"signoff run --release in the release run's clone, beside CI and other runs: SIGNOFF PASS 31 in 3020 s"
+release_2.1_release,2026-12-25,2999276,kohala_tsg,signoff,1.389,0,0.078,,0,10604,228839,"signoff run --release in the release run's clone, beside the partition's: SIGNOFF PASS 32 in 3758 s, record 21 of 21, 3 faults caught"
